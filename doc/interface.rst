@@ -1,0 +1,455 @@
+Interface
+=========
+
+Pincoya-ACX is seen through six interfaces: the host port, the PCM input
+stream, the coefficient output stream, the register ring, the memory BIST bus
+and the test ports. Everything on the host port, both streams and the BIST bus
+is synchronous to ``core_clk``. The ring is synchronous to ``ring_clk``, which
+is asynchronous to ``core_clk``.
+
+Bit fields are written ``[msb:lsb]``. Words are 32 bits. A 16-bit lane or
+sample is two's complement unless stated otherwise. "Cycle" means a
+``core_clk`` cycle unless stated otherwise.
+
+Ports
+-----
+
+============================ ===== ===== ===========================================
+Port                         Dir   Width Meaning
+============================ ===== ===== ===========================================
+``core_clk``                 in    1     core clock, 115 MHz
+``core_rst_n``               in    1     core reset, active low, asynchronous assertion
+``ring_clk``                 in    1     ring clock, 25 MHz
+``ring_rst_n``               in    1     ring reset, active low, asynchronous assertion
+``host_req_valid``           in    1     request valid
+``host_req_ready``           out   1     request ready (registered)
+``host_req_func``            in    6     function code
+``host_req_op_a``            in    32    operand A
+``host_req_op_b``            in    32    operand B
+``host_req_tag``             in    5     request tag, returned with the result
+``host_rsp_valid``           out   1     result valid (registered)
+``host_rsp_ready``           in    1     result ready
+``host_rsp_data``            out   32    result data (registered)
+``host_rsp_tag``             out   5     tag of the request that gave the result
+``s_axis_tdata``             in    32    stereo PCM sample
+``s_axis_tvalid``            in    1     sample valid
+``s_axis_tready``            out   1     sample ready (registered)
+``s_axis_tlast``             in    1     last sample of a block
+``m_axis_tdata``             out   32    output word (registered)
+``m_axis_tvalid``            out   1     output valid (registered)
+``m_axis_tready``            in    1     output ready
+``m_axis_tlast``             out   1     last word of a packet
+``m_axis_tuser``             out   2     ``[0]`` first word of a packet, ``[1]`` packet kind
+``ring_in_valid``            in    1     ring byte valid
+``ring_in_data``             in    8     ring byte
+``ring_out_valid``           out   1     ring byte valid (registered)
+``ring_out_data``            out   8     ring byte (registered)
+``bist_en``                  in    1     BIST controller requests the memories
+``bist_ready``               out   1     memories are handed to BIST
+``bist_sel``                 in    4     macro select
+``bist_addr``                in    9     macro word address
+``bist_din``                 in    64    write data
+``bist_bm``                  in    64    write bit mask, 1 writes the bit
+``bist_men``                 in    1     memory enable
+``bist_wen``                 in    1     write enable
+``bist_ren``                 in    1     read enable
+``bist_dout``                out   64    read data (registered)
+``scan_en``                  in    1     scan shift enable
+``test_mode``                in    1     test mode, bypasses the reset synchronizers
+``scan_in``                  in    8     scan chain inputs
+``scan_out``                 out   8     scan chain outputs (registered)
+============================ ===== ===== ===========================================
+
+Host port
+---------
+
+A request is transferred on a rising edge of ``core_clk`` where
+``host_req_valid`` and ``host_req_ready`` are both high. The host must hold
+the request stable while ``host_req_valid`` is high and ``host_req_ready`` is
+low. A result is transferred on an edge where ``host_rsp_valid`` and
+``host_rsp_ready`` are both high. ``host_rsp_ready`` acts directly on the load
+enable of the result register, so a result is presented for exactly as many
+cycles as it waits, and each result is transferred exactly once.
+
+Requests are executed one at a time in the order of acceptance, and every
+accepted request returns exactly one result, in the same order, carrying its
+tag. Tags are not interpreted: a tag may be reused at any time, and two
+requests in flight may carry the same tag. At most four accepted requests can
+wait for their results. ``host_req_ready`` then stays low until a result has
+been transferred.
+
+Consecutive ``VQ_SEARCH`` requests overlap inside the search unit (see
+`Searches`_). Every other request starts only when the one before it has
+completed, so it sees every memory and register-file write of all earlier
+requests.
+
+An undefined function code does nothing and returns ``0xFFFFFFFF``.
+
+Function codes
+~~~~~~~~~~~~~~
+
+Latency is counted from the edge that accepts the request to the first edge at
+which its result is valid, with no request ahead of it and
+``host_rsp_ready`` high. It is a maximum for the stated conditions.
+
+========== ================ ============================================== ================================= ===========
+Code       Name             Operands                                       Result                            Latency
+========== ================ ============================================== ================================= ===========
+``0x00``   ``NOP``          none                                           0                                 8
+``0x01``   ``ID``           none                                           ``0xAC58`` ``[31:16]``, version   8
+                                                                           ``0x01`` ``[15:8]``,
+                                                                           ``VQ_LANES`` ``[7:0]``
+``0x02``   ``FB_WRITE``     A ``[10:0]`` address, B data                   0                                 12
+``0x03``   ``FB_READ``      A ``[10:0]`` address                           the word                          14
+``0x04``   ``CM_WRITE``     A ``[7:0]`` address, B data                    0                                 12
+``0x05``   ``CM_READ``      A ``[7:0]`` address                            the word                          14
+``0x06``   ``CB_WRITE``     A ``[9:0]`` codeword, A ``[16]`` half, B data  0                                 12
+``0x07``   ``CB_READ``      A ``[9:0]`` codeword, A ``[16]`` half          the half codeword                 14
+``0x08``   ``VR_WRITE``     A ``[2:0]`` register, A ``[5:4]`` pair, B      0                                 8
+                            data
+``0x09``   ``VR_READ``      A ``[2:0]`` register, A ``[5:4]`` pair         lanes ``2k+1``, ``2k``            8
+``0x0A``   ``VLOAD``        A ``[2:0]`` destination, B ``[10:0]`` address  0                                 16
+``0x0B``   ``VSTORE``       A ``[2:0]`` source, B ``[10:0]`` address       0                                 16
+``0x0C``   ``VNORM``        A ``[2:0]`` destination, A ``[6:4]`` source    shift count ``e``                 12
+``0x0D``   ``VBFLY``        A ``[2:0]`` sum register, A ``[6:4]``          flags                             20
+                            difference register, A ``[10:8]`` twiddle
+                            register, B ``[0]`` scale
+``0x10``   ``MDCT``         A ``[0]`` channel                              block exponent                    800
+``0x11``   ``VQ_SEARCH``    A ``[2:0]`` target register                    distance and index                see below
+``0x12``   ``SEND_FB``      A ``[10:0]`` address, B ``[8:0]`` count,       0                                 count + 16
+                            B ``[16]`` kind
+``0x13``   ``SEND_WORD``    A ``[0]`` first, A ``[1]`` last, A ``[2]``     0                                 8
+                            kind, B data
+``0x14``   ``STREAM_CTRL``  A ``[0]`` enable, A ``[1]`` restart, A ``[2]`` stream status before the request  8
+                            clear framing error
+``0x15``   ``FRAME_DONE``   none                                           0                                 8
+``0x16``   ``STATUS``       none                                           stream status                     8
+========== ================ ============================================== ================================= ===========
+
+Operand bits that the table does not name are ignored. The latency of a
+request that needs the frame buffer or the coefficient memory grows while the
+PCM input holds the memory, by at most 16 cycles. ``SEND_FB`` and
+``SEND_WORD`` complete when their words are in the output queue, so their
+latency also grows while ``m_axis_tready`` is low and the queue is full.
+
+Memory requests
+~~~~~~~~~~~~~~~
+
+``FB_WRITE`` and ``FB_READ`` reach any of the 2,048 frame-buffer words, and
+``CM_WRITE`` and ``CM_READ`` any of the 256 coefficient-memory words. Their
+contents are laid out in `Frame-buffer map`_ and `Coefficient-memory map`_.
+
+A codeword has eight signed 8-bit dimensions. Half 0 holds dimensions 0 to 3
+and half 1 dimensions 4 to 7, dimension ``4h + k`` in byte ``k`` of the data
+(bits ``[8k+7:8k]``). ``CB_WRITE`` writes one half, and ``CB_READ`` reads one
+half in the same layout.
+
+Vector requests
+~~~~~~~~~~~~~~~
+
+The vector register file holds eight registers ``v0`` to ``v7`` of eight
+16-bit lanes. Lane pair ``k`` is lanes ``2k`` (bits ``[15:0]`` of a word) and
+``2k+1`` (bits ``[31:16]``). Registers are undefined after a core reset.
+
+``VLOAD`` reads the four words at ``address + i`` (``i`` = 0 to 3, modulo
+2,048) into lane pairs ``i``, and ``VSTORE`` writes lane pairs ``i`` to those
+words.
+
+``VNORM`` shifts every lane of the source left by ``e`` and writes the result
+to the destination. ``e`` is the smallest count, over the eight lanes, of the
+bits below the sign bit that equal it (0 to 15), so the largest lane just
+keeps its sign. A lane of 0 or -1 counts 15. The result is ``e`` in bits
+``[3:0]``.
+
+``VBFLY`` treats lane pair ``k`` as a complex number, lane ``2k`` real and
+``2k+1`` imaginary, all in Q15. For each ``k`` it computes the radix-2
+butterfly ``x = a + b w`` and ``y = a - b w`` with ``a`` from the sum register,
+``b`` from the difference register and ``w`` from the twiddle register, divides
+both by 2 when scale is 1, and writes ``x`` to the sum register and ``y`` to
+the difference register. Rounding and saturation are those of the FFT
+butterfly, given in the transform section of the specification. Result bit 0
+is set when any output component has a magnitude of at least 11,264 (0.34375
+of full scale), and bit 1 when any component saturated. The sum and difference
+registers must differ.
+
+Transform
+~~~~~~~~~
+
+``MDCT`` computes the 256 coefficients of the current frame for one channel
+and writes them to that channel's output area, coefficient ``2k`` in bits
+``[15:0]`` and coefficient ``255 - 2k`` in bits ``[31:16]`` of word ``k``. The
+current frame is the MDCT of the last complete block and the block before it.
+The result is the block exponent in bits ``[4:0]``: coefficient ``X[k]``, in
+the scale that the transform section of the specification defines, is the
+stored value times ``2`` to that power. The arithmetic is bit-exact to the
+reference model.
+
+An ``MDCT`` of channel ``c`` clears the channel's frame-pending flag when its
+pre-twiddle pass completes. While a transform pass runs, the PCM input and all
+other frame-buffer and coefficient-memory accesses wait.
+
+Searches
+~~~~~~~~
+
+``VQ_SEARCH`` finds the codeword nearest to the target, which is bits
+``[15:8]`` of each lane of the target register read as a signed byte, lane
+``i`` for dimension ``i``. The distance is the sum of squared differences over
+the eight dimensions (0 to 520,200). The winner is the codeword with the least
+distance, and of equal distances the least index. The result carries the
+distance in bits ``[31:12]`` and the index in bits ``[9:0]``.
+
+The result does not depend on early termination: a codeword is abandoned after
+its first half only when its partial distance and index already order after
+the running best. Early termination is on after a core reset and is switched
+by ``CONFIG`` bit 0 on the ring.
+
+With ``VQ_LANES`` lanes a full search takes ``2 * ceil(1024 / VQ_LANES)``
+cycles inside the search unit (512 at four lanes) when no codeword is
+abandoned, and fewer otherwise. The latency of a lone search is at most that
+plus 16. A following ``VQ_SEARCH`` starts as soon as every lane has finished
+its rows of the earlier one, so a sequence of searches completes at the
+search unit's rate. A request that is not a search waits until every search
+ahead of it has completed.
+
+Output stream requests
+~~~~~~~~~~~~~~~~~~~~~~
+
+``SEND_FB`` sends ``count`` words (1 to 256) from consecutive frame-buffer
+addresses as one packet of the given kind. ``SEND_WORD`` sends one word, with
+its first and last flags as given, so a packet can be built from several
+requests. A count of 0 or above 256 sends nothing and returns ``0xFFFFFFFF``.
+
+Stream control
+~~~~~~~~~~~~~~
+
+The stream status word reads:
+
+======= ============================================================
+Bits    Meaning
+======= ============================================================
+0       PCM input enabled
+1       frame pending
+2       framing error (sticky)
+3       a transform pass is running
+4       a search is in progress
+7:5     0
+15:8    blocks received since the last restart, modulo 256
+23:16   input queue fill, in samples
+31:24   0
+======= ============================================================
+
+``STREAM_CTRL`` first applies ``restart`` and ``clear framing error``, then
+sets the enable. Restart makes the next sample sample 0 of block 0, clears
+the frame-pending flags and the block count, and empties the input queue. It
+returns the status from before the request. ``FRAME_DONE`` clears the
+frame-pending flags of both channels.
+
+PCM input stream
+----------------
+
+Each word is one stereo sample, left channel (channel 0) in bits ``[15:0]``
+and right (channel 1) in bits ``[31:16]``. A block is 256 samples, counted
+from the last restart. A word is transferred on an edge where
+``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+
+``s_axis_tready`` is low while the core is in reset, while the input is
+disabled, while BIST holds the memories and while the input queue (16 samples)
+is full. The input is disabled after a core reset, so the host enables it
+after it has loaded the window table.
+
+``s_axis_tlast`` is expected on sample 255 of each block. It does not move
+the block boundary: a word whose ``tlast`` does not match its position sets
+the framing-error flag.
+
+Samples 0 to 127 of a block are stored in the raw staging area. When sample
+``q`` (128 to 255) arrives, sample ``p = 255 - q`` is read back and the two
+fold terms of pair ``p`` are computed for each channel. They are written as
+one fold word per channel, so both fold areas hold 128 words per channel once
+the block is complete. The completed block makes a frame pending for both
+channels.
+
+The first fold write of a block waits while the frame made by the block
+before is pending on either channel. Samples then collect in the input queue,
+and ``s_axis_tready`` falls when it is full. A new block therefore never
+overwrites fold words that a requested transform has not yet read, and the
+host releases a frame that it will not transform with ``FRAME_DONE``.
+
+Frame-buffer map
+~~~~~~~~~~~~~~~~
+
+=================== =============================================================
+Addresses           Contents
+=================== =============================================================
+``0x000 - 0x07F``   fold words, even blocks, channel 0
+``0x080 - 0x0FF``   fold words, even blocks, channel 1
+``0x100 - 0x17F``   fold words, odd blocks, channel 0
+``0x180 - 0x1FF``   fold words, odd blocks, channel 1
+``0x200 - 0x27F``   raw staging, samples 0 to 127 of the current block
+``0x280 - 0x3FF``   free for the host
+``0x400 - 0x47F``   transform work area
+``0x480 - 0x5FF``   free for the host
+``0x600 - 0x67F``   coefficients, channel 0
+``0x680 - 0x6FF``   coefficients, channel 1
+``0x700 - 0x7FF``   free for the host
+=================== =============================================================
+
+The fold word of pair ``p`` lies at ``base + (p XOR 1)``. Its bits ``[15:0]``
+hold the term for the frame in which its block is the current block and bits
+``[31:16]`` the term for the next frame, both at half scale. The transform
+section of the specification gives the fold terms.
+
+Coefficient-memory map
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================== =============================================================
+Addresses           Contents
+=================== =============================================================
+``0x00 - 0x7F``     window: word ``i`` holds ``w[i]`` in ``[15:0]`` and ``w[255-i]``
+                    in ``[31:16]``
+``0x80 - 0xFF``     transform twiddles, as the transform section gives
+=================== =============================================================
+
+``w[n] = sin(pi (n + 1/2) / 512)``, in Q15 rounded to nearest and limited to
+32,767. The host loads both tables after each core reset. The reference model
+writes them.
+
+Coefficient output stream
+-------------------------
+
+A word is transferred on an edge where ``m_axis_tvalid`` and
+``m_axis_tready`` are both high. ``m_axis_tready`` acts directly on the load
+enable of the output register, so every word is transferred exactly once.
+``m_axis_tuser[0]`` is high on the first word of every packet and
+``m_axis_tlast`` on its last word. ``m_axis_tuser[1]`` is the packet kind that
+the request gave (the host uses 0 for coefficients and 1 for exponents and
+codeword indices). Words leave in the order of their requests.
+
+A core reset empties the output queue and ``m_axis_tvalid`` is low during the
+reset. A packet cut by a reset has no ``tlast``. The packer can see this
+because the next word it receives carries ``tuser[0]``.
+
+Register ring
+-------------
+
+The ring carries frames of six bytes. Each node forwards every frame in order
+to the next. The block's node stores a whole frame, acts on it when it is
+addressed, and then sends it on with ``ring_out_valid`` high for each of its
+six bytes, one byte per ``ring_clk`` cycle. Bytes are counted from the ring
+reset, and bytes with ``ring_in_valid`` low are ignored.
+
+====== =========================================================================
+Byte   Contents
+====== =========================================================================
+0      header: ``[7]`` write, ``[6:4]`` node address, ``[3:0]`` register
+1-4    data, least significant byte first
+5      status: ``[0]`` done, ``[1]`` not ready, ``[7:2]`` as received
+====== =========================================================================
+
+The node's address is 1. A frame for another address leaves unchanged. For
+its own address the node sets status bit 0, performs the write or places the
+read data in bytes 1 to 4, and sends the frame on. The node starts sending a
+frame at most 12 ``ring_clk`` cycles after its last byte arrived, and the next
+frame's bytes may arrive meanwhile (the node holds two frames).
+
+Registers
+~~~~~~~~~
+
+======== ================ ======= =================================================
+Address  Name             Access  Contents
+======== ================ ======= =================================================
+``0x0``  ``ID``           read    ``[31:16]`` ``0xAC58``, ``[15:8]`` version,
+                                  ``[7:0]`` ``VQ_LANES``
+``0x1``  ``RING_STATUS``  read,   ``[0]`` core reset seen (sticky, write 1 to clear),
+                          write   ``[1]`` core in reset
+``0x8``  ``CONFIG``       read,   ``[0]`` early termination enable (1 after a core
+                          write   reset)
+``0x9``  ``STATUS``       read    the stream status word
+``0xA``  ``OP_COUNT``     read    requests completed since the core reset, modulo 2^32
+======== ================ ======= =================================================
+
+Registers ``0x0`` and ``0x1`` live in the ring domain. Registers ``0x8`` and
+above live in the core domain and are reached over a request and acknowledge
+handshake with held data. While the core is in reset, an access to them sets
+status bit 1, reads 0 and writes nothing. Other addresses read 0 and ignore
+writes, with status bit 0 set.
+
+Memory BIST
+-----------
+
+The chip's BIST controller raises ``bist_en`` to take the memories. The block
+lets the request in progress and any search finish, starts no new request and
+accepts no PCM, then stops every macro access, switches the macros to their
+BIST port with an idle cycle on each side of the change, and raises
+``bist_ready``. Requests that arrive meanwhile are accepted up to the queue's
+depth and wait. When ``bist_en`` falls, ``bist_ready`` falls on the next edge,
+the macros return to their functional port with the same idle cycles, and
+work resumes. ``bist_ready`` rises at most 1,000 cycles after ``bist_en``
+while an ``MDCT`` runs, and within 20 cycles when the block is idle.
+
+While ``bist_ready`` is high the BIST bus is sampled on every edge. The macro
+that ``bist_sel`` names performs the operation that ``bist_men``, ``bist_wen``
+and ``bist_ren`` give on the next edge. Narrow macros use the low bits of
+``bist_addr``, ``bist_din`` and ``bist_bm``.
+
+=========== =========================== ========== ==========
+``bist_sel`` Macro                      Address    Data bits
+=========== =========================== ========== ==========
+0 to 3      frame-buffer bank 0 to 3    ``[8:0]``  ``[31:0]``
+4 to 7      codebook bank 0 to 3        ``[7:0]``  ``[63:0]``
+8           coefficient memory          ``[7:0]``  ``[31:0]``
+9 to 15     none                        
+=========== =========================== ========== ==========
+
+A read sampled at edge ``k`` appears on ``bist_dout`` after edge ``k + 3`` and
+stays until the next read's data replaces it. Unused data bits read 0.
+Codebook banks beyond ``VQ_LANES`` do not exist.
+
+Frame-buffer bank ``b`` row ``r`` holds the word whose address has bits
+``[10:2]`` equal to ``r`` and whose bank, ``{parity of the address,
+address[0]}``, equals ``b``. Codebook bank ``l`` row ``r`` holds codeword
+``r * VQ_LANES + l``, dimension ``i`` in bits ``[8i+7:8i]``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. ``core_rst_n`` must stay low for at least 16 ``core_clk``
+cycles and 3 ``ring_clk`` cycles, whichever is longer, and ``ring_rst_n`` for
+at least 4 ``ring_clk`` cycles. Either may be asserted at any time, alone or
+together with the other.
+
+A core reset alone:
+
+- discards every accepted request without a result, empties the result, input
+  and output queues, and cuts any packet in flight;
+- holds ``host_req_ready``, ``host_rsp_valid``, ``s_axis_tready`` and
+  ``m_axis_tvalid`` low while it lasts, and for two cycles after its release;
+- leaves the contents of every SRAM undefined, because an access in progress
+  can be cut at any phase. The host reloads the window, twiddles and codebook
+  before it relies on them, and the PCM history starts again at block 0 when
+  the host enables the input;
+- sets ``CONFIG`` to its reset value, disables the PCM input and clears the
+  frame-pending flags;
+- sets the sticky core-reset flag in ``RING_STATUS``. A ring access to a
+  core register during the reset answers not ready.
+
+A ring reset alone:
+
+- holds ``ring_out_valid`` low while it lasts, and drops any frame held in
+  the node;
+- clears the sticky flag;
+- leaves every core register, including ``CONFIG``, as it was. A
+  configuration write that a ring reset cuts either takes effect whole or
+  not at all.
+
+The first transfer after a reset is accepted on the first edge at which the
+ready signal is high again.
+
+Test
+----
+
+``scan_en`` shifts all chains. Chains 0 to 6 are clocked by ``core_clk`` and
+chain 7 by ``ring_clk``. While ``scan_en`` is high no macro is enabled.
+``test_mode`` takes the reset synchronizers out, so ``core_rst_n`` and
+``ring_rst_n`` drive their flops directly. In functional operation both are
+held low.

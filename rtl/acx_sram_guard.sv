@@ -1,0 +1,54 @@
+module acx_sram_guard #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             men,
+  input  logic             bist_en,
+  input  logic             bist_men,
+  input  logic             read,
+  input  logic [WIDTH-1:0] dout,
+  output logic             macro_men,
+  output logic             macro_bist_men,
+  output logic [WIDTH-1:0] rdata
+);
+
+  logic             read_q;
+  logic             bist_en_q;
+  logic             bist_en_qq;
+  logic             access_q;
+
+  // no macro access while scan shifts
+  assign macro_men = men & ~scan_en;
+  assign macro_bist_men = bist_men & ~scan_en;
+
+  // read register beside the macro
+  always_ff @(posedge clk) begin
+    read_q <= read & (macro_men | macro_bist_men);
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= dout;
+    end
+  end
+
+  // the datasheet allows no access one cycle before and after an A_BIST_EN change
+  always_ff @(posedge clk) begin
+    bist_en_q <= bist_en;
+    bist_en_qq <= bist_en_q;
+    access_q <= macro_men | macro_bist_men;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_en !== bist_en_q && bist_en_q !== 1'bx) begin
+      assert (!(macro_men | macro_bist_men) && !access_q)
+        else $error("macro access next to an A_BIST_EN change");
+    end
+    if (bist_en_q !== bist_en_qq && bist_en_qq !== 1'bx) begin
+      assert (!(macro_men | macro_bist_men))
+        else $error("macro access one cycle after an A_BIST_EN change");
+    end
+  end
+
+endmodule
