@@ -1,0 +1,7 @@
+--timescale 1ns/1ps
+rtl/acx_pkg.sv
+rtl/acx_sync.sv
+rtl/acx_reset_sync.sv
+rtl/acx_ring_node.sv
+rtl/acx_core_regs.sv
+tb/unit/ring_tb.sv
