@@ -1,0 +1,85 @@
+module acx_seq_words (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // space is claimed when a read is granted, so every word in flight has an entry
+  input  logic        claim,
+  output logic        space,
+
+  input  logic        push,
+  input  logic [31:0] push_data,
+  input  logic        push_first,
+  input  logic        push_last,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [31:0] out_data,
+  output logic        out_first,
+  output logic        out_last
+);
+
+  localparam int POINTER_BITS = 3;
+  localparam int DEPTH = 1 << POINTER_BITS;
+
+  logic [31:0]             data [DEPTH];
+  logic [DEPTH-1:0]        first;
+  logic [DEPTH-1:0]        last;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   filled;
+  logic [POINTER_BITS:0]   claimed;
+  logic                    pop;
+
+  assign pop = out_valid && out_ready;
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (push) begin
+      data[write_pointer] <= push_data;
+      first[write_pointer] <= push_first;
+      last[write_pointer] <= push_last;
+    end
+  end
+
+  // pointers and counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      filled <= '0;
+      claimed <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        filled <= filled + 1'b1;
+      end else if (pop && !push) begin
+        filled <= filled - 1'b1;
+      end
+      if (claim && !pop) begin
+        claimed <= claimed + 1'b1;
+      end else if (pop && !claim) begin
+        claimed <= claimed - 1'b1;
+      end
+    end
+  end
+
+  assign space = (claimed != (POINTER_BITS + 1)'(DEPTH));
+
+  assign out_valid = (filled != '0);
+  assign out_data = data[read_pointer];
+  assign out_first = first[read_pointer];
+  assign out_last = last[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && (filled == (POINTER_BITS + 1)'(DEPTH)) && !pop))
+        else $error("output word queue overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+rtl/acx_norm.sv
+tb/unit/norm_tb.sv
