@@ -1,0 +1,189 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach name $sram_macros {
+  read_lef $sram_dir/lef/$name.lef
+}
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[$db findMaster sg13g2_inv_1] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc on_grid {value grid {origin 0.0} {direction down}} {
+  set steps [expr {($value - $origin) / $grid}]
+  if {$direction eq "up"} {
+    set steps [expr {ceil($steps - 1e-6)}]
+  } else {
+    set steps [expr {floor($steps + 1e-6)}]
+  }
+  return [expr {$origin + $steps * $grid}]
+}
+
+# cell area after scan replacement, and of each search lane
+set cell_area 0.0
+set macro_area 0.0
+set lane_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {![$master isBlock] && [string match $lane_cells [$inst getName]] &&
+      [regexp {\[(\d+)\\?\]} [$inst getName] - lane]} {
+    if {![dict exists $lane_area $lane]} {
+      dict set lane_area $lane 0.0
+    }
+    dict set lane_area $lane [expr {[dict get $lane_area $lane] + $area}]
+  }
+}
+
+# outline
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [on_grid [expr {sqrt($core_area / $core_aspect)}] $row_height 0.0 up]
+set core_width [on_grid [expr {$core_height * $core_aspect}] $site_width 0.0 up]
+set core_lx $core_margin_x
+set core_ly $core_margin_y
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set die_ux [expr {$core_ux + $core_margin_x}]
+set die_uy [expr {$core_uy + $core_margin_y}]
+puts [format "floorplan: cells %.0f um2 after scan replacement, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, %.0f um2, utilization %.1f%%" $core_width $core_height \
+  [expr {$core_width * $core_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site CoreSite
+set core [$block getCoreArea]
+if {[$core xMin] != round($core_lx * $dbu) || [$core yMin] != round($core_ly * $dbu)} {
+  error "core starts at [$core xMin] [$core yMin], not on the requested corner"
+}
+
+# routing tracks on the cells' pin grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# macros by unit
+set codebook [unit_macros $codebook_unit]
+set frame_buffer [unit_macros $frame_buffer_unit]
+set coefficient [unit_macros $coefficient_unit]
+if {[llength $codebook] != 4 || [llength $frame_buffer] != 4 || [llength $coefficient] != 1} {
+  error "floorplan expects 4 codebook, 4 frame-buffer and 1 coefficient macros, found\
+    [llength $codebook], [llength $frame_buffer] and [llength $coefficient]"
+}
+lassign [master_size [lindex $codebook 0]] codebook_width codebook_height
+lassign [master_size [lindex $frame_buffer 0]] frame_width frame_height
+lassign [master_size [lindex $coefficient 0]] coefficient_width coefficient_height
+
+# lane gaps
+# Each gap holds the lanes of its two banks at lane_density, clear of the macro halos.
+if {[dict size $lane_area] != 4} {
+  error "found cells of [dict size $lane_area] lanes matching $lane_cells, not 4"
+}
+set lane_gaps {}
+foreach {first second} {0 1 2 3} {
+  set pair_area [expr {[dict get $lane_area $first] + [dict get $lane_area $second]}]
+  set needed [expr {$pair_area / ($codebook_width * $lane_density) + 2 * $macro_halo}]
+  lappend lane_gaps [expr {max($lane_gap_min, $needed)}]
+  puts [format "floorplan: lanes %d and %d, %.0f um2, need a gap of %.2f um" $first $second $pair_area $needed]
+}
+
+# west column: two facing pairs, pins toward their lane gap
+set column_lx [on_grid [expr {$core_lx + $edge_standoff}] $site_width $core_lx up]
+set column_ux [expr {$column_lx + $codebook_width}]
+set coefficient_y [on_grid [expr {$core_uy - $edge_standoff - $coefficient_height}] $row_height $core_ly]
+set coefficient_x [on_grid [expr {$column_ux + $coefficient_overhang - $coefficient_width}] $site_width $core_lx]
+set bank0_y [on_grid [expr {$core_ly + $edge_standoff}] $row_height $core_ly up]
+set bank1_y [on_grid [expr {$bank0_y + $codebook_height + [lindex $lane_gaps 0]}] $row_height $core_ly up]
+set bank3_y [on_grid [expr {$coefficient_y - $coefficient_channel - $codebook_height}] $row_height $core_ly]
+set bank2_y [on_grid [expr {$bank3_y - [lindex $lane_gaps 1] - $codebook_height}] $row_height $core_ly]
+set central_band [expr {$bank2_y - $bank1_y - $codebook_height}]
+
+# east: frame-buffer banks north and south of the datapath
+set frame1_x [on_grid [expr {$core_ux - $frame_width}] $site_width $core_lx]
+set frame0_x [on_grid [expr {$frame1_x - $frame_buffer_channel - $frame_width}] $site_width $core_lx]
+set frame_north_y [on_grid [expr {$core_uy - $edge_standoff - $frame_height}] $row_height $core_ly]
+set frame_south_y [on_grid [expr {$core_ly + $south_strip}] $row_height $core_ly up]
+set centre_width [expr {$frame0_x - max($column_ux, $coefficient_x + $coefficient_width)}]
+set datapath_height [expr {$frame_north_y - $frame_south_y - $frame_height}]
+
+puts [format "floorplan: lane gaps %.2f and %.2f um, central band %.2f um, centre %.2f um, datapath %.2f um" \
+  [expr {$bank1_y - $bank0_y - $codebook_height}] [expr {$bank3_y - $bank2_y - $codebook_height}] \
+  $central_band $centre_width $datapath_height]
+if {$central_band < $central_band_min} {
+  error "central band of [format %.2f $central_band] um is under $central_band_min um"
+}
+foreach {name value} [list centre $centre_width datapath $datapath_height] {
+  if {$value < $macro_channel} {
+    error "$name channel of [format %.2f $value] um is under $macro_channel um"
+  }
+}
+
+set placements [list \
+  [lindex $codebook 0] $column_lx $bank0_y MX \
+  [lindex $codebook 1] $column_lx $bank1_y R0 \
+  [lindex $codebook 2] $column_lx $bank2_y MX \
+  [lindex $codebook 3] $column_lx $bank3_y R0 \
+  [lindex $coefficient 0] $coefficient_x $coefficient_y R0 \
+  [lindex $frame_buffer 0] $frame0_x $frame_north_y R0 \
+  [lindex $frame_buffer 1] $frame1_x $frame_north_y R0 \
+  [lindex $frame_buffer 2] $frame0_x $frame_south_y MX \
+  [lindex $frame_buffer 3] $frame1_x $frame_south_y MX]
+foreach {inst x y orient} $placements {
+  set lx [expr {round($x * $dbu)}]
+  set ly [expr {round($y * $dbu)}]
+  $inst setOrient $orient
+  $inst setLocation $lx $ly
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  if {[$box xMin] != $lx || [$box yMin] != $ly} {
+    error "[$inst getName] landed at [$box xMin] [$box yMin], not $lx $ly"
+  }
+  puts [format "floorplan: %-40s %-32s %9.2f %9.2f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+# lane fences
+# Each lane gap is a region that its two lanes and the read registers of their banks must stay in, since
+# the placer otherwise draws them into the central band after the logic that they share. Other cells may
+# still use what the lanes leave.
+foreach {first second} {0 1 2 3} {
+  set low_box [macro_box [lindex $codebook $first]]
+  set high_box [macro_box [lindex $codebook $second]]
+  set region [odb::dbRegion_create $block "lane_gap_${first}_${second}"]
+  $region setRegionType SUGGESTED
+  odb::dbBox_create $region [expr {round([lindex $low_box 0] * $dbu)}] \
+    [expr {round(([lindex $low_box 3] + $macro_halo) * $dbu)}] [expr {round([lindex $low_box 2] * $dbu)}] \
+    [expr {round(([lindex $high_box 1] - $macro_halo) * $dbu)}]
+  set group [odb::dbGroup_create $region "lanes_${first}_${second}"]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match $lane_cells [$inst getName]] &&
+        [regexp {\[(\d+)\\?\]} [$inst getName] - lane] && $lane in [list $first $second]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: region lane_gap_${first}_${second} holds $members cells"
+}
+
+# keep-outs
+# Row pieces shorter than row_min_width beside a macro are removed, since the placer strands cells there.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+stage_output $design

@@ -1,0 +1,59 @@
+set design acx
+
+# floorplan
+set core_utilization 0.52
+set utilization_max 0.60
+set core_aspect 1.5
+# Each margin is a whole number of sites or rows and of track pitches, so rows and tracks start on the
+# die corner.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set edge_standoff 40.0
+set macro_channel 40.0
+set macro_halo 10.0
+set row_min_width 14.0
+# The lane gaps are sized from the lane area of the netlist, at no less than the planning figure.
+set lane_gap_min 115.0
+set lane_density 0.6
+set lane_cells {u_vq.g_lane*}
+set codebook_unit u_vq
+set frame_buffer_unit u_fbuf
+set coefficient_unit u_coefmem
+set coefficient_overhang 150.0
+set coefficient_channel 100.0
+set central_band_min 150.0
+set frame_buffer_channel 60.0
+set south_strip 150.0
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_corner 60.0
+set test_pin_span 200.0
+
+# power grid
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 100.8
+set top_strap_offset 25.2
+set macro_strap_width 2.0
+set macro_strap_pitch 15.12
+set macro_strap_offset 3.0
+set chip_strap_pitch 100.8
+set chip_strap_offset 50.4
+
+# scan
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains 8
+set scan_core_chains 7
+set scan_balance 0.10
+set scan_band 20.0
+
+# placement
+set place_density 0.70
+set route_layers Metal2-Metal5

@@ -1,0 +1,585 @@
+#!/usr/bin/env python3
+"""Holds a placed layout to the floorplan and scan targets of the flow settings."""
+
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PIN_SIDES = [
+    ("west", ["host_req_*", "host_rsp_*"]),
+    ("south", ["s_axis_*", "m_axis_*", "core_clk", "core_rst_n"]),
+    ("north", ["ring_*", "bist_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
+]
+CORNER_PINS = ["core_clk", "core_rst_n"]
+TEST_PINS = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+THROUGH_PINS = ["CLK", "A"]
+
+
+class Results:
+    def __init__(self):
+        self.failed = []
+
+    def rule(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed.append(name)
+
+
+def read_settings(files):
+    script = "".join(f"source {{{Path(f).resolve()}}}\n" for f in files)
+    script += f"source {{{ROOT / 'flow' / 'kit.tcl'}}}\n"
+    script += "foreach name [lsort [info globals]] {\n"
+    script += "  if {[array exists ::$name] || $name in {env argv argv0 argc tcl_interactive}} continue\n"
+    script += "  puts \"$name\\t[string map {\\n { }} [set ::$name]]\"\n"
+    script += "}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
+    if result.returncode != 0:
+        raise RuntimeError(f"settings could not be read: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+def tcl_list(text):
+    return [word.strip("{}") for word in re.findall(r"\{[^}]*\}|\S+", text)]
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        layer = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+            elif words[0] == "CLASS" and pin is None:
+                masters[name]["class"] = words[1]
+            elif words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL", "rects": []}
+            elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif pin is not None and words[0] == "DIRECTION":
+                masters[name]["pins"][pin]["direction"] = words[1]
+            elif pin is not None and words[0] == "USE":
+                masters[name]["pins"][pin]["use"] = words[1]
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "RECT":
+                masters[name]["pins"][pin]["rects"].append((layer, *map(float, words[1:5])))
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def statements(tokens, start, end_word):
+    """Yields the statements of a DEF section as token lists, up to END end_word."""
+    i = start
+    current = []
+    while i < len(tokens):
+        token = tokens[i]
+        if token == "END" and i + 1 < len(tokens) and tokens[i + 1] == end_word and not current:
+            return
+        if token == ";":
+            if current:
+                yield current
+            current = []
+        else:
+            current.append(token)
+        i += 1
+    raise ValueError(f"DEF section {end_word} has no end")
+
+
+def read_def(path):
+    tokens = Path(path).read_text().split()
+    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "signal_layers": set()}
+    index = {}
+    for i, token in enumerate(tokens):
+        if token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and tokens[i - 1] != "END" and token not in index:
+            index[token] = i + 3
+        if token == "UNITS" and "units" not in layout:
+            layout["units"] = float(tokens[i + 3])
+        if token == "DIEAREA" and "die" not in layout:
+            layout["die"] = tuple(float(tokens[i + k]) for k in (2, 3, 6, 7))
+    units = layout["units"]
+    layout["die"] = tuple(value / units for value in layout["die"])
+
+    for statement in statements(tokens, index["COMPONENTS"], "COMPONENTS"):
+        name, master = statement[1], statement[2]
+        entry = {"master": master, "status": None, "x": None, "y": None, "orient": None}
+        for k, word in enumerate(statement):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                entry.update(status=word, x=float(statement[k + 2]) / units, y=float(statement[k + 3]) / units,
+                             orient=statement[k + 5])
+        layout["components"][unescape(name)] = entry
+
+    for statement in statements(tokens, index["PINS"], "PINS"):
+        name = statement[1]
+        entry = {"layers": [], "x": None, "y": None, "special": "SPECIAL" in statement, "direction": ""}
+        for k, word in enumerate(statement):
+            if word == "LAYER":
+                entry["layers"].append(statement[k + 1])
+            elif word in ("PLACED", "FIXED", "COVER"):
+                entry["x"] = float(statement[k + 2]) / units
+                entry["y"] = float(statement[k + 3]) / units
+            elif word == "DIRECTION":
+                entry["direction"] = statement[k + 1]
+        if not entry["special"]:
+            layout["pins"][name] = entry
+
+    for statement in statements(tokens, index["NETS"], "NETS"):
+        name = unescape(statement[1])
+        connections = []
+        k = 2
+        while k < len(statement) and statement[k] == "(":
+            connections.append((unescape(statement[k + 1]), statement[k + 2]))
+            k += 4
+        for j in range(k, len(statement)):
+            if statement[j] in ("ROUTED", "FIXED", "COVER", "NEW") and j + 1 < len(statement):
+                layout["signal_layers"].add(statement[j + 1])
+        layout["nets"][name] = connections
+
+    if "SPECIALNETS" in index:
+        for statement in statements(tokens, index["SPECIALNETS"], "SPECIALNETS"):
+            for j, word in enumerate(statement):
+                if word in ("ROUTED", "FIXED", "COVER", "NEW") and j + 1 < len(statement):
+                    layout["special_layers"].add(statement[j + 1])
+    return layout
+
+
+def placed_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_edge(component, masters):
+    """Edge of a placed macro on which its signal pins lie, or None when they spread over several."""
+    master = masters[component["master"]]
+    width, height = master["size"]
+    edges = set()
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for _, x1, y1, x2, y2 in pin["rects"]:
+            distances = {"south": y1, "north": height - y2, "west": x1, "east": width - x2}
+            edges.add(min(distances, key=distances.get))
+    if len(edges) != 1:
+        return None
+    edge = edges.pop()
+    flips = {
+        "N": {}, "FS": {"south": "north", "north": "south"}, "FN": {"west": "east", "east": "west"},
+        "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+    }
+    if component["orient"] not in flips:
+        return None
+    return flips[component["orient"]].get(edge, edge)
+
+
+def separation(a, b):
+    dx = max(b[0] - a[2], a[0] - b[2], 0.0)
+    dy = max(b[1] - a[3], a[1] - b[3], 0.0)
+    return max(dx, dy)
+
+
+def index_of(name):
+    numbers = re.findall(r"\[(\d+)\]", name)
+    return int(numbers[0]) if numbers else -1
+
+
+class Netlist:
+    """Drivers and loads of the placed netlist, by the LEF pin directions."""
+
+    def __init__(self, layout, masters):
+        self.layout = layout
+        self.masters = masters
+        self.driver = {}
+        self.loads = {}
+        self.pin_net = {}
+        for net, connections in layout["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    direction = layout["pins"].get(pin, {}).get("direction", "")
+                    if direction == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                    else:
+                        self.loads.setdefault(net, []).append(("PIN", pin))
+                    continue
+                self.pin_net[(inst, pin)] = net
+                master = masters.get(layout["components"].get(inst, {}).get("master"))
+                direction = master["pins"].get(pin, {}).get("direction") if master else None
+                if direction == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                elif direction == "INPUT":
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    def source(self, net, stop):
+        """Driver of a net seen through buffers, inverters and clock gates; stop() ends the walk at a cell."""
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN" or stop(driver[0]):
+                return driver
+            for pin in THROUGH_PINS:
+                if (driver[0], pin) in self.pin_net:
+                    net = self.pin_net[(driver[0], pin)]
+                    break
+            else:
+                return driver
+        return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the starting utilization; "
+                        "default build/acx/floorplan/acx.def beside the placed stage")
+    parser.add_argument("--chains", help="chain order; default chains.txt beside the placed DEF")
+    parser.add_argument("--settings", action="append", help="flow settings, later files override; "
+                        "default flow/settings.tcl")
+    args = parser.parse_args()
+
+    results = Results()
+    settings = read_settings(args.settings or [ROOT / "flow" / "settings.tcl"])
+    number = lambda name: float(settings[name])
+    lef_files = [settings["cell_lef"]] + [f"{settings['sram_dir']}/lef/{name}.lef"
+                                           for name in tcl_list(settings["sram_macros"])]
+    masters = read_lef(lef_files)
+    layout = read_def(args.def_file)
+    components = layout["components"]
+    missing = sorted({c["master"] for c in components.values()} - set(masters))
+    if missing:
+        results.rule("masters", False, f"no LEF for {', '.join(missing)}")
+        return 1
+
+    margin_x, margin_y = number("core_margin_x"), number("core_margin_y")
+    die = layout["die"]
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    core_area = core_width * core_height
+    is_macro = lambda c: masters[c["master"]]["class"] == "BLOCK"
+    macros = {name: c for name, c in components.items() if is_macro(c)}
+    cells = {name: c for name, c in components.items() if not is_macro(c)}
+
+    # outline and utilization
+    aspect = core_width / core_height
+    results.rule("aspect", abs(aspect - number("core_aspect")) <= 0.01,
+                 f"core {core_width:.2f} x {core_height:.2f} um, width over height {aspect:.3f}")
+    macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in macros.values())
+    cell_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in cells.values())
+    floorplan_def = args.floorplan_def or Path(args.def_file).resolve().parent.parent / "floorplan" / "acx.def"
+    twins = dict(zip(tcl_list(settings["scan_twins"])[0::2], tcl_list(settings["scan_twins"])[1::2]))
+    start = None
+    if Path(floorplan_def).is_file():
+        start = read_def(floorplan_def)
+        start_masters = [masters[twins.get(c["master"], c["master"])] for c in start["components"].values()]
+        start_area = sum(m["size"][0] * m["size"][1] for m in start_masters)
+        start_util = start_area / core_area
+        results.rule("utilization_start", abs(start_util - number("core_utilization")) <= 0.01,
+                     f"{100 * start_util:.1f}% at the floorplan after scan replacement, target {100 * number('core_utilization'):.0f}%")
+    else:
+        results.rule("utilization_start", False, f"floorplan DEF {floorplan_def} not found")
+    placed_util = (cell_area + macro_area) / core_area
+    results.rule("utilization_placed", placed_util <= number("utilization_max"),
+                 f"{100 * placed_util:.1f}% placed, at most {100 * number('utilization_max'):.0f}%")
+
+    # macros
+    boxes = {}
+    problems = []
+    for name, c in sorted(macros.items()):
+        if c["status"] not in ("FIXED", "FIRM", "PLACED"):
+            problems.append(f"{name} unplaced")
+            continue
+        box = placed_box(c, masters)
+        boxes[name] = box
+        if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+            problems.append(f"{name} outside the core")
+        if any(abs(v * 200 - round(v * 200)) > 1e-6 for v in box[:2]):
+            problems.append(f"{name} off the manufacturing grid")
+    names = sorted(boxes)
+    for i, a in enumerate(names):
+        for b in names[i + 1:]:
+            ba, bb = boxes[a], boxes[b]
+            if ba[0] < bb[2] and bb[0] < ba[2] and ba[1] < bb[3] and bb[1] < ba[3]:
+                problems.append(f"{a} overlaps {b}")
+    results.rule("macros_legal", not problems and len(boxes) > 0,
+                 "; ".join(problems) if problems else f"{len(boxes)} macros inside the core, none overlapping")
+
+    # channels between macros and standoff from pin edges
+    channel = number("macro_channel")
+    narrow = []
+    for i, a in enumerate(names):
+        for b in names[i + 1:]:
+            gap = separation(boxes[a], boxes[b])
+            if gap < channel - 1e-6:
+                narrow.append(f"{a} to {b} {gap:.2f} um")
+    results.rule("channels", not narrow, "; ".join(narrow) if narrow else f"every macro channel at least {channel} um")
+
+    pin_edges = set()
+    for pin in layout["pins"].values():
+        if pin["x"] is None:
+            continue
+        distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1],
+                     "north": die[3] - pin["y"]}
+        pin_edges.add(min(distances, key=distances.get))
+    standoff = number("edge_standoff")
+    close = []
+    for name, box in boxes.items():
+        distances = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1],
+                     "north": core[3] - box[3]}
+        for edge in pin_edges:
+            if distances[edge] < standoff - 1e-6:
+                close.append(f"{name} {distances[edge]:.2f} um from the {edge} edge")
+    results.rule("standoff", not close, "; ".join(close) if close else
+                 f"macros at least {standoff} um from the {', '.join(sorted(pin_edges))} edges")
+
+    # keep-outs
+    halo = number("macro_halo")
+    intruders = []
+    for name, c in cells.items():
+        if c["status"] is None:
+            intruders.append(f"{name} unplaced")
+            continue
+        box = placed_box(c, masters)
+        for macro, mbox in boxes.items():
+            if (box[0] < mbox[2] + halo and mbox[0] - halo < box[2] and box[1] < mbox[3] + halo
+                    and mbox[1] - halo < box[3]):
+                intruders.append(f"{name} in the keep-out of {macro}")
+    results.rule("keepouts", not intruders, f"{len(intruders)} cells, such as {intruders[0]}" if intruders else
+                 f"no cell within {halo} um of a macro")
+
+    # macro roles, orientation and gaps
+    def unit(prefix):
+        found = [name for name in boxes if name.startswith(prefix + ".")]
+        return sorted(found, key=index_of)
+
+    codebook = unit(settings["codebook_unit"])
+    frame = unit(settings["frame_buffer_unit"])
+    coefficient = unit(settings["coefficient_unit"])
+    if len(codebook) != 4 or len(frame) != 4 or len(coefficient) != 1:
+        results.rule("macro_roles", False, f"found {len(codebook)} codebook, {len(frame)} frame-buffer and "
+                     f"{len(coefficient)} coefficient macros, not 4, 4 and 1")
+    else:
+        column = sorted(codebook, key=lambda name: boxes[name][1])
+        north = sorted(frame, key=lambda name: boxes[name][1])[2:]
+        south = sorted(frame, key=lambda name: boxes[name][1])[:2]
+        wanted = {column[0]: "north", column[1]: "south", column[2]: "north", column[3]: "south",
+                  coefficient[0]: "south"}
+        wanted.update({name: "south" for name in north})
+        wanted.update({name: "north" for name in south})
+        wrong = [f"{name} pins {pin_edge(macros[name], masters)}, not {edge}" for name, edge in wanted.items()
+                 if pin_edge(macros[name], masters) != edge]
+        results.rule("orientation", not wrong, "; ".join(wrong) if wrong else
+                     "codebook pairs face their lane gaps, frame-buffer banks face the datapath, "
+                     "coefficient memory faces south")
+
+        lane_pattern = settings["lane_cells"]
+        lane_area = {}
+        lane_source = start["components"] if start else cells
+        for name, c in lane_source.items():
+            if fnmatch.fnmatchcase(name, lane_pattern) and masters[c["master"]]["class"] != "BLOCK":
+                width, height = masters[twins.get(c["master"], c["master"])]["size"]
+                lane_area[index_of(name)] = lane_area.get(index_of(name), 0.0) + width * height
+        if not lane_area:
+            results.rule("lane_gaps", False, f"no cell matches {lane_pattern}, so the lane area is unknown")
+        else:
+            density = number("lane_density")
+            messages = []
+            ok = True
+            for low, high in ((column[0], column[1]), (column[2], column[3])):
+                gap = boxes[high][1] - boxes[low][3]
+                length = boxes[low][2] - boxes[low][0]
+                area = lane_area.get(index_of(low), 0.0) + lane_area.get(index_of(high), 0.0)
+                needed = max(area / (length * density) + 2 * halo, number("lane_gap_min"))
+                ok &= gap >= needed - 1e-6
+                messages.append(f"{gap:.2f} um for {area:.0f} um2 of lanes (needs {needed:.2f})")
+            results.rule("lane_gaps", ok, f"{'; '.join(messages)}, at {100 * density:.0f}% density and at least "
+                         f"{number('lane_gap_min')} um")
+
+        column_east = max(boxes[name][2] for name in codebook)
+        cbox = boxes[coefficient[0]]
+        above = cbox[0] < column_east < cbox[2] and cbox[1] > max(boxes[name][3] for name in codebook)
+        results.rule("coefficient_place", above, "coefficient memory " + ("is" if above else "is not") +
+                     " above the east end of the codebook column")
+
+    # pin sides
+    side_of = {}
+    unplaced = []
+    for name, pin in layout["pins"].items():
+        if pin["x"] is None:
+            unplaced.append(name)
+            continue
+        distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1],
+                     "north": die[3] - pin["y"]}
+        side_of[name] = min(distances, key=distances.get)
+    wrong = list(unplaced)
+    for name, side in side_of.items():
+        expected = [edge for edge, patterns in PIN_SIDES if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        if not expected:
+            wrong.append(f"{name} has no side in the plan")
+        elif side != expected[0]:
+            wrong.append(f"{name} on the {side} edge, not {expected[0]}")
+    corner = number("pin_corner")
+    for name in CORNER_PINS:
+        if name in layout["pins"] and layout["pins"][name]["x"] is not None and \
+                die[2] - layout["pins"][name]["x"] > corner + margin_x:
+            wrong.append(f"{name} is more than {corner} um from the south-east corner")
+    bist_x = [p["x"] for n, p in layout["pins"].items() if fnmatch.fnmatchcase(n, "bist_*") and p["x"] is not None]
+    test_x = [p["x"] for n, p in layout["pins"].items()
+              if any(fnmatch.fnmatchcase(n, t) for t in TEST_PINS) and p["x"] is not None]
+    if not bist_x or not test_x or min(test_x) < max(bist_x):
+        wrong.append("test pins are not east of the BIST pins")
+    results.rule("pin_sides", not wrong, f"{len(wrong)} faults, such as {'; '.join(wrong[:5])}" if wrong else
+                 f"{len(side_of)} pins on their planned edges")
+
+    # routing layers
+    bad_layers = set()
+    for pin in layout["pins"].values():
+        bad_layers |= set(pin["layers"]) - set(SIGNAL_LAYERS)
+    bad_layers |= layout["signal_layers"] - set(SIGNAL_LAYERS)
+    low, _, high = settings["route_layers"].partition("-")
+    if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+        bad_layers.add(settings["route_layers"])
+    supply_top = "TopMetal2" in layout["special_layers"]
+    results.rule("layers", not bad_layers and not supply_top,
+                 f"signals on {', '.join(sorted(bad_layers))}" if bad_layers else
+                 "supply wires on TopMetal2" if supply_top else
+                 f"signals on {settings['route_layers']}, nothing on TopMetal2")
+
+    # scan chains
+    chains_file = Path(args.chains) if args.chains else Path(args.def_file).resolve().parent / "chains.txt"
+    if not chains_file.is_file():
+        results.rule("scan_chains", False, f"chain order {chains_file} not found")
+    else:
+        check_chains(results, chains_file, layout, masters, settings)
+
+    print(f"{len(results.failed)} rules failed" if results.failed else "all floorplan rules pass")
+    return 1 if results.failed else 0
+
+
+def check_chains(results, chains_file, layout, masters, settings):
+    netlist = Netlist(layout, masters)
+    components = layout["components"]
+    scan_masters = tcl_list(settings["scan_twins"])[1::2]
+    flops = {name for name, c in components.items() if c["master"] in scan_masters}
+    plain = [name for name, c in components.items() if c["master"] in tcl_list(settings["scan_twins"])[0::2]]
+
+    chains = []
+    for line in chains_file.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain":
+            fields = dict(zip(words[::2], words[1::2]))
+            chains.append({"index": int(fields["chain"]), "clock": fields["clock"], "in": fields["in"],
+                           "out": fields["out"], "flops": []})
+        elif chains:
+            chains[-1]["flops"].append(unescape(words[0]))
+        else:
+            results.rule("scan_chains", False, f"{chains_file} starts with '{line}'")
+            return
+
+    is_flop = lambda inst: inst in flops
+    clock_of = {}
+    for name in flops:
+        net = netlist.pin_net.get((name, "CLK"))
+        source = netlist.source(net, is_flop) if net else None
+        clock_of[name] = source[1] if source and source[0] == "PIN" else None
+
+    faults = []
+    if len(chains) != int(settings["scan_chains"]):
+        faults.append(f"{len(chains)} chains, not {settings['scan_chains']}")
+    seen = {}
+    for chain in chains:
+        for name in chain["flops"]:
+            if name in seen:
+                faults.append(f"{name} is in chains {seen[name]} and {chain['index']}")
+            seen[name] = chain["index"]
+    left_out = flops - set(seen)
+    if left_out:
+        faults.append(f"{len(left_out)} scan flops in no chain, such as {sorted(left_out)[0]}")
+    if plain:
+        faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+
+    # each link from the scan input through every flop to the scan output
+    scan_enable = [inst for inst, pin in netlist.loads.get("scan_en", [])]
+    for chain in chains:
+        members = chain["flops"]
+        clocks = {clock_of.get(name) for name in members}
+        if clocks != {chain["clock"]}:
+            faults.append(f"chain {chain['index']} has clocks {sorted(map(str, clocks))}, not {chain['clock']}")
+        previous = ("PIN", chain["in"])
+        for name in members:
+            if name not in components:
+                faults.append(f"chain {chain['index']} names {name}, which the layout lacks")
+                break
+            net = netlist.pin_net.get((name, "SCD"))
+            source = netlist.source(net, is_flop) if net else None
+            if source is None or (source[0], source[1] if source[0] == "PIN" else "") != \
+                    (previous[0], previous[1] if previous[0] == "PIN" else "") or \
+                    (source[0] != "PIN" and source[1] != "Q"):
+                faults.append(f"chain {chain['index']}: SCD of {name} is not driven by {previous[0]}")
+                break
+            enable = netlist.pin_net.get((name, "SCE"))
+            enable_source = netlist.source(enable, is_flop) if enable else None
+            if enable_source != ("PIN", "scan_en"):
+                faults.append(f"chain {chain['index']}: SCE of {name} is not on scan_en")
+                break
+            previous = (name, "Q")
+        out_net = next((net for net, loads in netlist.loads.items() if ("PIN", chain["out"]) in loads), None)
+        out_source = netlist.source(out_net, is_flop) if out_net else None
+        if members and out_source != (members[-1], "Q"):
+            faults.append(f"chain {chain['index']}: {chain['out']} is not driven by the last flop")
+        if members and is_first_stage(members[-1], netlist, clock_of, is_flop):
+            faults.append(f"chain {chain['index']} ends on the synchronizer first stage {members[-1]}")
+
+    core_lengths = [len(c["flops"]) for c in chains if c["clock"] == "core_clk"]
+    ring_lengths = [len(c["flops"]) for c in chains if c["clock"] == "ring_clk"]
+    if len(core_lengths) != int(settings["scan_core_chains"]) or len(ring_lengths) != 1:
+        faults.append(f"{len(core_lengths)} core_clk and {len(ring_lengths)} ring_clk chains")
+    for lengths in (core_lengths, ring_lengths):
+        if lengths and (max(lengths) - min(lengths)) > float(settings["scan_balance"]) * max(lengths):
+            faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by over "
+                          f"{100 * float(settings['scan_balance']):.0f}%")
+    lengths = ", ".join(f"{c['index']}:{c['clock']}:{len(c['flops'])}" for c in chains)
+    results.rule("scan_chains", not faults, "; ".join(faults[:5]) if faults else f"chains {lengths}")
+
+
+def is_first_stage(name, netlist, clock_of, is_flop):
+    q_net = netlist.pin_net.get((name, "Q"))
+    if q_net is None:
+        return False
+    loads = [load for load in netlist.loads.get(q_net, []) if load[1] != "SCD"]
+    if len(loads) != 1 or loads[0][1] != "D" or clock_of.get(loads[0][0]) != clock_of.get(name):
+        return False
+    d_net = netlist.pin_net.get((name, "D"))
+    source = netlist.source(d_net, is_flop) if d_net else None
+    if source is None or source[0] == "PIN":
+        return False
+    master = netlist.layout["components"][source[0]]["master"]
+    return master.startswith("sg13g2_tie") or (is_flop(source[0]) and clock_of.get(source[0]) != clock_of.get(name))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
