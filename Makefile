@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+TOP := acx
+BUILD := build/$(TOP)
+THREADS ?= 4
+
+MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CLOCKS := core_clk ring_clk
+RESETS := core_rst_n ring_rst_n
+
+# sources, in the order of rtl/acx.f where it exists
+RTL_FILES := $(if $(wildcard rtl/acx.f),$(shell sed -e 's/\#.*//' rtl/acx.f),rtl/acx_pkg.sv $(filter-out rtl/acx_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FUNC_SDC := constraints/func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.cfg flow/*.mk))
+
+# what the layout scripts read, beside IN_DB and OUT_DIR of each step
+export NETLIST := $(BUILD)/synth/$(TOP).v
+export SDC := constraints/flow.sdc
+export THREADS
+
+# layout steps of each stage, flow/STEP.tcl in this order
+FLOORPLAN_STEPS := floorplan pins scan_replace pdn
+PLACE_STEPS := place
+CTS_STEPS := cts
+ROUTE_STEPS := route
+FINAL_STEPS := finish
+
+# a stage is redone when the content of its inputs changes, and its stamp is named by a hash of the upstream
+# stamp and of the files that it reads.
+stamp = $(BUILD)/$(1)/stamp.$(shell (echo '$(2)'; cat $(3) /dev/null) | sha256sum | cut -c1-16)
+SYNTH_STAMP := $(call stamp,synth,,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/unit_cells.tcl)
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(SYNTH_STAMP),$(FLOW_FILES) tools/tools.mk tools/layout_step.tcl)
+PLACE_STAMP := $(call stamp,place,$(FLOORPLAN_STAMP))
+CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP))
+ROUTE_STAMP := $(call stamp,route,$(CTS_STAMP))
+FINAL_STAMP := $(call stamp,final,$(ROUTE_STAMP))
+
+# ci proves the placed netlist, and make signoff the final one
+EQCHECK_STAGE ?= place
+EQCHECK_NETLIST := $(BUILD)/$(EQCHECK_STAGE)/$(TOP).v
+EQCHECK_NETLIST_STAMP := $($(shell echo $(EQCHECK_STAGE) | tr a-z A-Z)_STAMP)
+EQCHECK_STAMP := $(call stamp,eqcheck-$(EQCHECK_STAGE),$(EQCHECK_NETLIST_STAMP),$(RTL_FILES) tools/eqcheck_job.tcl tools/strip_ports.tcl)
+
+UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
+CI_STEPS := bench unit synth place eqcheck early check
+
+.PHONY: synth floorplan place cts route gds eqcheck early bench unit check reset-x ci signoff FORCE
+FORCE:
+
+include tools/tools.mk
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOORPLAN_STAMP)
+place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+gds: $(FINAL_STAMP)
+eqcheck: $(EQCHECK_STAMP)
+
+# constraints and taps of the placed layout
+early: place
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def
+
+bench:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(TOP).bench
+
+# every unit testbench must pass and end with BENCH PASS
+unit: $(UNIT_BENCHES:%=$(BUILD)/unit/%.log)
+	@test -n "$(UNIT_BENCHES)" || { echo "no unit testbench in tb/unit"; false; }
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	    log=$(BUILD)/unit/$$bench.log; \
+	    if [ "$$(cat $$log.status)" = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "PASS $$bench"; \
+	    else \
+	        echo "FAIL $$bench (exit $$(cat $$log.status))"; tail -n 5 $$log $(BUILD)/unit/$$bench.messages; failed=1; \
+	    fi; \
+	done; \
+	test $$failed = 0
+
+# project checks: floorplan and scan of the placed layout, released SRAMs only, no unknown control output
+# after reset
+check: place
+	@failed=0; \
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def || failed=1; \
+	python3 scripts/check_sram_release.py $(NETLIST) $(BUILD)/place/$(TOP).v $(BUILD)/place/$(TOP).def || failed=1; \
+	$(MAKE) --no-print-directory reset-x || failed=1; \
+	test $$failed = 0
+
+signoff: gds
+	$(MAKE) eqcheck EQCHECK_STAGE=final
+	python3 scripts/check_sram_release.py $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# each step runs on its own, so one failure does not hide the others
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	        echo "PASS $$step ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step ($$((SECONDS - start)) s)"; tail -n 30 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
