@@ -19,6 +19,13 @@ module acx_reset_sync (
   end
 
   // the reset pin drives the flops directly in test mode
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // A library mux keeps the bypass one cell, so synthesis cannot build it of
+  // gates that glitch when the select and an arm change together.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n_in),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule

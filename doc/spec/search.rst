@@ -238,5 +238,5 @@ drift       one lane abandons nearly every codeword of the first search and
 
 The testbench also reads back codewords through ``CB_READ`` and checks the
 read latency, holds the memories during a search, and writes and reads one
-row over the BIST bus. Its file list is ``tb/unit/vq.f`` and its top
+row over the BIST bus. Its file list is ``tb/unit/vq_tb.f`` and its top
 ``vq_tb``.
