@@ -126,9 +126,10 @@ Code       Name             Operands                                       Resul
 ``0x16``   ``STATUS``       none                                           stream status                     8
 ========== ================ ============================================== ================================= ===========
 
-Operand bits that the table does not name are ignored. The latency of a
-request that needs the frame buffer or the coefficient memory grows while the
-PCM input holds the memory, by at most 16 cycles. ``SEND_FB`` and
+Operand bits that the table does not name are ignored. While PCM arrives,
+each frame-buffer or coefficient-memory access of a request can wait one cycle
+for the PCM input, so a ``SEND_FB`` of ``n`` words can take up to ``n / 2``
+cycles longer. ``SEND_FB`` and
 ``SEND_WORD`` complete when their words are in the output queue, so their
 latency also grows while ``m_axis_tready`` is low and the queue is full.
 

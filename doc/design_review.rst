@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, with cases
+worked through using the kit's Liberty and LEF figures. A second reading of the
+plan added cases S1 to S3. Each row gives the failing case, its severity, the
+fix taken into the specification, and the test or run in this repository that
+covers it. A row whose test does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - FFT stage 0 to stage 1 bank conflict. A stage-1 read pair shares address
+       bit 0 and takes both banks of that bit, while each stage-0 write pair
+       takes one bank of each, so every overlapping cycle conflicts.
+     - serious
+     - stage 1 starts only when stage 0's last write is issued (drain of
+       ``D`` = 7 cycles in the budget)
+     - bank assertion in ``acx_fbuf``, on in ``tb/unit/xform_agu_tb.sv``
+       through a whole MDCT and in every top testbench run
+   * - R2
+     - Overlapped searches mix candidates when lanes drift apart through
+       different abort rates, or when banks hold unequal counts at 3 or 5
+       lanes.
+     - serious
+     - search parity bit on every codeword, two running bests, no lane more
+       than one search ahead; search time ``2 * ceil(1024 / VQ_LANES)``
+     - ``tb/unit/vq_tb.sv`` and the ``search`` run of ``tb/acx_tb.sv``:
+       drifting lanes, winner in each lane's last row, tie case against the
+       model
+   * - R3
+     - Fold terms overflow 16 bits: ``x[127] = x[128] = -32768`` gives a fold
+       term of 46,341.
+     - serious
+     - fold terms at half scale, block exponent starts at 1, one-bit
+       pre-twiddle scale
+     - ``model/check_fold.py``, ``model/check_mdct.py``, and the ``scaling``
+       run (full-scale DC and low-frequency sine)
+   * - R4
+     - A registered ready on a sending handshake repeats every beat (A A B B).
+     - serious
+     - ``host_rsp_ready`` and ``m_axis_tready`` drive the output registers'
+       load enable directly
+     - protocol checkers in the ``protocol`` run, ``tb/unit/host_if_tb.sv``,
+       ``tb/unit/stream_out_tb.sv``
+   * - R5
+     - BIST takes the macros from under live traffic, and in shift mode the
+       BIST pin registers toggle ``A_BIST_EN`` every cycle.
+     - serious
+     - entry and exit sequence with ``bist_ready``, idle cycles around the
+       change, macro enables held low while ``scan_en`` is high
+     - assertion in ``acx_sram_guard`` (every wrapper); ``bist`` run raises
+       ``bist_en`` during an FFT stage, a search and a codebook write;
+       ``tb/unit/bist_ctrl_tb.sv``
+   * - R6
+     - A ring reset during a configuration write could write zeros or
+       metastable bits into the core, and the mirror case for status during a
+       core reset.
+     - serious
+     - held-data registers without reset, requester waits for acknowledge low
+       after its reset, minimum reset lengths that cover the handshake
+     - ``tb/unit/ring_tb.sv`` sweeps ``ring_rst_n`` over every core-clock
+       phase of a write and ``core_rst_n`` over a status read; ``ring`` run
+   * - R7
+     - The VQ lane loop (difference, square, sum, compare, select) is about
+       9.8 ns at the slow corner.
+     - serious
+     - two codewords interleaved in each lane, so the compare and select have
+       their own cycle
+     - slow-corner placement timing of the lane paths (runs/); ``search`` run
+       with a forced-abort search below 512 cycles
+   * - R8
+     - BIST read path from the south frame-buffer banks to registers at the
+       north pins misses the slow corner by 0.2 to 0.4 ns.
+     - serious
+     - BIST read data taken from the read registers beside each macro, one
+       more cycle of BIST read latency (3 cycles)
+     - func-mode slow-corner report from every macro's ``A_DOUT`` (runs/);
+       ``bist`` run checks the latency
+   * - R9
+     - Pre-twiddle bank conflict with fold words at ``base + p``: no visiting
+       order avoids it.
+     - moderate
+     - fold word ``p`` at ``base + (p XOR 1)``, fold areas of opposite parity,
+       ``n`` visited alternately from the two halves
+     - bank assertion through the pre-twiddle pass in
+       ``tb/unit/xform_agu_tb.sv`` and the top testbench
+   * - R10
+     - A stage's scale cannot depend on the whole stage if the next stage
+       starts before the last result is written.
+     - moderate
+     - overflow detector beside the butterfly and a gap at each stage boundary
+       (20 cycles in the budget, total 767)
+     - ``tb/unit/xform_scale_tb.sv``: the stage's only large value comes from
+       its last butterfly
+   * - R11
+     - A core reset alone loses accepted host requests and cuts output packets
+       without ``tlast``.
+     - moderate
+     - accepted requests are discarded by specification, a sticky flag in the
+       ring domain records the reset, the first word of every packet is marked
+       in ``m_axis_tuser``
+     - ``resets`` run: core reset in each cycle of a request and mid-packet on
+       both streams, first access after release
+   * - R12
+     - The west column did not fit as drawn: lanes need about 115 um, outer
+       lanes cannot route across a bank, and the 256x32 macro does not fit the
+       centre.
+     - moderate
+     - codebook pairs facing each other across lane gaps, running best at the
+       east end, coefficient memory at the north edge above the column
+     - ``scripts/check_floorplan.py`` in CI (pin-edge facing, gap widths);
+       placed density map in runs/
+   * - R13
+     - A tree from the south-east corner to the north-west sinks through one
+       clock gate reaches about 2.9 ns against 2.7 ns.
+     - moderate
+     - pre-placed trunk to the four quadrant centres, tree builder spans about
+       500 um, gates near their leaves
+     - clock-tree script at every corner over every register and macro clock
+       pin (not written yet)
+   * - R14
+     - The standard-cell area estimate was 10 to 15% low.
+     - moderate
+     - planning figure 680,000 um2, outline recomputed from the first
+       synthesis
+     - synthesis area report by unit (runs/)
+   * - S1
+     - A one-bit scale per FFT stage with a free-top-bit threshold overflows:
+       a butterfly can grow a component by 1 + sqrt(2), so two 0.98+0.98j
+       words meeting with twiddle exp(-j pi/4) give 1.18 after the scale.
+     - serious
+     - a stage is scaled unless every input component is below 11,264
+       (0.34375 of full scale), which keeps ``|z| <= 1``; rounding excess
+       saturates
+     - directed case in ``tb/unit/xform_scale_tb.sv`` and the ``scaling`` run
+   * - S2
+     - A late host lets the next block's fold words overwrite the previous
+       block's before the second channel's MDCT has read them, with no error.
+     - serious
+     - the first fold write of a block waits while the frame before is pending
+       on either channel; ``FRAME_DONE`` releases a frame the host skips
+     - ``tb/unit/stream_in_tb.sv`` and the ``frames`` run (delayed and skipped
+       MDCTs)
+   * - S3
+     - An asynchronous core reset during a macro access can corrupt SRAM
+       contents, which RTL simulation does not show.
+     - moderate
+     - the specification leaves every SRAM undefined after a core reset; the
+       PCM input stays disabled until the host reloads the tables and enables
+       it, and PCM history restarts
+     - ``frames`` run reloads the tables after a core reset; the testbench
+       cannot scramble the macros because it may not reach inside the design,
+       so the corruption itself is not simulated

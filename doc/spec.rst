@@ -1,0 +1,175 @@
+Pincoya-ACX specification
+=========================
+
+Pincoya-ACX is the audio codec coprocessor of a wireless intercom headset SoC.
+It computes the MDCT of stereo PCM, normalizes coefficients to block floating
+point, and quantizes them against a 1,024-entry vector codebook. The RV32
+application core issues its operations over the host port, PCM arrives on an
+AXI4-Stream input from the audio front end, and coefficients and codeword
+indices leave on an AXI4-Stream output to the bitstream packer. The chip holds
+one instance.
+
+The block is built flat on IHP SG13G2 at 115 MHz with nine single-port SRAM
+macros and about 33,000 standard cells. What the ports and registers show is
+specified in :doc:`interface`. This document gives the organization behind
+it: units, memories, pipelines, clocks, floorplan and power grid.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   units
+   spec/sequencer
+   spec/transform
+   spec/streams
+   spec/search
+   spec/ring
+   spec/constraints
+   integration
+   design_review
+
+Memories
+--------
+
+The frame buffers were first planned on two ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+macros. That macro is withdrawn from the current memory release, so the
+frame buffer is rebanked onto four ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros
+with the same logical address space of 2,048 words and the same read latency
+in cycles. No netlist, database, LEF list or GDS of this design holds the
+withdrawn macro. The kit set-up of the layout flow builds its macro list from
+the installed kit at run time and leaves the withdrawn macro out, and a project
+script checks the netlist, the DEF and the GDS against that list.
+
+================================ ========================================= =====================================
+Function                         Before the rebank                         After the rebank
+================================ ========================================= =====================================
+Frame buffer, 2,048 x 32         2 x ``RM_IHPSG13_1P_1024x32_c2_bm_bist``  4 x ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+Codebook, one bank per lane      4 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``   unchanged
+Window and twiddles              1 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``   unchanged
+================================ ========================================= =====================================
+
+The frame-buffer bank of an 11-bit word address is the pair (parity of the
+whole address, address bit 0), and its row is address bits 10 to 2. Two words
+whose addresses differ in exactly one bit always lie in different banks, which
+is what a radix-2 butterfly reads. The read path from the address register to
+the butterfly operand register takes exactly four cycles, as before the
+rebank:
+
+===== ==========================================================================
+Cycle Stage
+===== ==========================================================================
+0     address register, with the bank bits computed one cycle earlier
+0-1   bank steering multiplexer into the macro pins
+1-2   macro access (6.4 ns at the slow corner) into the read register beside the macro
+2-3   bank-to-operand steering by the delayed bank bits
+3-4   operand source multiplexer (frame buffer, register file, coefficient memory)
+===== ==========================================================================
+
+Each macro has ``A_DLY`` tied to 1 and its BIST clock on the same branch as its
+functional clock. Macro sizes from the kit's LEF:
+
+================================== =============== =========== ========
+Macro                              Size (um)       Area (um2)  Count
+================================== =============== =========== ========
+``RM_IHPSG13_1P_512x32_c2_bm_bist``  416.64 x 191.34  79,720      4
+``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78  93,181      4
+``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  49,488      1
+================================== =============== =========== ========
+
+The macros take 741,090 um2 in all.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 115 MHz (8.695 ns) in functional mode and is timed at the
+slow corner (1.08 V, 125 C) for setup and at the fast corner for hold, with
+260 ps of setup and 50 ps of hold uncertainty and 5% on-chip variation.
+``ring_clk`` runs at 25 MHz and is asynchronous to ``core_clk``. Signals cross
+between them only through two-flop synchronizers (``acx_sync``) and the ring's
+request and acknowledge handshake with held data. Each reset is asserted
+asynchronously and released through ``acx_reset_sync`` in its own domain.
+
+In scan shift mode both clocks run at 25 MHz with ``scan_en`` and
+``test_mode`` high. The design is full scan. Chains 0 to 6 hold the
+``core_clk`` flops and chain 7 the ``ring_clk`` flops, so no chain needs a
+lockup latch. In ``test_mode`` the reset synchronizers are bypassed and the
+reset pins drive the flops. Clock gates are ``sg13g2_slgcp_1`` cells behind
+``acx_clock_gate`` with ``scan_en`` on their test enable.
+
+``core_clk`` enters at the south-east corner. Its tree reaches nine macros and
+the lanes at the far west, so a pre-placed trunk of strong buffers takes the
+clock to the four quadrant centres and the tree builder spans at most about
+500 um below each. Insertion delay must stay at or below 2.7 ns and skew at or
+below 0.6 ns at every corner, macro clock pins included.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as tall, sized for 52% starting
+utilization. Utilization counts the synthesized standard-cell area after scan
+replacement plus the macro area over the core area. The planning estimate of
+680,000 um2 of cells and 741,090 um2 of macros gives a core of about 2,020 by
+1,350 um. The floorplan script recomputes the outline from the synthesized
+netlist, and the outline is frozen at RTL freeze.
+
+============================ ====================================================
+Region                       Contents
+============================ ====================================================
+West column                  two pairs of codebook banks, each pair facing each
+                             other across a lane gap that holds its two lanes;
+                             bank pins lie on the long edge facing the gap
+West central band            between the backs of the two pairs: host interface,
+                             host pins and the search address generator
+East end of the column       running best, where the lane results come round the
+                             bank ends
+North, above the column end  coefficient memory, pins down
+Centre                       sequencer and register file
+East                         frame-buffer banks 0 and 1 along the north edge with
+                             pins down, banks 2 and 3 above the south strip with
+                             pins up, and between them the read registers,
+                             steering, butterfly, overflow detector and normalizer
+South strip                  stream input and output and their pins
+North edge                   ring node and ring pins, BIST multiplexer, test pins
+============================ ====================================================
+
+Each lane gap is sized from the synthesized area of its two lanes and their
+banks' read registers at 60% density, plus a 10 um halo on each side. The
+first full netlist gives 206 um, against the plan's early figure of about
+115 um, which is kept as the least gap. Macro channels are at least 40 um
+wide, and macros stand off every edge that carries pins. Signals route on
+Metal1 to Metal5. ``flow/README.rst`` gives the macro coordinates and the
+derivation of each size.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, horizontal Metal5 straps that also cross the
+SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which are
+the block's supply pins. TopMetal2 belongs to the chip and carries nothing of
+this block. The supplies are ``VDD`` (with each macro's ``VDDARRAY!``) and
+``VSS``. Static drop must stay within 3% per rail. The feed points lie where
+the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the pitch
+that :doc:`integration` states.
+
+Verification
+------------
+
+=============================================== ==========================================================
+Target                                          How it is shown
+=============================================== ==========================================================
+MDCT at most 800 cycles per channel             the testbench's workload run prints ``FIGURE mdct_cycles``
+Search at ``VQ_LANES / 2`` codewords per cycle  the workload run prints ``FIGURE vq_search_cycles`` and
+                                                ``FIGURE vq_lane_codewords``; the search run shows fewer
+                                                cycles when codewords are abandoned
+Read latency of 4 cycles                        the frame-buffer unit testbench prints the latency of every
+                                                bank and steering case
+Running best in one cycle                       assertion in the running-best unit, and the slow-corner
+                                                timing report with no exception on that path
+Only released SRAM shapes                       ``scripts/check_sram_release.py`` on the netlist, DEF and GDS
+Insertion delay, skew, utilization, pin sides,  project scripts, in CI up to placement and on the final
+macro orientation, chains, layers               layout
+=============================================== ==========================================================
+
+The reference model in ``model/acxmodel`` is bit-exact for every result the
+ports show. It writes the testbench's expected results into ``tests/cases``
+and is itself checked against a floating-point MDCT and an exhaustive search.
