@@ -80,7 +80,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=protocol +seed=2 +ring_ns=39.731",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4 +ring_ns=40.377",
+      "+test=ring +seed=5",
+      "+test=ring +seed=6 +ring_ns=39.613",
+      "+test=bist +seed=7",
+      "+test=search +seed=8",
+      "+test=scaling +seed=9",
+      "+test=frames +seed=10 +ring_ns=40.291"
     ]
   },
   "spec": "doc/spec.rst",

@@ -128,7 +128,7 @@ Code       Name             Operands                                       Resul
 
 Operand bits that the table does not name are ignored. While PCM arrives,
 each frame-buffer or coefficient-memory access of a request can wait one cycle
-for the PCM input, so a ``SEND_FB`` of ``n`` words can take up to ``n / 2``
+for the PCM input, so a ``SEND_FB`` of ``n`` words can take up to ``n``
 cycles longer. ``SEND_FB`` and
 ``SEND_WORD`` complete when their words are in the output queue, so their
 latency also grows while ``m_axis_tready`` is low and the queue is full.
@@ -335,8 +335,11 @@ Register ring
 The ring carries frames of six bytes. Each node forwards every frame in order
 to the next. The block's node stores a whole frame, acts on it when it is
 addressed, and then sends it on with ``ring_out_valid`` high for each of its
-six bytes, one byte per ``ring_clk`` cycle. Bytes are counted from the ring
-reset, and bytes with ``ring_in_valid`` low are ignored.
+six bytes, one byte per ``ring_clk`` cycle. Bytes are counted from the end
+of the ring reset, and bytes with ``ring_in_valid`` low are ignored. The
+node's reset ends on the second rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, so the first byte that it counts is one sampled on the
+third edge or later. The upstream node sends nothing before then.
 
 ====== =========================================================================
 Byte   Contents
@@ -444,7 +447,9 @@ A ring reset alone:
   not at all.
 
 The first transfer after a reset is accepted on the first edge at which the
-ready signal is high again.
+ready signal is high again. The ring has no ready signal, and its first byte
+after a ring reset is the one sampled on the third ``ring_clk`` edge after
+``ring_rst_n`` rises.
 
 Test
 ----

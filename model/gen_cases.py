@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+import argparse
+import math
+from pathlib import Path
+
+import numpy as np
+
+from acxmodel import fold, mdct, tables
+from acxmodel.bfly import vbfly
+from acxmodel.tables import pack
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "bench"
+
+BLOCK = 256
+CODEWORDS = 1024
+
+
+def stereo(left, right):
+    return pack(int(left), int(right))
+
+
+def full_scale(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def music_blocks(rng, blocks):
+    """Three partials per channel with a little noise, about -6 dBFS."""
+    samples = blocks * BLOCK
+    n = np.arange(samples)
+    left = (0.22 * np.sin(2 * np.pi * 3.1 * n / 512 + 0.4)
+            + 0.15 * np.sin(2 * np.pi * 17.3 * n / 512 + 1.1)
+            + 0.08 * np.sin(2 * np.pi * 61.7 * n / 512)
+            + 0.01 * rng.standard_normal(samples))
+    right = (0.25 * np.sin(2 * np.pi * 5.6 * n / 512 + 2.0)
+             + 0.12 * np.sin(2 * np.pi * 29.9 * n / 512 + 0.3)
+             + 0.06 * np.sin(2 * np.pi * 97.2 * n / 512 + 0.7)
+             + 0.01 * rng.standard_normal(samples))
+    words = [stereo(full_scale(a * 32768), full_scale(b * 32768)) for a, b in zip(left, right)]
+    return [words[i * BLOCK:(i + 1) * BLOCK] for i in range(blocks)]
+
+
+def noise_blocks(rng, blocks):
+    values = rng.integers(-8192, 8192, size=(blocks * BLOCK, 2))
+    words = [stereo(a, b) for a, b in values]
+    return [words[i * BLOCK:(i + 1) * BLOCK] for i in range(blocks)]
+
+
+def scaling_blocks():
+    """Full-scale DC of both signs, then a full-scale sine of 2.5 cycles per frame."""
+    dc = [stereo(32767, -32768)] * BLOCK
+    sine = []
+    for s in range(2 * BLOCK):
+        angle = 2 * math.pi * 2.5 * s / 512
+        sine.append(stereo(tables.q15(math.sin(angle)), tables.q15(math.cos(angle))))
+    return [dc, dc, sine[:BLOCK], sine[BLOCK:]]
+
+
+def frames_of(blocks, cm):
+    """Exponent and output words of every frame and channel, with silence before block 0."""
+    window = fold.window_from_words(cm[:128])
+    images = []
+    for channel in range(2):
+        previous = [0] * 128
+        per_channel = []
+        for block in blocks:
+            current = fold.fold_words(block, channel, window)
+            words, exponent, _, saturated = mdct.mdct_channel(current, previous, cm)
+            if saturated:
+                raise SystemExit("a frame of the bench saturates")
+            per_channel.append((exponent, words))
+            previous = current
+        images.append(per_channel)
+    return [(images[0][t], images[1][t]) for t in range(len(blocks))]
+
+
+def directed_frames(cm):
+    """The FFT overflow cases as fold words of the last block (odd area) and the block before it."""
+    folds = []
+    frames = []
+    for current, previous in (mdct.growth_case(), mdct.last_butterfly_case(3)):
+        words, exponent, _, saturated = mdct.mdct_channel(current, previous, cm)
+        if saturated:
+            raise SystemExit("a directed case saturates")
+        folds += current + previous
+        frames.append(((exponent, words), (exponent, words)))
+    return folds, frames
+
+
+def frame_words(frames):
+    words = []
+    for left, right in frames:
+        for exponent, coefficients in (left, right):
+            words.append(exponent)
+            words += coefficients
+    return words
+
+
+def codebook(rng):
+    """Dimensions stay within -127 to 126, so a target of -128 or 127 in a dimension matches no codeword."""
+    values = np.clip(np.round(rng.normal(0, 48, size=(CODEWORDS, 8))), -127, 126).astype(int)
+    return [sum((int(v) & 0xFF) << (8 * d) for d, v in enumerate(row)) for row in values]
+
+
+def bfly_vectors(rng):
+    """VBFLY operands a, b, w of four lane pairs, scale, then the sum and difference results and the flags."""
+    cases = []
+    for _ in range(10):
+        cases.append([[int(rng.integers(0, 1 << 32)) for _ in range(4)] for _ in range(3)] + [int(rng.integers(0, 2))])
+    cases.append([[pack(32767, -32768)] * 4, [pack(32767, -32768)] * 4, [pack(32767, 0)] * 4, 0])
+    cases.append([[pack(-32768, -32768)] * 4, [pack(-32768, -32768)] * 4, [pack(-32768, -32768)] * 4, 1])
+    cases.append([[pack(11263, -11263)] * 4, [0] * 4, [0] * 4, 0])
+    cases.append([[pack(11263, 0), pack(11264, 0), 0, 0], [0] * 4, [0] * 4, 0])
+    cases.append([[0, 0, 0, pack(0, -11264)], [0] * 4, [0] * 4, 0])
+    cases.append([[pack(22527, 22528)] * 4, [0] * 4, [pack(32767, 0)] * 4, 1])
+    words = []
+    for a, b, w, scale in cases:
+        x_words = []
+        y_words = []
+        flags = 0
+        for pair in range(4):
+            x, y, pair_flags = vbfly(a[pair], b[pair], w[pair], scale)
+            x_words.append(x)
+            y_words.append(y)
+            flags |= pair_flags
+        words += a + b + w + [scale] + x_words + y_words + [flags]
+    return words
+
+
+def write(name, words, digits, arguments):
+    path = CASES / name
+    with open(path, "w") as out:
+        out.write("// generated by model/gen_cases.py %s\n" % arguments)
+        out.write("%0*X\n" % (digits, len(words)))
+        for word in words:
+            out.write("%0*X\n" % (digits, word & ((1 << (4 * digits)) - 1)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    given = "--seed %d" % arguments.seed
+    rng = np.random.default_rng(arguments.seed)
+    CASES.mkdir(parents=True, exist_ok=True)
+
+    cm = tables.coefficient_memory()
+    write("tables.hex", cm, 8, given)
+    write("codebook.hex", codebook(rng), 16, given)
+
+    workload = music_blocks(rng, 6)
+    write("workload_pcm.hex", [w for block in workload for w in block], 8, given)
+    write("workload_mdct.hex", frame_words(frames_of(workload, cm)), 8, given)
+
+    scaling = scaling_blocks()
+    folds, directed = directed_frames(cm)
+    write("scaling_pcm.hex", [w for block in scaling for w in block], 8, given)
+    write("scaling_mdct.hex", frame_words(frames_of(scaling, cm) + directed), 8, given)
+    write("scaling_fold.hex", folds, 8, given)
+    write("bfly.hex", bfly_vectors(rng), 8, given)
+
+    frames = noise_blocks(rng, 6)
+    write("frames_pcm.hex", [w for block in frames for w in block], 8, given)
+    write("frames_mdct.hex", frame_words(frames_of(frames, cm)), 8, given)
+
+
+if __name__ == "__main__":
+    main()
