@@ -614,7 +614,7 @@ module acx_tb;
       end
       if (ring) begin
         // the node counts bytes from the third ring_clk edge after the release
-        u_ring.release_wait = 1;
+        u_ring.release_wait = 2;
         @(ring_released);
         first_ring_id = u_ring.frames.send_first(u_ring.frames.frame(1'b0, RING_NODE, RING_ID, $urandom, 8'h00),
                                     {8'h01, ID_CODE, ID_VERSION, 8'(sb.lanes), 1'b0, RING_NODE, RING_ID},

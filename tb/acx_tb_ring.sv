@@ -11,14 +11,15 @@ module acx_tb_ring
   input  logic [7:0] out_data
 );
 
-  // the upstream node sends nothing in the first two cycles after a ring reset, except where a test asks for it
-  localparam int RELEASE_WAIT = 2;
+  // rising edges after a ring reset before the upstream node drives its first byte; the node counts bytes
+  // from the third edge, and tests of the first access use 2
+  localparam int RELEASE_WAIT = 3;
 
   ring_frames frames;
 
   int          gap_percent = 0;
   int          release_wait = RELEASE_WAIT;
-  int          since_release = 0;
+  int          edges_since_release = 0;
   int          edge_count = 0;
   realtime     last_edge_time = 0.0;
   bit          reset_at_edge = 0;
@@ -41,6 +42,7 @@ module acx_tb_ring
     last_edge_time <= $realtime;
     edge_count <= edge_count + 1;
     reset_at_edge <= !rst_n;
+    edges_since_release <= rst_n ? edges_since_release + 1 : 0;
   end
 
   always @(negedge clk) begin
@@ -93,9 +95,8 @@ module acx_tb_ring
     out_byte = out_data;
 
     // upstream node, which may hold off after a ring reset
-    since_release = rst_n ? since_release + 1 : 0;
     in_valid = 1'b0;
-    if (rst_n && since_release > release_wait && frames.send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+    if (rst_n && edges_since_release >= release_wait && frames.send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
       in_valid = 1'b1;
       in_data = frames.send_queue[0].bytes[8 * byte_index +: 8];
     end
