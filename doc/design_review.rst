@@ -124,8 +124,8 @@ covers it. A row whose test does not exist yet says so.
      - moderate
      - pre-placed trunk to the four quadrant centres, tree builder spans about
        500 um, gates near their leaves
-     - clock-tree script at every corner over every register and macro clock
-       pin (not written yet)
+     - ``scripts/check_clock_tree.tcl`` (``make clock-tree``) at every corner
+       and mode over every register and macro clock pin
    * - R14
      - The standard-cell area estimate was 10 to 15% low.
      - moderate

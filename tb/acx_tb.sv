@@ -1414,6 +1414,27 @@ module acx_tb;
       check(found[9:0] == 10'd5, $sformatf("search: tie search %0d chose codeword %0d, expected 5", index, found[9:0]));
     end
 
+    // abandoned codewords in lane 0's first rows put that lane out of step with the others for the rest of
+    // the search, so lane 0 shows first-half keys of 0 in cycles where another lane offers a closer codeword;
+    // each trial abandons one more row, which moves the step
+    for (int trial = 1; trial <= 4; trial++) begin
+      for (int codeword = 0; codeword < CODEWORDS; codeword++) begin
+        codebook_work[codeword] = codewords::halves(0, -128);
+      end
+      for (int row = 1; row <= trial; row++) codebook_work[row * sb.lanes] = codewords::halves(-127, 0);
+      for (int row = 0; row < sb.lane_codewords; row++) begin
+        int codeword;
+        codeword = row * sb.lanes + 1 + row % (sb.lanes - 1);
+        if (codeword < CODEWORDS) begin
+          codebook_work[codeword] = codewords::with_dim(codewords::with_dim(codewords::halves(0, 100), 4,
+                                                                            127 - row / 2), 5, 127 - (row + 1) / 2);
+        end
+      end
+      load_codebook_bist();
+      for (int index = 0; index < 2; index++) search_targets[index] = codewords::halves(0, 0);
+      run_searches(2, mean, spacing);
+    end
+
     // many equal distances
     for (int codeword = 0; codeword < CODEWORDS; codeword++) begin
       codebook_work[codeword] = codewords::random_dims(-1, 1);
@@ -1569,6 +1590,8 @@ module acx_tb;
     end
   endtask
 
+  logic [15:0] small_lanes [4] = '{16'h0001, 16'hfffe, 16'h0002, 16'hffff};
+
   task automatic test_scaling();
     logic [31:0] data;
     power_on();
@@ -1619,6 +1642,20 @@ module acx_tb;
       for (int pair = 0; pair < 4; pair++) begin
         void'(sb.vr_read(5, pair));
         void'(sb.vr_read(6, pair));
+      end
+    end
+
+    // one small lane among zeros, in every lane position, so each lane's last bit decides the count
+    for (int position = 0; position < 8; position++) begin
+      foreach (small_lanes[value]) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          logic [31:0] word;
+          word = '0;
+          if (pair == position / 2) word[16 * (position % 2) +: 16] = small_lanes[value];
+          void'(sb.vr_write(2, pair, word));
+        end
+        void'(sb.vnorm(3, 2));
+        for (int pair = 0; pair < 4; pair++) void'(sb.vr_read(3, pair));
       end
     end
     settle();
