@@ -1132,6 +1132,7 @@ module acx_tb;
     int          address [16];
     logic [31:0] value [16];
     int          read_id;
+    logic [31:0] window_word;
 
     power_on();
     load_tables(1);
@@ -1300,6 +1301,36 @@ module acx_tb;
     // the stream carries on after bist
     u_pcm.send(448);
     check_stream_rest(4);
+
+    // sample 128 of the block arrives while a transform runs, so its fold must take the window word that the
+    // following bist zeroes
+    window_word = sb.cm_shadow[127];
+    random_pcm(u_pcm.next_index, 129);
+    get(stream_ctrl(1'b1, 1'b1, 1'b1), data);
+    u_pcm.send(128);
+    u_pcm.wait_idle();
+    do get(sb.req_status(), data); while (data[23:16] != 0);
+    seq = sb.mdct(0);
+    while (!sb.started(seq)) wait_cycles(1);
+    u_pcm.send(1);
+    wait_cycles(100);
+    u_host.check_latency = 0;
+    u_bist.enter(1000, cycles);
+    u_bist.operations.write(4'd8, 9'd127, 64'h0);
+    u_bist.leave();
+    sb.cm_shadow[127] = '0;
+    settle();
+    u_host.check_latency = 1;
+    wait_cycles(100);
+
+    // zero window, zero fold
+    for (int channel = 0; channel < 2; channel++) begin
+      sb.fb_shadow[FB_FOLD_EVEN + 128 * channel + (127 ^ 1)] = '0;
+      sb.fb_known[FB_FOLD_EVEN + 128 * channel + (127 ^ 1)] = 1;
+      void'(sb.fb_read(FB_FOLD_EVEN + 128 * channel + (127 ^ 1)));
+    end
+    void'(sb.cm_write(127, window_word));
+    settle();
     $display("acx_tb: bist_ready rose at most %0d cycles after bist_en", u_bist.max_entry_cycles);
   endtask
 
@@ -1414,25 +1445,17 @@ module acx_tb;
       check(found[9:0] == 10'd5, $sformatf("search: tie search %0d chose codeword %0d, expected 5", index, found[9:0]));
     end
 
-    // abandoned codewords in lane 0's first rows put that lane out of step with the others for the rest of
-    // the search, so lane 0 shows first-half keys of 0 in cycles where another lane offers a closer codeword;
-    // each trial abandons one more row, which moves the step
-    for (int trial = 1; trial <= 4; trial++) begin
-      for (int codeword = 0; codeword < CODEWORDS; codeword++) begin
-        codebook_work[codeword] = codewords::halves(0, -128);
+    // two improvements in one row
+    for (int closer = 0; closer < sb.lanes; closer++) begin
+      for (int farther = 0; farther < sb.lanes; farther++) begin
+        if (farther == closer) continue;
+        for (int codeword = 0; codeword < CODEWORDS; codeword++) codebook_work[codeword] = codewords::halves(0, 100);
+        codebook_work[100 * sb.lanes + closer] = codewords::with_dim(codewords::halves(0, 0), 4, 1);
+        codebook_work[100 * sb.lanes + farther] = codewords::with_dim(codewords::halves(0, 0), 4, 2);
+        load_codebook_bist();
+        for (int index = 0; index < 2; index++) search_targets[index] = codewords::halves(0, 0);
+        run_searches(2, mean, spacing);
       end
-      for (int row = 1; row <= trial; row++) codebook_work[row * sb.lanes] = codewords::halves(-127, 0);
-      for (int row = 0; row < sb.lane_codewords; row++) begin
-        int codeword;
-        codeword = row * sb.lanes + 1 + row % (sb.lanes - 1);
-        if (codeword < CODEWORDS) begin
-          codebook_work[codeword] = codewords::with_dim(codewords::with_dim(codewords::halves(0, 100), 4,
-                                                                            127 - row / 2), 5, 127 - (row + 1) / 2);
-        end
-      end
-      load_codebook_bist();
-      for (int index = 0; index < 2; index++) search_targets[index] = codewords::halves(0, 0);
-      run_searches(2, mean, spacing);
     end
 
     // many equal distances
