@@ -1,6 +1,8 @@
 set step $::env(LAYOUT_STEP)
 
 # end checks of each step, where standard cells are placed only from the place step on
+# Setup and hold on the routed wires are the eco step's to repair, so the route step leaves them to the
+# eco step's end checks.
 set checks {
     floorplan    {}
     pins         {}
@@ -8,7 +10,8 @@ set checks {
     pdn          {power_grid}
     place        {placement power_grid timed}
     cts          {placement power_grid timed setup hold limits}
-    route        {placement power_grid timed setup hold limits routed route_violations antennas}
+    route        {placement power_grid timed limits routed route_violations antennas}
+    eco          {placement power_grid timed setup hold limits routed route_violations antennas}
     finish       {placement power_grid timed setup hold limits routed route_violations antennas}
 }
 if {![dict exists $checks $step]} {
@@ -17,6 +20,14 @@ if {![dict exists $checks $step]} {
 
 # the end checks run in the flow's session of three corners without naming one, so they take the first
 # (slow) and warn with STA-1556, and whether an endpoint is constrained does not depend on the corner
-check_run -allow STA-1556 [dict get $checks $step]
+set allowed STA-1556
+
+# The router holds none of the technology LEF's preferred enclosures and density and current-density
+# rules, and says so with DRT-9890 wherever it routes or checks. Metal density is left to the fill and
+# DRC of sign-off, and current density is not checked by this flow.
+if {$step in {route eco finish}} {
+    lappend allowed DRT-9890
+}
+check_run -allow $allowed [dict get $checks $step]
 
 source flow/$step.tcl

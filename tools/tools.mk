@@ -94,3 +94,69 @@ reset-x:
 	timeout 900 $(SIMULATOR) sim -f scripts/x_after_reset.f --top x_after_reset > $(BUILD)/reset-x/run.log \
 	    2> $(BUILD)/reset-x/messages || { tail -n 20 $(BUILD)/reset-x/run.log $(BUILD)/reset-x/messages; false; }
 	tail -n 1 $(BUILD)/reset-x/run.log | grep '^X AFTER RESET PASS'
+
+# clock insertion, skew and clock-path slew of the final layout, in each mode
+clock-tree: $(FINAL_STAMP)
+	mkdir -p $(BUILD)/clock-tree
+	for mode in func shift; do \
+	    CLOCK_CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
+	    CLOCK_CHECK_SDC=constraints/$$mode.sdc CLOCK_CHECK_MODE=$$mode THREADS=$(THREADS) \
+	        $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl \
+	        > $(BUILD)/clock-tree/$$mode.log 2>&1; status=$$?; \
+	    grep '^clock tree' $(BUILD)/clock-tree/$$mode.log; \
+	    test $$status = 0 || exit 1; \
+	done
+
+# shift through every scan chain of the final netlist
+scan-shift: $(FINAL_STAMP)
+	mkdir -p $(BUILD)/scan-shift
+	python3 scripts/scan_shift_sim.py prepare --netlist $(BUILD)/final/$(TOP).v --chains $(BUILD)/place/chains.txt \
+	    --liberty $(KIT_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --sram-verilog $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
+	    $(foreach macro,$(MACROS),--macro $(macro)) --out $(BUILD)/scan-shift
+	timeout 900 $(SIMULATOR) sim -f $(BUILD)/scan-shift/files.f --top scan_shift_tb \
+	    > $(BUILD)/scan-shift/run.log 2> $(BUILD)/scan-shift/messages; status=$$?; \
+	    python3 scripts/scan_shift_sim.py check --chains $(BUILD)/place/chains.txt --log $(BUILD)/scan-shift/run.log \
+	    && test $$status = 0
+
+# each layout check must fail on a bad input
+check-tests: $(FINAL_STAMP)
+	mkdir -p $(BUILD)/check-tests
+	! CLOCK_CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
+	    CLOCK_CHECK_SDC=constraints/func.sdc CLOCK_CHECK_MAX_SKEW=0.01 THREADS=$(THREADS) \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl > $(BUILD)/check-tests/skew.log 2>&1
+	grep 'clock tree: FAIL func slow: skew' $(BUILD)/check-tests/skew.log
+	! CLOCK_CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
+	    CLOCK_CHECK_SDC=tests/cases/clock_slew_limit.sdc THREADS=$(THREADS) \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl > $(BUILD)/check-tests/slew.log 2>&1
+	grep 'over the slew limit' $(BUILD)/check-tests/slew.log
+	awk 'NR == 1 {length0 = $$6; $$6 = $$6 - 1} NR == length0 + 1 {next} {print}' $(BUILD)/place/chains.txt \
+	    > $(BUILD)/check-tests/chains_short.txt
+	python3 scripts/scan_shift_sim.py prepare --netlist $(BUILD)/final/$(TOP).v \
+	    --chains $(BUILD)/check-tests/chains_short.txt --liberty $(KIT_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --sram-verilog $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
+	    $(foreach macro,$(MACROS),--macro $(macro)) --out $(BUILD)/check-tests/scan
+	timeout 900 $(SIMULATOR) sim -f $(BUILD)/check-tests/scan/files.f --top scan_shift_tb \
+	    > $(BUILD)/check-tests/scan/run.log 2> $(BUILD)/check-tests/scan/messages
+	! python3 scripts/scan_shift_sim.py check --chains $(BUILD)/check-tests/chains_short.txt \
+	    --log $(BUILD)/check-tests/scan/run.log
+	! timeout 900 $(SIMULATOR) sim -f scripts/x_after_reset.f --top x_after_reset +no_reset \
+	    > $(BUILD)/check-tests/reset.log 2> $(BUILD)/check-tests/reset.messages
+	tail -n 1 $(BUILD)/check-tests/reset.log | grep '^X AFTER RESET FAIL'
+
+# views for the chip: layout, abstract, netlist, constraints of each mode, and a timing model and
+# parasitics of each corner, each corner in a session of its own
+HANDOFF := $(BUILD)/handoff
+handoff: $(FINAL_STAMP)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	for mode in func shift; do \
+	    MODE=$$mode IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) $(ROUTER) -exit -no_splash -threads $(THREADS) \
+	        -log $(HANDOFF)/$$mode.log flow/handoff.tcl > /dev/null || { tail -n 20 $(HANDOFF)/$$mode.log; exit 1; }; \
+	done
+	for corner in slow typ fast; do \
+	    CORNER=$$corner IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) $(ROUTER) -exit -no_splash -threads $(THREADS) \
+	        -log $(HANDOFF)/$$corner.log flow/handoff.tcl > /dev/null || { tail -n 20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	ls $(HANDOFF)
