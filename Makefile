@@ -11,7 +11,9 @@ RESETS := core_rst_n ring_rst_n
 RTL_FILES := $(if $(wildcard rtl/acx.f),$(shell sed -e 's/\#.*//' rtl/acx.f),rtl/acx_pkg.sv $(filter-out rtl/acx_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 FUNC_SDC := constraints/func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.cfg flow/*.mk))
+# files that every layout step reads, and those of each stage's own steps
+LAYOUT_FILES := flow/setup.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES) tools/tools.mk tools/layout_step.tcl
+stage_files = $(wildcard $(foreach step,$(1),flow/$(step).tcl tools/hooks/$(step).tcl))
 
 # what the layout scripts read, beside IN_DB and OUT_DIR of each step
 export NETLIST := $(BUILD)/synth/$(TOP).v
@@ -22,18 +24,18 @@ export THREADS
 FLOORPLAN_STEPS := floorplan pins scan_replace pdn
 PLACE_STEPS := place
 CTS_STEPS := cts
-ROUTE_STEPS := route
+ROUTE_STEPS := route eco
 FINAL_STEPS := finish
 
 # a stage is redone when the content of its inputs changes, and its stamp is named by a hash of the upstream
 # stamp and of the files that it reads.
 stamp = $(BUILD)/$(1)/stamp.$(shell (echo '$(2)'; cat $(3) /dev/null) | sha256sum | cut -c1-16)
 SYNTH_STAMP := $(call stamp,synth,,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/unit_cells.tcl)
-FLOORPLAN_STAMP := $(call stamp,floorplan,$(SYNTH_STAMP),$(FLOW_FILES) tools/tools.mk tools/layout_step.tcl)
-PLACE_STAMP := $(call stamp,place,$(FLOORPLAN_STAMP))
-CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP))
-ROUTE_STAMP := $(call stamp,route,$(CTS_STAMP))
-FINAL_STAMP := $(call stamp,final,$(ROUTE_STAMP))
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(SYNTH_STAMP),$(LAYOUT_FILES) $(call stage_files,$(FLOORPLAN_STEPS)))
+PLACE_STAMP := $(call stamp,place,$(FLOORPLAN_STAMP),$(call stage_files,$(PLACE_STEPS)) flow/scan_stitch.tcl)
+CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP),$(call stage_files,$(CTS_STEPS)))
+ROUTE_STAMP := $(call stamp,route,$(CTS_STAMP),$(call stage_files,$(ROUTE_STEPS)))
+FINAL_STAMP := $(call stamp,final,$(ROUTE_STAMP),$(call stage_files,$(FINAL_STEPS)) scripts/merge_gds.py)
 
 # ci proves the placed netlist, and make signoff the final one
 EQCHECK_STAGE ?= place
@@ -44,7 +46,8 @@ EQCHECK_STAMP := $(call stamp,eqcheck-$(EQCHECK_STAGE),$(EQCHECK_NETLIST_STAMP),
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
 CI_STEPS := bench unit synth place eqcheck early check
 
-.PHONY: synth floorplan place cts route gds eqcheck early bench unit check reset-x ci signoff FORCE
+.PHONY: synth floorplan place cts route gds handoff eqcheck early bench unit check reset-x clock-tree scan-shift \
+	check-tests ci signoff FORCE
 FORCE:
 
 include tools/tools.mk
@@ -62,7 +65,7 @@ early: place
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def
 
 bench:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(TOP).bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
 
 # every unit testbench must pass and end with BENCH PASS
 unit: $(UNIT_BENCHES:%=$(BUILD)/unit/%.log)
@@ -91,6 +94,7 @@ signoff: gds
 	$(MAKE) eqcheck EQCHECK_STAGE=final
 	python3 scripts/check_sram_release.py $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) --no-print-directory clock-tree scan-shift check-tests reset-x
 
 # each step runs on its own, so one failure does not hide the others
 ci:

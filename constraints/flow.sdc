@@ -7,6 +7,15 @@ source constraints/environment.sdc
 source constraints/func_ports.sdc
 source constraints/crossings.sdc
 
+# No function reads operand A bits 11 to 15 and 17 to 31, so once the tree is built no register lies behind
+# them to take the port budget's reference pin from, and the router counts each as an unconstrained
+# endpoint. They keep the host budget against the clock itself.
+set unread_operand_bits [get_ports [lmap bit {11 12 13 14 15 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31} {
+  string cat host_req_op_a\[ $bit \]
+}]]
+set_input_delay -clock core_clk -max 3.5 $unread_operand_bits
+set_input_delay -clock core_clk -min 0.0 $unread_operand_bits
+
 # test controls and resets get a zero input delay only so that the layout's setup check counts their
 # endpoints as constrained, and the bounds below replace it on every path.
 set_input_delay 0.0 -clock core_clk [get_ports {scan_en test_mode core_rst_n}]

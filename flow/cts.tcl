@@ -15,56 +15,17 @@ set core_uy [expr {double([$core yMax]) / $dbu}]
 set centre_x [expr {($core_lx + $core_ux) / 2}]
 set centre_y [expr {($core_ly + $core_uy) / 2}]
 
+# The fences have done their work once the cells are placed. The tree builder keeps its cells out of
+# every fence, so the clock cells of the lanes, the band and the shared logic would land beyond the bank
+# ends with long wires, and legalization would move repair cells out of the lane gaps. Every fence is
+# lifted here, and the cells keep their places.
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set trunk_cell sg13g2_buf_16
 set small_tree_cell sg13g2_buf_8
 set gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
-set macro_clearance 5.0
-
-# a point moved out of every macro, with clearance, to its nearest side
-proc clear_of_macros {x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set lx [expr {double([$box xMin]) / $dbu - $::macro_clearance}]
-    set ly [expr {double([$box yMin]) / $dbu - $::macro_clearance}]
-    set ux [expr {double([$box xMax]) / $dbu + $::macro_clearance}]
-    set uy [expr {double([$box yMax]) / $dbu + $::macro_clearance}]
-    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
-      continue
-    }
-    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
-      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] - x y
-  }
-  return [list $x $y]
-}
-
-# centre a clock cell on a point; detailed placement legalizes it later
-proc place_clock_cell {inst x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set master [$inst getMaster]
-  lassign [clear_of_macros $x $y] x y
-  set x [expr {min(max($x, $::core_lx + 10.0), $::core_ux - 10.0)}]
-  set y [expr {min(max($y, $::core_ly + 10.0), $::core_uy - 10.0)}]
-  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
-    [expr {round($y * $dbu - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-
-proc pin_location {iterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
 
 # register and macro clock pins below a clock net, through buffers and gates
 proc tree_sinks {net} {
@@ -114,7 +75,7 @@ proc trunk_buffer {name input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::trunk_cell] $name]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
-  place_clock_cell $inst $x $y
+  place_cell_at $inst $x $y
   return $inst
 }
 
@@ -139,7 +100,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$loads > 0} {
-    place_clock_cell $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    place_cell_at $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   }
   lappend gated_nets [$gated getName]
 }
@@ -198,8 +159,12 @@ estimate_parasitics -placement
 # The gated trees are built first, so that the tap trees see their delay at each gate's clock pin
 # and balance against it. Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at
 # most 8 sinks.
-set tree_options [list -sink_clustering_size 8 -max_skew 0.2 -root_buf $trunk_cell \
+set tree_options [list -sink_clustering_size 8 -root_buf $trunk_cell \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+set hook tools/hooks/cts.tcl
+if {[file exists $hook]} {
+  source $hook
+}
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 }
@@ -250,7 +215,7 @@ foreach inst [$block getInsts] {
     incr loads
   }
   if {$leaf && $loads > 0} {
-    place_clock_cell $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    place_cell_at $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
     incr moved
   }
 }
@@ -365,6 +330,13 @@ repair_design
 repair_timing -setup -setup_margin 0.0
 join_fences
 detailed_placement
+
+# macro pin drivers beside their pins, after the slew repair and again after the hold repair
+move_macro_pin_drivers
+estimate_parasitics -placement
+repair_design
+repair_timing -hold -hold_margin 0.03
+move_macro_pin_drivers
 global_connect
 check_placement -verbose
 

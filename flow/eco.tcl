@@ -38,17 +38,24 @@ proc net_pins {} {
   return $pins
 }
 
+# The port budgets are taken again from the clock arrivals on the extracted wires, as sign-off takes
+# them, since the registers nearest the mean arrival differ from those of the estimates.
 extract
+read_sdc $::env(SDC)
 report_slack "routed"
 
 # anything to fix
-set worst 0.0
+# Sign-off's extraction reads hold up to 0.02 ns tighter at the fast corner than this one, so hold with
+# less than eco_hold_margin in hand is repaired too.
+set setup_worst 0.0
+set hold_worst 0.0
 foreach scene [sta::scenes] {
-  set worst [expr {min($worst, [sta::worst_slack_scene $scene max], [sta::worst_slack_scene $scene min])}]
+  set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene $scene max])}]
+  set hold_worst [expr {min($hold_worst, [sta::worst_slack_scene $scene min] - $eco_hold_margin * 1e-9)}]
 }
 # Extraction drops the router's patches from the session, so an unchanged layout is copied from the
 # routed stage rather than written again.
-if {$worst >= 0.0} {
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
   puts "eco: setup and hold are met at every corner, the routed layout is kept unchanged"
   file mkdir $out_dir
   foreach extension {odb def v} {
@@ -121,5 +128,6 @@ if {$worst >= 0.0} {
   write_verilog $out_dir/$design.v
 
   extract
+  read_sdc $::env(SDC)
   report_slack "after the repair"
 }

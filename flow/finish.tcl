@@ -40,6 +40,7 @@ exec $python [file join [file dirname [info script]] .. scripts merge_gds.py] {*
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$design.spef
 read_spef $out_dir/$design.spef
+read_sdc $::env(SDC)
 
 # timing
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

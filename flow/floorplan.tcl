@@ -182,6 +182,67 @@ foreach {first second} {0 1 2 3} {
   puts "floorplan: region lane_gap_${first}_${second} holds $members cells"
 }
 
+# central band fence
+# The band between the backs of banks 1 and 2 opens only to the east, so every net from it to a lane
+# goes round a bank end. It is an exclusive region for the host interface and the search address
+# generator, so the running best and the rest of the search unit's shared logic sit at the east end
+# of the column, where the lane results come round the banks.
+set band_region [odb::dbRegion_create $block central_band]
+$band_region setRegionType EXCLUSIVE
+odb::dbBox_create $band_region [expr {round($core_lx * $dbu)}] \
+  [expr {round(($bank1_y + $codebook_height + $macro_halo) * $dbu)}] [expr {round($column_ux * $dbu)}] \
+  [expr {round(($bank2_y - $macro_halo) * $dbu)}]
+set band_group [odb::dbGroup_create $band_region band_cells]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pattern $band_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $band_group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+puts "floorplan: region central_band holds $members cells"
+
+# search unit's shared logic at the east end of the column
+# Left free, the placer draws the running best into the west standoff beside bank 3, and the lane
+# results then crowd the standoff on their way round the west end of the banks. The search unit's cells
+# outside the lanes and the band stay in a region east of the bank ends, from bank 1 to bank 2, as wide
+# as they need at the lanes' density.
+set shared_cells {}
+set shared_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getGroup] ne "NULL" ||
+      [lsearch -exact [lmap pattern $search_shared_cells {string match $pattern [$inst getName]}] 1] < 0} {
+    continue
+  }
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  lappend shared_cells $inst
+  set shared_area [expr {$shared_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set shared_ly $bank1_y
+set shared_uy [expr {$bank2_y + $codebook_height}]
+set shared_lx [expr {$column_ux + $macro_halo}]
+set shared_ux [on_grid [expr {$shared_lx + $shared_area / (($shared_uy - $shared_ly) * $lane_density)}] \
+  $site_width $core_lx up]
+set shared_region [odb::dbRegion_create $block search_shared]
+$shared_region setRegionType SUGGESTED
+odb::dbBox_create $shared_region [expr {round($shared_lx * $dbu)}] [expr {round($shared_ly * $dbu)}] \
+  [expr {round($shared_ux * $dbu)}] [expr {round($shared_uy * $dbu)}]
+set shared_group [odb::dbGroup_create $shared_region search_shared]
+foreach inst $shared_cells {
+  $shared_group addInst $inst
+}
+puts [format "floorplan: region search_shared holds %d cells, %.0f um2, %.2f um wide" [llength $shared_cells] \
+  $shared_area [expr {$shared_ux - $shared_lx}]]
+
 # keep-outs
 # Row pieces shorter than row_min_width beside a macro are removed, since the placer strands cells there.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width

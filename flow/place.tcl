@@ -7,6 +7,9 @@ global_placement -timing_driven -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density
 
+# port buffers
+buffer_ports -inputs -outputs
+
 # repair and legalize
 # Setup is repaired with ideal clocks, because the buffers that placement adds around the lane fences
 # come out weak. Legalization moves cells that placement left at the fence edges, so the repairs run

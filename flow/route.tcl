@@ -45,6 +45,7 @@ repair_design
 repair_timing -setup_margin 0.0 -hold_margin 0.05
 join_fences
 detailed_placement
+move_macro_pin_drivers
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack "after the repair"
@@ -73,3 +74,11 @@ stage_output $design
 write_verilog $::env(OUT_DIR)/$design.v
 
 puts "route: [check_antennas -report_file $reports/antenna.rpt] antenna violations"
+
+# The end checks judge timing and limits on the extracted wires, not on the global routes that the
+# detailed route has replaced.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/$design.spef
+read_spef $reports/$design.spef
+read_sdc $::env(SDC)
+report_slack "routed"

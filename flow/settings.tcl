@@ -22,6 +22,8 @@ set coefficient_unit u_coefmem
 set coefficient_overhang 150.0
 set coefficient_channel 100.0
 set central_band_min 150.0
+set band_cells {u_host_if.* u_vq.u_agu.*}
+set search_shared_cells {u_vq.*}
 set frame_buffer_channel 60.0
 set south_strip 150.0
 
@@ -56,4 +58,8 @@ set scan_band 20.0
 
 # placement
 set place_density 0.70
+set macro_clearance 5.0
 set route_layers Metal2-Metal5
+
+# routing
+set eco_hold_margin 0.05

@@ -9,6 +9,11 @@ set_thread_count $threads
 
 source [file join [file dirname [info script]] kit.tcl]
 
+# a session of one corner
+if {[info exists ::env(CORNER)]} {
+  set cell_corners [dict filter $cell_corners key $::env(CORNER)]
+}
+
 define_corners {*}[dict keys $cell_corners]
 foreach corner [dict keys $cell_corners] {
   read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
@@ -86,4 +91,88 @@ proc join_fences {} {
     }
   }
   puts "fences: $joined added cells joined their fence"
+}
+
+# a point moved out of every macro, with clearance, to its nearest side
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set lx [expr {double([$box xMin]) / $dbu - $::macro_clearance}]
+    set ly [expr {double([$box yMin]) / $dbu - $::macro_clearance}]
+    set ux [expr {double([$box xMax]) / $dbu + $::macro_clearance}]
+    set uy [expr {double([$box yMax]) / $dbu + $::macro_clearance}]
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
+      continue
+    }
+    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+  }
+  return [list $x $y]
+}
+
+# centre a cell on a point clear of the macros; detailed placement legalizes it later
+proc place_cell_at {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  lassign [clear_of_macros $x $y] x y
+  set x [expr {min(max($x, double([$core xMin]) / $dbu + 10.0), double([$core xMax]) / $dbu - 10.0)}]
+  set y [expr {min(max($y, double([$core yMin]) / $dbu + 10.0), double([$core yMax]) / $dbu - 10.0)}]
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc pin_location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# macro pin drivers beside their pins
+# A repair cell that alone drives a codebook pin facing a lane gap is legalized out of the crowded gap,
+# up to 400 um from the pin, and a weak one then breaks the slew limit. Each such driver moves beside
+# its pin, joins the gap's fence and is legalized there.
+proc move_macro_pin_drivers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {![$other isOutputSignal] || [[$driver getMaster] isBlock] || [$driver getGroup] ne "NULL" ||
+            [$driver isFixed] || [llength [$driver getITerms]] > 4} {
+          continue
+        }
+        lassign [pin_location $iterm] pin_x pin_y
+        lassign [pin_location $other] x y
+        if {abs($pin_x - $x) + abs($pin_y - $y) > 100.0} {
+          place_cell_at $driver $pin_x $pin_y
+          incr moved
+        }
+      }
+    }
+  }
+  puts "repair: $moved macro pin drivers moved beside their pins"
+  join_fences
+  detailed_placement
 }

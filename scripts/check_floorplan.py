@@ -423,6 +423,23 @@ def main():
         results.rule("coefficient_place", above, "coefficient memory " + ("is" if above else "is not") +
                      " above the east end of the codebook column")
 
+        band = (core[0], boxes[column[1]][3] + halo, column_east, boxes[column[2]][1] - halo)
+        band_patterns = tcl_list(settings["band_cells"])
+        shared_patterns = tcl_list(settings["search_shared_cells"])
+        in_band = lambda c: band[0] <= c["x"] < band[2] and band[1] <= c["y"] < band[3]
+        matches = lambda name, patterns: any(fnmatch.fnmatchcase(name, p) for p in patterns)
+        band_cells = [name for name, c in cells.items() if c["x"] is not None and in_band(c)]
+        strangers = sorted(name for name in band_cells if "." in name and not matches(name, band_patterns))
+        results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
+                     f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
+                     + (f", first {strangers[0]}" if strangers else ""))
+        shared = [c for name, c in cells.items() if c["x"] is not None and matches(name, shared_patterns)
+                  and not matches(name, band_patterns) and not fnmatch.fnmatchcase(name, lane_pattern)]
+        west = [c for c in shared if c["x"] < column_east]
+        results.rule("search_shared", shared and len(west) <= 0.02 * len(shared),
+                     f"{len(west)} of {len(shared)} shared search cells west of the column's east end, "
+                     f"at most 2%")
+
     # pin sides
     side_of = {}
     unplaced = []
