@@ -93,8 +93,10 @@ check: place
 signoff: gds
 	$(MAKE) eqcheck EQCHECK_STAGE=final
 	python3 scripts/check_sram_release.py $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml -j $(THREADS)
-	$(MAKE) --no-print-directory clock-tree scan-shift check-tests reset-x
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x || status=1; \
+	exit $$status
 
 # each step runs on its own, so one failure does not hide the others
 ci:
