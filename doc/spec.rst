@@ -25,6 +25,7 @@ it: units, memories, pipelines, clocks, floorplan and power grid.
    spec/search
    spec/ring
    spec/constraints
+   spec/layout
    integration
    design_review
 

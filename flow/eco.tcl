@@ -79,7 +79,10 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
   }
   set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
   global_route -start_incremental
-  repair_timing -setup_margin 0.0 -hold_margin 0.05
+
+  # The new cells' wires are estimated during the repair and come out about 0.03 ns faster once
+  # extracted, so the repair aims that much above the margin that is wanted on the extracted wires.
+  repair_timing -setup_margin 0.0 -hold_margin [expr {$eco_hold_margin + 0.03}]
 
   # Cells that the repair left alone are locked while the new and resized ones are legalized, so
   # that only their nets need new wires.
