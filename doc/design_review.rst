@@ -74,16 +74,19 @@ covers it. A row whose test does not exist yet says so.
      - serious
      - two codewords interleaved in each lane, so the compare and select have
        their own cycle
-     - slow-corner placement timing of the lane paths (runs/); ``search`` run
-       with a forced-abort search below 512 cycles
+     - slow-corner timing of the lane paths on the routed layout
+       (``scripts/report_paths.tcl``, ``runs/paths.rst``); ``search`` run with
+       a search of 271 cycles where every codeword is abandoned
    * - R8
      - BIST read path from the south frame-buffer banks to registers at the
        north pins misses the slow corner by 0.2 to 0.4 ns.
      - serious
      - BIST read data taken from the read registers beside each macro, one
        more cycle of BIST read latency (3 cycles)
-     - func-mode slow-corner report from every macro's ``A_DOUT`` (runs/);
-       ``bist`` run checks the latency
+     - func-mode slow-corner report on the routed layout: no path from a
+       macro's ``A_DOUT`` reaches the BIST read multiplexer, and the read
+       registers reach it with slack to spare (``runs/paths.rst``); ``bist``
+       run checks the latency
    * - R9
      - Pre-twiddle bank conflict with fold words at ``base + p``: no visiting
        order avoids it.
@@ -117,7 +120,8 @@ covers it. A row whose test does not exist yet says so.
      - codebook pairs facing each other across lane gaps, running best at the
        east end, coefficient memory at the north edge above the column
      - ``scripts/check_floorplan.py`` in CI (pin-edge facing, gap widths);
-       placed density map in runs/
+       the routing overflow that the first floorplan met in the central band
+       and its fix (``runs/band-congestion.rst``)
    * - R13
      - A tree from the south-east corner to the north-west sinks through one
        clock gate reaches about 2.9 ns against 2.7 ns.
@@ -131,7 +135,7 @@ covers it. A row whose test does not exist yet says so.
      - moderate
      - planning figure 680,000 um2, outline recomputed from the first
        synthesis
-     - synthesis area report by unit (runs/)
+     - synthesis area report by unit (``runs/sizing.rst``)
    * - S1
      - A one-bit scale per FFT stage with a free-top-bit threshold overflows:
        a butterfly can grow a component by 1 + sqrt(2), so two 0.98+0.98j

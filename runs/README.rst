@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run that reached a stage or decided something. Timing figures
+are at the slow corner for setup and the fast corner for hold. Figures marked
+"flow" are the layout flow's own extracted timing; the others are sign-off's.
+Cell area counts standard cells without fill, taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Route overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - ``087d123``
+     - synthesis
+     - +0.15 (estimate)
+     - 0
+     -
+     -
+     -
+     - 675,865
+     - ``sizing.rst``
+   * - first placement
+     - ``80d4a2d``
+     - placement
+     - +0.72 (ideal clocks)
+     - 0
+     -
+     - none (estimate)
+     -
+     - 773,154 after scan
+     - ``sizing.rst``
+   * - first clock tree and route
+     - ``1a107ad``
+     - global route, stopped
+     - +0.606 (flow, clock tree)
+     - 0
+     - +0.032 (flow)
+     - GRT-0232
+     -
+     -
+     - ``band-congestion.rst``
+   * - fenced band
+     - ``fcf5fcc``
+     - GDS
+     - +0.384 (flow)
+     - 0
+     - +0.023 (flow)
+     - 0
+     - 0 (router)
+     -
+     - ``band-congestion.rst``
+   * - first sign-off
+     - ``b70e134``
+     - sign-off, ``make signoff``
+     - +0.124
+     - 0
+     - -0.007
+     - 0
+     - 0 (deck)
+     - 869,083
+     - ``hold-margin.rst``
+   * - release
+     - ``1c535ac``
+     - sign-off, ``make signoff``
+     - +0.130
+     - 0
+     - +0.044
+     - 0
+     - 0 (deck)
+     - 870,467
+     - ``signoff.rst``

@@ -1,0 +1,49 @@
+Sign-off of the release layout
+==============================
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit ``1c535ac``. It rebuilt every stage from synthesis to GDS in about 8
+minutes, proved the final netlist equal to the RTL, checked the SRAM release
+list on the netlist, DEF and GDS, and ran the whole sign-off in 18 minutes
+with 12 cores. Every check passed. The only failing item was the pending row
+of ``record``, which this run wrote for the first time:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  drc          3 of 3 items passed, 1044 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          12 of 12 items passed, 971 s
+   PASS  ir           2 of 2 items passed, 705 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row acx:record: remove the row
+           note: 19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL acx (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+``runs/signoff.csv`` holds the figures that this run recorded, and the row
+was then removed from ``signoff/pending``.
+
+==================================== =================== ===================
+Figure                               First sign-off      Release
+                                     (``b70e134``)       (``1c535ac``)
+==================================== =================== ===================
+Setup slack, slow corner             +0.124 ns           +0.130 ns
+Hold slack, fast corner              -0.007 ns           +0.044 ns
+Clock insertion, slow (own script)   2.20 ns             2.19 ns
+Clock skew, slow (own script)        0.451 ns            0.445 ns
+Static IR drop                       0.18%               0.19%
+Power, workload run                  61.2 mW             61.3 mW
+Cell area                            869,083 um2         870,467 um2
+Utilization, routed                  55.2%               55.2%
+DRC markers, main deck               0                   0
+Router violations                    0                   0
+==================================== =================== ===================
+
+The project's own scripts passed on the release layout: the clock tree in
+both modes at every corner, a shift through all eight chains of the final
+netlist (``8 passed, 0 failed``), the four-state reset check, and each of
+these checks failing as it should on its bad input.
+
+Not run: the kit's extra DRC rules and the density rules, and any check of
+the SRAM macros' insides, which sign-off treats as the kit's black boxes.
