@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each row is a run that reached a stage or decided something. Timing figures
+The RTL was frozen at commit ``89fb3cd``, the last change that a report
+called for (the reset bypass built from a library mux after synthesis warned
+that its gates could glitch). Each row is a run that reached a stage or
+decided something. Timing figures
 are at the slow corner for setup and the fast corner for hold. Figures marked
 "flow" are the layout flow's own extracted timing; the others are sign-off's.
 Cell area counts standard cells without fill, taps and macros.
@@ -72,6 +75,16 @@ Cell area counts standard cells without fill, taps and macros.
    * - release
      - ``1c535ac``
      - sign-off, ``make signoff``
+     - +0.130
+     - 0
+     - +0.044
+     - 0
+     - 0 (deck)
+     - 870,467
+     - ``signoff.rst``
+   * - confirmation
+     - ``2945372``
+     - sign-off, ``make signoff``, ``SIGNOFF PASS``
      - +0.130
      - 0
      - +0.044

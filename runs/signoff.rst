@@ -21,8 +21,19 @@ of ``record``, which this run wrote for the first time:
            note: 19 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL acx (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
+.. image:: ../doc/images/layout.png
+   :width: 600
+   :alt: routed layout of the release run
+
 ``runs/signoff.csv`` holds the figures that this run recorded, and the row
-was then removed from ``signoff/pending``.
+was then removed from ``signoff/pending``. ``make signoff THREADS=12`` on a
+clean checkout of commit ``2945372``, which holds the record, rebuilt the same
+layout and ended:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS acx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ==================================== =================== ===================
 Figure                               First sign-off      Release
