@@ -68,13 +68,13 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 # equivalence of a stage's netlist with the RTL, with scan_en held low and the scan outputs left out
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # its inputs in in/
-$(EQCHECK_STAMP): $(EQCHECK_NETLIST_STAMP)
+$(EQUIV_STAMP): $(EQUIV_NETLIST_STAMP)
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; false; }
-	tclsh tools/strip_ports.tcl $(EQCHECK_NETLIST) $(@D)/in/net.v scan_out
+	tclsh tools/strip_ports.tcl $(EQUIV_NETLIST) $(@D)/in/net.v scan_out
 	cp -r $(BUILD)/synth/stages $(@D)/in/stages
 	tclsh tools/eqcheck_job.tcl $(TOP) $(@D)/in/findings.txt $(@D)/job.yaml "$(CLOCKS)" "scan_en 0" "$(SLOW_LIBS)" $(THREADS)
 	cd "$$(readlink -f $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
