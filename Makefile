@@ -38,15 +38,15 @@ ROUTE_STAMP := $(call stamp,route,$(CTS_STAMP),$(call stage_files,$(ROUTE_STEPS)
 FINAL_STAMP := $(call stamp,final,$(ROUTE_STAMP),$(call stage_files,$(FINAL_STEPS)) scripts/merge_gds.py)
 
 # ci proves the placed netlist, and make signoff the final one
-EQCHECK_STAGE ?= place
-EQCHECK_NETLIST := $(BUILD)/$(EQCHECK_STAGE)/$(TOP).v
-EQCHECK_NETLIST_STAMP := $($(shell echo $(EQCHECK_STAGE) | tr a-z A-Z)_STAMP)
-EQCHECK_STAMP := $(call stamp,eqcheck-$(EQCHECK_STAGE),$(EQCHECK_NETLIST_STAMP),$(RTL_FILES) tools/eqcheck_job.tcl tools/strip_ports.tcl)
+EQUIV_STAGE ?= place
+EQUIV_NETLIST := $(BUILD)/$(EQUIV_STAGE)/$(TOP).v
+EQUIV_NETLIST_STAMP := $($(shell echo $(EQUIV_STAGE) | tr a-z A-Z)_STAMP)
+EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FILES) $(wildcard tools/*.tcl))
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-CI_STEPS := bench unit synth place eqcheck early check
+CI_STEPS := bench unit synth place equiv early check
 
-.PHONY: synth floorplan place cts route gds handoff eqcheck early bench unit check reset-x clock-tree scan-shift \
+.PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift \
 	check-tests ci signoff FORCE
 FORCE:
 
@@ -58,7 +58,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 gds: $(FINAL_STAMP)
-eqcheck: $(EQCHECK_STAMP)
+equiv: $(EQUIV_STAMP)
 
 # constraints and taps of the placed layout
 early: place
@@ -93,7 +93,7 @@ check: place
 	test $$failed = 0
 
 signoff: gds
-	$(MAKE) eqcheck EQCHECK_STAGE=final
+	$(MAKE) equiv EQUIV_STAGE=final
 	python3 scripts/check_sram_release.py $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

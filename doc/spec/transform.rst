@@ -309,8 +309,8 @@ Directed case (model function)            Property
 ========================================= =====================================================
 
 ``model/gen_xform_cases.py`` writes ``tests/cases/xform_cases.mem`` and
-``tests/cases/xform_schedule.mem``. The unit testbenches are run as
-``poppy sim -f tb/unit/NAME.f --top NAME`` and with Verilator:
+``tests/cases/xform_schedule.mem``. The unit testbenches run in the
+simulator that ``tools/README.rst`` names (``make unit``) and in Verilator:
 
 ================== =================================================================
 Testbench          Checks
