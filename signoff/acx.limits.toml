@@ -65,3 +65,9 @@ max = 800
 figure = "vq_cycles_per_lane_codeword"
 value = "bench_vq_search_cycles / bench_vq_lane_codewords"
 max = 2.0
+
+# outline fixed at RTL freeze: 1.5 to 1 at 52% starting utilization, die 2112.48 x 1417.50 um
+[[goal]]
+figure = "die_area_um2"
+min = 2994400
+max = 2994500
