@@ -1,7 +1,11 @@
 SHELL := /bin/bash
 TOP := acx
 BUILD := build/$(TOP)
+# THREADS sets the parallelism of simulation, sign-off and the checks. The layout's thread count is a
+# property of the layout: the placer and router give a different layout at another count, so synthesis
+# and every layout stage run with LAYOUT_THREADS whatever THREADS or the command line says.
 THREADS ?= 4
+override LAYOUT_THREADS := 12
 
 MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CLOCKS := core_clk ring_clk
@@ -19,6 +23,7 @@ stage_files = $(wildcard $(foreach step,$(1),flow/$(step).tcl tools/hooks/$(step
 export NETLIST := $(BUILD)/synth/$(TOP).v
 export SDC := constraints/flow.sdc
 export THREADS
+export LAYOUT_THREADS
 
 # layout steps of each stage, flow/STEP.tcl in this order
 FLOORPLAN_STEPS := floorplan pins scan_replace pdn
@@ -30,7 +35,7 @@ FINAL_STEPS := finish
 # a stage is redone when the content of its inputs changes, and its stamp is named by a hash of the upstream
 # stamp and of the files that it reads.
 stamp = $(BUILD)/$(1)/stamp.$(shell (echo '$(2)'; cat $(3) /dev/null) | sha256sum | cut -c1-16)
-SYNTH_STAMP := $(call stamp,synth,,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/unit_cells.tcl)
+SYNTH_STAMP := $(call stamp,synth,threads $(LAYOUT_THREADS),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/unit_cells.tcl)
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(SYNTH_STAMP),$(LAYOUT_FILES) $(call stage_files,$(FLOORPLAN_STEPS)))
 PLACE_STAMP := $(call stamp,place,$(FLOORPLAN_STAMP),$(call stage_files,$(PLACE_STEPS)) flow/scan_stitch.tcl)
 CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP),$(call stage_files,$(CTS_STEPS)))

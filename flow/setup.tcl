@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-if {[info exists ::env(THREADS)]} {
+# A layout step runs at the layout's thread count, which the Makefile fixes, since the layout repeats
+# exactly only at the same count. The checks and the hand-off views run at THREADS.
+if {[info exists ::env(LAYOUT_STEP)]} {
+  if {![info exists ::env(LAYOUT_THREADS)]} {
+    error "LAYOUT_THREADS is not set: the layout repeats only at the thread count that the Makefile fixes"
+  }
+  set threads $::env(LAYOUT_THREADS)
+} elseif {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
 } else {
   set threads 4
