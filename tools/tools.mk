@@ -9,13 +9,13 @@ SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MA
 
 # a step fails on a constraint that matches nothing, an unconstrained endpoint and the end checks that
 # layout_step.tcl names for it.
-ROUTER_FLAGS := -exit -no_splash -threads $(THREADS) --no-guess
+ROUTER_FLAGS := -exit -no_splash -threads $(LAYOUT_THREADS) --no-guess
 
 # synthesis, with the cell count by unit
 $(SYNTH_STAMP):
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(TOP) $(FUNC_SDC) $(@D) $(THREADS) "$(RESETS)" $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(TOP) $(FUNC_SDC) $(@D) $(LAYOUT_THREADS) "$(RESETS)" $(RTL_FILES) > $(@D)/synth.log 2>&1 \
 	    || { tail -40 $(@D)/synth.log; false; }
 	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
 	$(SYNTH) tools/unit_cells.tcl $(TOP) $(NETLIST) $(@D)/units.rpt > $(@D)/units.log 2>&1 \
