@@ -90,10 +90,11 @@ unit: $(UNIT_BENCHES:%=$(BUILD)/unit/%.log)
 # after reset
 check: place
 	@failed=0; \
-	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def || failed=1; \
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def --netlist $(NETLIST) || failed=1; \
 	python3 scripts/check_sram_release.py $(NETLIST) $(BUILD)/place/$(TOP).v $(BUILD)/place/$(TOP).def || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
 	bash tests/cases/floorplan_bad/run.sh $(BUILD)/place/$(TOP).def || failed=1; \
+	bash tests/cases/utilization_bad/run.sh $(BUILD)/place/$(TOP).def $(NETLIST) || failed=1; \
 	bash tests/cases/sram_bad/run.sh || failed=1; \
 	test $$failed = 0
 

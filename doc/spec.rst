@@ -108,10 +108,34 @@ Floorplan
 
 The outline is a rectangle 1.5 times as wide as tall, sized for 52% starting
 utilization. Utilization counts the synthesized standard-cell area after scan
-replacement plus the macro area over the core area. The planning estimate of
-680,000 um2 of cells and 741,090 um2 of macros gives a core of about 2,020 by
-1,350 um. The floorplan script recomputes the outline from the synthesized
-netlist, and the outline is frozen at RTL freeze.
+replacement (every flop at the area of its scan twin) plus the macro area, over
+the core area. The planning estimate of 680,000 um2 of cells and 741,090 um2
+of macros gave a core of about 2,020 by 1,350 um.
+
+The outline was derived from the frozen netlist, which is the signed-off
+release netlist. The floorplan step prints 772,746 um2 of cells after scan
+replacement and 741,090 um2 of macros for it (``make floorplan`` at commit
+``493a923``). At 52% their sum of 1,513,836 um2 asks for a core of
+2,911,223 um2, which is 1,393.13 um high at 1.5 to 1. The height is rounded up
+to whole rows (369 rows of 3.78 um) and the width, 1.5 times the height, up to
+whole sites (4,359 sites of 0.48 um). Core margins of 10.08 um (21 sites) on
+the west and east and 11.34 um (3 rows) on the south and north then give the
+die.
+
+==================== ========================================
+Figure               Value
+==================== ========================================
+Core                 2,092.32 x 1,394.82 um, 2,918,410 um2
+Starting utilization 51.9%
+Die                  2,112.48 x 1,417.50 um, 2,994,440 um2
+==================== ========================================
+
+The outline is fixed at these figures in the flow settings, so that an ECO or
+a new synthesis cannot move it, and the die area is a goal of the
+specification's limits (2,994,400 to 2,994,500 um2). The floorplan step and
+the floorplan check compute the starting utilization of the current netlist
+against the fixed core. The step stops and the check fails at a figure outside
+51% to 53%.
 
 ============================ ====================================================
 Region                       Contents

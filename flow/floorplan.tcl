@@ -52,9 +52,11 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [on_grid [expr {sqrt($core_area / $core_aspect)}] $row_height 0.0 up]
-set core_width [on_grid [expr {$core_height * $core_aspect}] $site_width 0.0 up]
+foreach {name value grid} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs($value - [on_grid $value $grid]) > 1e-6} {
+    error "$name of $value um is not a whole number of [format %.2f $grid] um steps"
+  }
+}
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
@@ -62,8 +64,13 @@ set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $core_margin_x}]
 set die_uy [expr {$core_uy + $core_margin_y}]
 puts [format "floorplan: cells %.0f um2 after scan replacement, macros %.0f um2" $cell_area $macro_area]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: core %.2f x %.2f um, %.0f um2, utilization %.1f%%" $core_width $core_height \
-  [expr {$core_width * $core_height}] [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {$core_width * $core_height}] [expr {100.0 * $utilization}]]
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+  error [format "utilization of %.1f%% is outside %.0f%% to %.0f%%" [expr {100.0 * $utilization}] \
+    [expr {100.0 * $utilization_min}] [expr {100.0 * $utilization_max}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy] -site CoreSite

@@ -1,9 +1,13 @@
 set design acx
 
 # floorplan
-set core_utilization 0.52
-set utilization_max 0.60
-set core_aspect 1.5
+# The outline is fixed, so that a new netlist cannot move it. The starting utilization of the netlist
+# must stay within the band.
+set core_width 2092.32
+set core_height 1394.82
+set utilization_min 0.51
+set utilization_max 0.53
+set placed_utilization_max 0.60
 # Each margin is a whole number of sites or rows and of track pitches, so rows and tracks start on the
 # die corner.
 set core_margin_x 10.08

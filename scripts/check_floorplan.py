@@ -93,6 +93,23 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_netlist(path, masters):
+    """Instances of a flat netlist by name, with their masters."""
+    keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", Path(path).read_text(), flags=re.S)
+    instances = {}
+    for statement in text.split(";"):
+        statement = re.sub(r"^\s*(endmodule\b\s*)*", "", statement)
+        words = statement.split()
+        if not words or words[0] in keywords:
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+|[^\s(]+)\s*\(", statement)
+        if not match or match.group(1) not in masters:
+            raise ValueError(f"{path}: cannot read the statement '{' '.join(words[:3])} ...'")
+        instances[unescape(match.group(2))] = match.group(1)
+    return instances
+
+
 def statements(tokens, start, end_word):
     """Yields the statements of a DEF section as token lists, up to END end_word."""
     i = start
@@ -113,9 +130,11 @@ def statements(tokens, start, end_word):
 
 def read_def(path):
     tokens = Path(path).read_text().split()
-    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "signal_layers": set()}
+    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "signal_layers": set(), "rows": []}
     index = {}
     for i, token in enumerate(tokens):
+        if token == "ROW" and tokens[i + 6] == "DO":
+            layout["rows"].append(tuple(float(tokens[i + k]) for k in (3, 4, 7, 11)))
         if token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and tokens[i - 1] != "END" and token not in index:
             index[token] = i + 3
         if token == "UNITS" and "units" not in layout:
@@ -124,6 +143,7 @@ def read_def(path):
             layout["die"] = tuple(float(tokens[i + k]) for k in (2, 3, 6, 7))
     units = layout["units"]
     layout["die"] = tuple(value / units for value in layout["die"])
+    layout["rows"] = [(x / units, y / units, count, step / units) for x, y, count, step in layout["rows"]]
 
     for statement in statements(tokens, index["COMPONENTS"], "COMPONENTS"):
         name, master = statement[1], statement[2]
@@ -253,8 +273,8 @@ class Netlist:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
-    parser.add_argument("--floorplan-def", help="DEF of the floorplan stage, for the starting utilization; "
-                        "default build/acx/floorplan/acx.def beside the placed stage")
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization and the lane area; "
+                        "default synth/acx.v beside the placed stage")
     parser.add_argument("--chains", help="chain order; default chains.txt beside the placed DEF")
     parser.add_argument("--settings", action="append", help="flow settings, later files override; "
                         "default flow/settings.tcl")
@@ -273,36 +293,52 @@ def main():
         results.rule("masters", False, f"no LEF for {', '.join(missing)}")
         return 1
 
+    netlist_file = args.netlist or Path(args.def_file).resolve().parent.parent / "synth" / "acx.v"
+    try:
+        netlist = read_netlist(netlist_file, masters)
+    except (OSError, ValueError) as error:
+        results.rule("netlist", False, str(error))
+        return 1
+
     margin_x, margin_y = number("core_margin_x"), number("core_margin_y")
-    die = layout["die"]
-    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
-    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    core_width, core_height = number("core_width"), number("core_height")
+    core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     core_area = core_width * core_height
     is_macro = lambda c: masters[c["master"]]["class"] == "BLOCK"
     macros = {name: c for name, c in components.items() if is_macro(c)}
     cells = {name: c for name, c in components.items() if not is_macro(c)}
+    master_area = lambda master: masters[master]["size"][0] * masters[master]["size"][1]
 
-    # outline and utilization
-    aspect = core_width / core_height
-    results.rule("aspect", abs(aspect - number("core_aspect")) <= 0.01,
-                 f"core {core_width:.2f} x {core_height:.2f} um, width over height {aspect:.3f}")
-    macro_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in macros.values())
-    cell_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in cells.values())
-    floorplan_def = args.floorplan_def or Path(args.def_file).resolve().parent.parent / "floorplan" / "acx.def"
+    # outline
+    die = layout["die"]
+    row_height = masters["sg13g2_inv_1"]["size"][1]
+    rows = layout["rows"]
+    row_box = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[0] + r[2] * r[3] for r in rows),
+               max(r[1] for r in rows) + row_height) if rows else (0.0, 0.0, 0.0, 0.0)
+    die_wanted = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
+    same = lambda a, b: all(abs(x - y) < 1e-3 for x, y in zip(a, b))
+    ok = same(die, die_wanted) and same(row_box, core)
+    found = (f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, rows {row_box[2] - row_box[0]:.2f} x "
+             f"{row_box[3] - row_box[1]:.2f} um at ({row_box[0]:.2f}, {row_box[1]:.2f})")
+    results.rule("outline", ok, f"{found}, as in the settings" if ok else
+                 f"{found}, not die {die_wanted[2]:.2f} x {die_wanted[3]:.2f} um and core {core_width:.2f} x "
+                 f"{core_height:.2f} um at ({margin_x:.2f}, {margin_y:.2f})")
+
+    # utilization
     twins = dict(zip(tcl_list(settings["scan_twins"])[0::2], tcl_list(settings["scan_twins"])[1::2]))
-    start = None
-    if Path(floorplan_def).is_file():
-        start = read_def(floorplan_def)
-        start_masters = [masters[twins.get(c["master"], c["master"])] for c in start["components"].values()]
-        start_area = sum(m["size"][0] * m["size"][1] for m in start_masters)
-        start_util = start_area / core_area
-        results.rule("utilization_start", abs(start_util - number("core_utilization")) <= 0.01,
-                     f"{100 * start_util:.1f}% at the floorplan after scan replacement, target {100 * number('core_utilization'):.0f}%")
-    else:
-        results.rule("utilization_start", False, f"floorplan DEF {floorplan_def} not found")
+    start_macro_area = sum(master_area(master) for master in netlist.values() if masters[master]["class"] == "BLOCK")
+    start_cell_area = sum(master_area(twins.get(master, master)) for master in netlist.values()
+                          if masters[master]["class"] != "BLOCK")
+    start_util = (start_cell_area + start_macro_area) / core_area
+    low, high = number("utilization_min"), number("utilization_max")
+    results.rule("utilization_start", low <= start_util <= high,
+                 f"{100 * start_util:.1f}% of the core, {start_cell_area:.0f} um2 of cells after scan replacement "
+                 f"and {start_macro_area:.0f} um2 of macros, band {100 * low:.0f}% to {100 * high:.0f}%")
+    macro_area = sum(master_area(c["master"]) for c in macros.values())
+    cell_area = sum(master_area(c["master"]) for c in cells.values())
     placed_util = (cell_area + macro_area) / core_area
-    results.rule("utilization_placed", placed_util <= number("utilization_max"),
-                 f"{100 * placed_util:.1f}% placed, at most {100 * number('utilization_max'):.0f}%")
+    results.rule("utilization_placed", placed_util <= number("placed_utilization_max"),
+                 f"{100 * placed_util:.1f}% placed, at most {100 * number('placed_utilization_max'):.0f}%")
 
     # macros
     boxes = {}
@@ -396,11 +432,9 @@ def main():
 
         lane_pattern = settings["lane_cells"]
         lane_area = {}
-        lane_source = start["components"] if start else cells
-        for name, c in lane_source.items():
-            if fnmatch.fnmatchcase(name, lane_pattern) and masters[c["master"]]["class"] != "BLOCK":
-                width, height = masters[twins.get(c["master"], c["master"])]["size"]
-                lane_area[index_of(name)] = lane_area.get(index_of(name), 0.0) + width * height
+        for name, master in netlist.items():
+            if fnmatch.fnmatchcase(name, lane_pattern) and masters[master]["class"] != "BLOCK":
+                lane_area[index_of(name)] = lane_area.get(index_of(name), 0.0) + master_area(twins.get(master, master))
         if not lane_area:
             results.rule("lane_gaps", False, f"no cell matches {lane_pattern}, so the lane area is unknown")
         else:
