@@ -104,6 +104,7 @@ module acx_coefmem #(
 
   acx_sram_256x32 u_sram (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .men      (macro_men),
     .wen      (macro_wen),

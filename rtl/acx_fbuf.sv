@@ -145,6 +145,7 @@ module acx_fbuf (
       .SOURCES(SOURCES)
     ) u_steer (
       .clk        (clk),
+      .rst_n      (rst_n),
       .source_en  (source_en),
       .source_we  (source_we),
       .source_bank(source_bank),
@@ -159,6 +160,7 @@ module acx_fbuf (
 
     acx_sram_512x32 u_sram (
       .clk      (clk),
+      .rst_n    (rst_n),
       .scan_en  (scan_en),
       .men      (bank_men[b]),
       .wen      (bank_wen[b]),
@@ -233,18 +235,26 @@ module acx_fbuf (
   assign mem_idle_fb = ~xform_busy & ~gen_valid_q & ~(|source_en) & ~read0_valid_q1 & ~read0_valid_q2
                      & ~read1_valid_q1 & ~read1_valid_q2 & ~in_rvalid_q & ~seq_rvalid_q;
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   // transform bank bits must match the address
   always_ff @(posedge clk) begin
-    assert (!xf_rd0_en || xf_rd0_bank == {^xf_rd0_addr, xf_rd0_addr[0]})
-      else $error("transform read 0 bank bits do not match its address");
-    assert (!xf_rd1_en || xf_rd1_bank == {^xf_rd1_addr, xf_rd1_addr[0]})
-      else $error("transform read 1 bank bits do not match its address");
-    assert (!xf_wr0_en || xf_wr0_bank == {^xf_wr0_addr, xf_wr0_addr[0]})
-      else $error("transform write 0 bank bits do not match its address");
-    assert (!xf_wr1_en || xf_wr1_bank == {^xf_wr1_addr, xf_wr1_addr[0]})
-      else $error("transform write 1 bank bits do not match its address");
-    assert (!(gen_valid_q && (xf_rd0_en || xf_rd1_en || xf_wr0_en || xf_wr1_en)))
-      else $error("request access during a transform access");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (!xf_rd0_en || xf_rd0_bank == {^xf_rd0_addr, xf_rd0_addr[0]})
+        else $error("transform read 0 bank bits do not match its address");
+      assert (!xf_rd1_en || xf_rd1_bank == {^xf_rd1_addr, xf_rd1_addr[0]})
+        else $error("transform read 1 bank bits do not match its address");
+      assert (!xf_wr0_en || xf_wr0_bank == {^xf_wr0_addr, xf_wr0_addr[0]})
+        else $error("transform write 0 bank bits do not match its address");
+      assert (!xf_wr1_en || xf_wr1_bank == {^xf_wr1_addr, xf_wr1_addr[0]})
+        else $error("transform write 1 bank bits do not match its address");
+      assert (!(gen_valid_q && (xf_rd0_en || xf_rd1_en || xf_wr0_en || xf_wr1_en)))
+        else $error("request access during a transform access");
+    end
   end
 
 endmodule

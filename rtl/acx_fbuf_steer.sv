@@ -3,6 +3,7 @@ module acx_fbuf_steer #(
   parameter int SOURCES = 5
 ) (
   input  logic                     clk,
+  input  logic                     rst_n,
   input  logic [SOURCES-1:0]       source_en,
   input  logic [SOURCES-1:0]       source_we,
   input  logic [SOURCES-1:0][1:0]  source_bank,
@@ -39,9 +40,17 @@ module acx_fbuf_steer #(
     end
   end
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    assert ($onehot0(hit))
-      else $error("two frame-buffer accesses to bank %0d in one cycle", BANK);
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert ($onehot0(hit))
+        else $error("two frame-buffer accesses to bank %0d in one cycle", BANK);
+    end
   end
 
 endmodule

@@ -153,9 +153,15 @@ module acx_host_if (
     end
   end
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   // the accepted-request limit keeps room for every result
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && push) begin
       assert (push_index < 2'(QUEUE_DEPTH))
         else $error("result queue overflow");
     end

@@ -737,9 +737,15 @@ module acx_seq
   assign res_tag = res_tag_q;
   assign op_count_inc = res_valid_q;
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   // a request other than a search starts only when no search result is outstanding
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
       assert (!(finish_result && result_take))
         else $error("request result and search result in one cycle");
     end

@@ -42,8 +42,14 @@ module acx_seq_tags (
   assign head_tag = tags[read_pointer];
   assign empty = (filled == 3'd0);
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
       assert (!(push && !pop && (filled == 3'd4)))
         else $error("search tag queue overflow");
       assert (!(pop && empty))

@@ -75,8 +75,14 @@ module acx_seq_words (
   assign out_first = first[read_pointer];
   assign out_last = last[read_pointer];
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
       assert (!(push && (filled == (POINTER_BITS + 1)'(DEPTH)) && !pop))
         else $error("output word queue overflow");
     end

@@ -1,5 +1,6 @@
 module acx_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
@@ -28,6 +29,7 @@ module acx_sram_512x32 (
     .WIDTH(32)
   ) u_guard (
     .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .men           (men),
     .bist_en       (bist_en),

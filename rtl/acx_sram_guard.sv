@@ -2,6 +2,7 @@ module acx_sram_guard #(
   parameter int WIDTH = 32
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic             scan_en,
   input  logic             men,
   input  logic             bist_en,
@@ -40,12 +41,18 @@ module acx_sram_guard #(
     access_q <= macro_men | macro_bist_men;
   end
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (bist_en !== bist_en_q && bist_en_q !== 1'bx) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && bist_en !== bist_en_q && bist_en_q !== 1'bx) begin
       assert (!(macro_men | macro_bist_men) && !access_q)
         else $error("macro access next to an A_BIST_EN change");
     end
-    if (bist_en_q !== bist_en_qq && bist_en_qq !== 1'bx) begin
+    if (reset_seen && rst_n && bist_en_q !== bist_en_qq && bist_en_qq !== 1'bx) begin
       assert (!(macro_men | macro_bist_men))
         else $error("macro access one cycle after an A_BIST_EN change");
     end

@@ -234,6 +234,7 @@ module acx_vq
     if (CB_ROWS == 256) begin : g_bank
       acx_sram_256x64 u_bank (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .men      (bank_men[l]),
         .wen      (bank_wen[l]),
@@ -253,6 +254,7 @@ module acx_vq
     end else begin : g_bank
       acx_sram_512x64 u_bank (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .men      (bank_men[l]),
         .wen      (bank_wen[l]),

@@ -66,15 +66,21 @@ module acx_vq_best
     end
   end
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   // the best never worsens and takes a better lane result on the next edge
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
     for (int p = 0; p < 2; p++) begin
-      if (!load[p]) begin
+      if (reset_seen && rst_n && !load[p]) begin
         assert (best_next[p] <= best_key[p])
           else $error("running best %0d got worse", p);
       end
       for (int i = 0; i < VQ_LANES; i++) begin
-        if (member[p][i]) begin
+        if (reset_seen && rst_n && member[p][i]) begin
           assert (!load[p] && best_next[p] <= key[i])
             else $error("running best %0d missed lane %0d", p, i);
         end

@@ -195,13 +195,21 @@ module acx_xform
   assign vb_y = out_y;
   assign vb_flags = {out_saturated, out_large};
 
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    assert (!(op_valid && !xf_cm_rvalid))
-      else $error("coefficient word missing when the operand register takes it");
-    assert (!(op_valid && vb_valid))
-      else $error("vector butterfly during a transform");
-    assert (!(result_valid && !out_valid))
-      else $error("butterfly result out of step with the address generator");
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (!(op_valid && !xf_cm_rvalid))
+        else $error("coefficient word missing when the operand register takes it");
+      assert (!(op_valid && vb_valid))
+        else $error("vector butterfly during a transform");
+      assert (!(result_valid && !out_valid))
+        else $error("butterfly result out of step with the address generator");
+    end
   end
 
 endmodule

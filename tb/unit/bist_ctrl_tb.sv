@@ -104,6 +104,7 @@ module bist_ctrl_tb;
   for (genvar bank = 0; bank < 4; bank++) begin : g_fb
     acx_sram_512x32 u_sram (
       .clk      (clk),
+      .rst_n    (rst_n),
       .scan_en  (scan_en),
       .men      (men[bank]),
       .wen      (wen[bank]),
@@ -125,6 +126,7 @@ module bist_ctrl_tb;
   for (genvar lane = 0; lane < VQ_LANES; lane++) begin : g_cb
     acx_sram_256x64 u_sram (
       .clk      (clk),
+      .rst_n    (rst_n),
       .scan_en  (scan_en),
       .men      (men[4+lane]),
       .wen      (wen[4+lane]),
@@ -145,6 +147,7 @@ module bist_ctrl_tb;
 
   acx_sram_256x32 u_cm (
     .clk      (clk),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
     .men      (men[8]),
     .wen      (wen[8]),
