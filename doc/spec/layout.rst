@@ -195,11 +195,29 @@ the placement's ``chains.txt``. A chain passes when 64 bits leave its
 fails.
 
 ``scripts/x_after_reset.sv`` runs the RTL in four states with the SRAM
-models. Both resets are asserted from power-up, then each alone, each for
-200 ns (over 16 ``core_clk`` and 4 ``ring_clk`` cycles). From two cycles
-after the first assertion to the end, the control outputs
+models. From power-up the resets are unknown while requests, PCM, ring bytes
+and ``bist_en`` are driven, and no assertion of the RTL may fire. The
+assertions are checked only from the first release of the core reset,
+because the flops are unknown before it. Both resets are then asserted
+together, then the core reset alone and the ring reset alone, each for the
+least time that the interface allows (139.1 ns and 160 ns). After each reset
+the check writes every operand before its first use, and then runs every
+function code, one PCM block, a packet and a lone word on the output stream,
+seven ring accesses, and a BIST entry that writes every macro row and reads
+one back. From the first assertion to the end, the control outputs
 (``host_req_ready``, ``host_rsp_valid``, ``s_axis_tready``,
-``m_axis_tvalid``, ``bist_ready``, ``scan_out`` at every ``core_clk`` edge,
-and ``ring_out_valid`` at every ``ring_clk`` edge) must never be unknown.
-With the plusarg ``+no_reset`` the resets are never asserted, which must
-fail the run.
+``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``bist_ready`` and
+``scan_out`` at both ``core_clk`` edges, and ``ring_out_valid`` at both
+``ring_clk`` edges) must never be unknown. Every request must return a known
+result within 2,000 cycles, and a search within the search time plus 16
+cycles. The run also fails when its counts of PCM samples, output packets,
+ring frames, BIST entries or searches differ from those it sent.
+
+Two bad inputs must fail the run. With ``+no_reset`` the resets are never
+asserted. With ``+unwritten_target`` the search target register is never
+written, and its unknown bits stop the search in four states. The same check
+then runs three times with the block in two states from random starts and
+``+unwritten_target``, without the RTL's assertions, which a random start can
+enable before the first reset. Each search of the unwritten register must
+complete within the search time and return the nearest codeword to the
+register's contents, which the check reads back after the search.
