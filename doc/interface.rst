@@ -150,7 +150,14 @@ Vector requests
 
 The vector register file holds eight registers ``v0`` to ``v7`` of eight
 16-bit lanes. Lane pair ``k`` is lanes ``2k`` (bits ``[15:0]`` of a word) and
-``2k+1`` (bits ``[31:16]``). Registers are undefined after a core reset.
+``2k+1`` (bits ``[31:16]``).
+
+A register is undefined from power-up, and after a core reset, until it is
+written. A request that reads such a register completes within its latency
+and returns an unspecified result. A ``VQ_SEARCH`` whose target has not been
+written completes within the full search time of `Searches`_ and returns the
+distance and index of some codeword, both unspecified. The host must write a
+register before it uses it as an operand.
 
 ``VLOAD`` reads the four words at ``address + i`` (``i`` = 0 to 3, modulo
 2,048) into lane pairs ``i``, and ``VSTORE`` writes lane pairs ``i`` to those
@@ -395,18 +402,25 @@ that ``bist_sel`` names performs the operation that ``bist_men``, ``bist_wen``
 and ``bist_ren`` give on the next edge. Narrow macros use the low bits of
 ``bist_addr``, ``bist_din`` and ``bist_bm``.
 
-=========== =========================== ========== ==========
-``bist_sel`` Macro                      Address    Data bits
-=========== =========================== ========== ==========
-0 to 3      frame-buffer bank 0 to 3    ``[8:0]``  ``[31:0]``
-4 to 7      codebook bank 0 to 3        ``[7:0]``  ``[63:0]``
-8           coefficient memory          ``[7:0]``  ``[31:0]``
-9 to 15     none                        
-=========== =========================== ========== ==========
+============ ========================================= ========== ==========
+``bist_sel`` Macro                                     Address    Data bits
+============ ========================================= ========== ==========
+0 to 3       frame-buffer bank 0 to 3                  ``[8:0]``  ``[31:0]``
+4 to 6       codebook bank 0 to 2                      ``[7:0]``  ``[63:0]``
+7            codebook bank 3, at four and five lanes   ``[7:0]``  ``[63:0]``
+8            coefficient memory                        ``[7:0]``  ``[31:0]``
+9            codebook bank 4, at five lanes            ``[7:0]``  ``[63:0]``
+10 to 15     none
+============ ========================================= ========== ==========
+
+The block has ``VQ_LANES`` codebook banks, which the ``ID`` result gives, and
+``VQ_LANES`` may be 3, 4 or 5. At three lanes the codebook banks have 512 rows
+and take address bits ``[8:0]``. A select that names no macro at the block's
+lane count (7 at three lanes, 9 below five lanes, 10 to 15 always) writes
+nothing and reads 0.
 
 A read sampled at edge ``k`` appears on ``bist_dout`` after edge ``k + 3`` and
 stays until the next read's data replaces it. Unused data bits read 0.
-Codebook banks beyond ``VQ_LANES`` do not exist.
 
 Frame-buffer bank ``b`` row ``r`` holds the word whose address has bits
 ``[10:2]`` equal to ``r`` and whose bank, ``{parity of the address,
@@ -432,6 +446,7 @@ A core reset alone:
   can be cut at any phase. The host reloads the window, twiddles and codebook
   before it relies on them, and the PCM history starts again at block 0 when
   the host enables the input;
+- leaves the vector registers undefined, as `Vector requests`_ states;
 - sets ``CONFIG`` to its reset value, disables the PCM input and clears the
   frame-pending flags;
 - sets the sticky core-reset flag in ``RING_STATUS``. A ring access to a

@@ -111,7 +111,7 @@ Signals                              Meaning
                                      no new macro access, request or search
 ``mem_idle_*``                       one per unit: nothing in flight
 ``bist_mode``                        to every wrapper's ``A_BIST_EN``
-``bist_macro_men[8:0]``              one per macro, ``bist_sel`` decoded
+``bist_macro_men[4+VQ_LANES:0]``     one per macro, ``bist_sel`` decoded
 ``bist_bus_wen``, ``bist_bus_ren``,  registered copies of the pins, common to
 ``bist_bus_addr[8:0]``,              every macro
 ``bist_bus_din[63:0]``,

@@ -211,7 +211,7 @@ module acx
   logic                      mem_idle_coefmem;
   logic                      mem_idle_vq;
   logic                      bist_mode;
-  logic [8:0]                bist_macro_men;
+  logic [4+VQ_LANES:0]       bist_macro_men;
   logic                      bist_bus_wen;
   logic                      bist_bus_ren;
   logic [8:0]                bist_bus_addr;
@@ -492,7 +492,7 @@ module acx
     .mem_hold      (mem_hold),
     .mem_idle      (mem_idle_coefmem),
     .bist_mode     (bist_mode),
-    .bist_macro_men(bist_macro_men[8]),
+    .bist_macro_men(bist_macro_men[4+VQ_LANES]),
     .bist_bus_wen  (bist_bus_wen),
     .bist_bus_ren  (bist_bus_ren),
     .bist_bus_addr (bist_bus_addr[7:0]),

@@ -27,7 +27,7 @@ module acx_bist_ctrl
 
   // macro bist ports
   output logic                      bist_mode,
-  output logic [8:0]                bist_macro_men,
+  output logic [4+VQ_LANES:0]       bist_macro_men,
   output logic                      bist_bus_wen,
   output logic                      bist_bus_ren,
   output logic [8:0]                bist_bus_addr,
@@ -38,7 +38,15 @@ module acx_bist_ctrl
   input  logic [31:0]               rdata_cm
 );
 
-  localparam int CB_BANKS = (VQ_LANES < 4) ? VQ_LANES : 4;
+  // codebook banks 0 to 3 take selects 4 to 7 and a fifth bank takes 9, so that the
+  // frame-buffer, coefficient and first four codebook selects are the same at every lane count
+  localparam int MACROS = 4 + VQ_LANES + 1;
+  localparam int CB_LOW_BANKS = (VQ_LANES < 4) ? VQ_LANES : 4;
+
+  if (VQ_LANES < 3 || VQ_LANES > 5) begin : g_lanes_check
+    $fatal(1, "VQ_LANES = %0d is not supported: codebook banks and BIST selects exist for 3 to 5 lanes",
+           VQ_LANES);
+  end
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -146,10 +154,16 @@ module acx_bist_ctrl
     bist_bus_bm <= bist_bm;
   end
 
-  // macro select
+  // macro select: frame-buffer banks, codebook banks, coefficient memory
+  function automatic logic [3:0] macro_select(int index);
+    if (index < 4 + CB_LOW_BANKS) return 4'(index);
+    if (index == MACROS - 1) return 4'd8;
+    return 4'd9;
+  endfunction
+
   always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      bist_macro_men[i] = bus_men && bus_sel == 4'(i) && (i < 4 + CB_BANKS || i == 8);
+    for (int i = 0; i < MACROS; i++) begin
+      bist_macro_men[i] = bus_men && bus_sel == macro_select(i);
     end
   end
 
@@ -173,10 +187,12 @@ module acx_bist_ctrl
     read_word = 64'd0;
     if (sel_delay2 < 4'd4) begin
       read_word[31:0] = rdata_fb[sel_delay2[1:0]];
-    end else if (sel_delay2 < 4'(4 + CB_BANKS)) begin
+    end else if (sel_delay2 < 4'(4 + CB_LOW_BANKS)) begin
       read_word = rdata_cb[sel_delay2 - 4'd4];
     end else if (sel_delay2 == 4'd8) begin
       read_word[31:0] = rdata_cm;
+    end else if (VQ_LANES == 5 && sel_delay2 == 4'd9) begin
+      read_word = rdata_cb[VQ_LANES-1];
     end
   end
 

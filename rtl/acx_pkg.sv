@@ -1,7 +1,11 @@
 package acx_pkg;
 
-  // search lanes, one codebook bank each
+  // search lanes, one codebook bank each, 3 to 5
+`ifdef ACX_VQ_LANES
+  parameter int VQ_LANES = `ACX_VQ_LANES;
+`else
   parameter int VQ_LANES = 4;
+`endif
   parameter int CB_ROWS = (VQ_LANES == 3) ? 512 : 256;
   parameter int CB_ROW_BITS = (VQ_LANES == 3) ? 9 : 8;
   parameter int LANE_CODEWORDS = (1024 + VQ_LANES - 1) / VQ_LANES;

@@ -29,25 +29,79 @@ total                44,139    33,617    6,679   675,865
 ==================== ========= ========= ======= ===========
 
 The lane count was chosen from synthesis of the search unit alone with the
-same script, since the lanes are the only part that the setting scales:
-
-======== ===================== ======================== ==============
-Lanes    Search unit, cells    Whole block, cells       Search cycles
-======== ===================== ======================== ==============
-3        about 9,050           about 41,200             684
-4        12,025                44,139 (synthesized)     512
-5        15,001                about 47,100             410
-======== ===================== ======================== ==============
-
-The three-lane count extends the measured step from four to five lanes
-(2,976 cells) downward and was not synthesized, and the whole-block figures
-for 3 and 5 lanes add the search unit's change to the four-lane block.
-Three lanes would also need 512x64 codebook banks, and five a tenth macro on the BIST bus. Cells are compared without the
-buffers that synthesis adds for its wire estimate, because placement repair
-replaces them. Counted that way, four lanes give 33,617 cells and three about
-31,300 (the search unit's logic share of the step), so four lanes come nearest
-the planned 33,000, keep the plan's nine macros, and ``VQ_LANES`` stays at 4.
+same script, since the lanes are the only part that the setting scales. The
+search unit had 12,025 cells at four lanes and 15,001 at five, and three lanes
+were then estimated from that step. Cells are compared without the buffers
+that synthesis adds for its wire estimate, because placement repair replaces
+them. Four lanes come nearest the planned 33,000 logic cells and keep the
+plan's nine macros, so ``VQ_LANES`` stays at 4. The whole block at three and
+five lanes was synthesized later, as the next section records.
 
 The estimate of the layout made by synthesis meets 8.695 ns with 0.15 ns to
 spare. Its latest path runs through a search lane's compute step, from the
 interleave control flop to the kept half-codeword register.
+
+Synthesis at three, four and five lanes
+---------------------------------------
+
+The whole block was synthesized at each lane count that the specification
+accepts, on the RTL of commit ``493a923`` with the lane-count change to
+``acx_pkg.sv``, ``acx.sv`` and ``acx_bist_ctrl.sv`` (BIST select map, macro
+enables following ``VQ_LANES``, the ``ACX_VQ_LANES`` define and the
+elaboration check), in a clean copy of that tree with a build folder for each
+count. The commands were ``make synth`` at four lanes and ``make synth
+VQ_LANES=3`` and ``make synth VQ_LANES=5``. The four-lane netlist is identical,
+byte for byte, to the synthesis netlist of the signed-off release.
+
+====== ================== ======== ======== ======== ========= ======== ======== =========
+Lanes  Codebook banks     Search   Block    Logic    Registers Buffers  Slack    Search
+                          unit              cells                       (ns)     cycles
+====== ================== ======== ======== ======== ========= ======== ======== =========
+3      3 x 512x64         9,274    41,104   31,228   6,266     3,610    0.22     684
+4      4 x 256x64         12,100   44,048   33,560   6,679     3,809    0.13     512
+5      5 x 256x64         15,321   47,285   36,168   7,095     4,022    0.24     409
+====== ================== ======== ======== ======== ========= ======== ======== =========
+
+Cells come from the unit report of each synthesis and leave out the macros.
+Slack is the synthesis estimate of the layout at 8.695 ns. The earlier
+estimates of about 41,200 cells at three lanes and 47,100 at five were within
+0.5% of these. Without buffers, three lanes give 37,494 cells, four 40,239 and
+five 43,263.
+
+The search cycles are the ``FIGURE vq_search_cycles`` of the top-level
+testbench's workload run (``+test=workload +seed=1 +period_ns=8.695``), and
+``FIGURE vq_lane_codewords`` gave 342, 256 and 205. At five lanes the spacing
+of results alternates between 409 and 411 cycles, and the figure, a mean over
+seven spacings rounded down, is 409 against a search time of 410. The search
+run (``+test=search +seed=8 +period_ns=8.695``) passed at each count:
+
+====== ========================= ================= ================
+Lanes  Full searches             vq_full_cycles    vq_abort_cycles
+====== ========================= ================= ================
+3      685 cycles, 684 apart     697               357
+4      513 cycles, 512 apart     525               271
+5      411 cycles, 409 apart     424               220
+====== ========================= ================= ================
+
+Both runs and the BIST run (``+test=bist +seed=7``) ended ``BENCH PASS`` at
+each count, in the simulator with the files of the testbench's Running section,
+the SRAM model of the 512x64 macro added, and the define ``ACX_VQ_LANES`` set
+to the lane count. At four lanes the search and BIST runs gave the same check
+counts (112,841 and 65,173) as the testbench before its BIST map followed the
+lane count.
+
+The BIST unit testbench (``tb/unit/bist_lanes_tb.sv``) wrote and read back
+three rows of every macro through the BIST bus, read the codebook rows back
+through ``CB_READ`` and the coefficient words through ``CM_READ``, and read 0
+from every select that names no macro. It passed at each count, reaching 8
+macros at three lanes, 9 at four and 10 at five, where codebook bank 4 answers
+select 9. ``make unit`` runs it at four lanes and ``make lanes-check`` at three
+and five. On the RTL of commit ``493a923`` at five lanes the same testbench
+fails: select 9 reads 0, and ``CB_READ`` of codeword 4 returns the coefficient
+word written through select 8, because codebook bank 4 and the coefficient
+memory share enable 8.
+
+The floorplan places exactly four codebook banks in two facing pairs and stops
+when it finds another number of lanes, so the layout is built at four lanes
+only, and ``make`` refuses ``VQ_LANES`` for every target but ``synth``.
+Timing, layout, equivalence and sign-off were not run at three or five lanes.

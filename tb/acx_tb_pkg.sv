@@ -1000,9 +1000,9 @@ package acx_tb_pkg;
     int          edge_taken;
   } bist_op_t;
 
-  // macros 4 to 7 are 64 bits wide, and unused bits read 0
+  // codebook selects 4 to 7 and 9 are 64 bits wide, and unused bits read 0
   function automatic logic [63:0] bist_data_mask(int macro);
-    return (macro >= 4 && macro <= 7) ? '1 : 64'hffff_ffff;
+    return (macro >= 4 && macro <= 7) || macro == 9 ? '1 : 64'hffff_ffff;
   endfunction
 
   class bist_operations;

@@ -283,9 +283,16 @@ Bus and read data
 
 Every BIST pin is registered on every edge. A command sampled at edge ``k``
 is performed if ``bist_ready`` was high before ``k``. ``bist_sel`` is decoded
-after its register into ``bist_macro_men``, and the registered address, data,
-mask and write and read enables go to every macro. Bank selects from
-``4 + VQ_LANES`` to 7 and from 9 to 15 name no macro.
+after its register into ``bist_macro_men``, which has one enable per macro
+(``4 + VQ_LANES + 1`` bits), and the registered address, data, mask and write
+and read enables go to every macro. The enables are ordered frame-buffer banks
+0 to 3, codebook banks 0 to ``VQ_LANES - 1``, and the coefficient memory last.
+Codebook banks 0 to 3 take selects 4 to 7 and a fifth bank takes select 9, so
+the selects of the frame buffer, the coefficient memory and the first four
+codebook banks are the same at every lane count. :doc:`../interface` gives the
+select of each macro. A select that names no macro raises no enable, so a
+write to it changes nothing. A ``VQ_LANES`` outside 3 to 5 stops elaboration
+with an error from the controller.
 
 =========== ====================================================================
 Edge        Read sampled at ``k``

@@ -28,6 +28,11 @@ Lanes      Banks                                        Rows used per bank
 At three lanes the banks are instantiated through ``acx_sram_512x64``, a
 wrapper of the same form as ``acx_sram_256x64`` with a 9-bit address.
 
+``VQ_LANES`` is a parameter of ``acx_pkg`` and may be 3, 4 or 5. It is 4
+unless the define ``ACX_VQ_LANES`` gives another value to the simulator or to
+synthesis. Any other value stops elaboration. The layout is built at four
+lanes only.
+
 Lane pipeline
 -------------
 
