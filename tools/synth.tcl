@@ -2,6 +2,9 @@ set files [lassign $argv top sdc out threads resets]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_EXTRA_MACROS)]} {
+    lappend macros {*}$::env(SYNTH_EXTRA_MACROS)
+}
 set_thread_count $threads
 
 # slow corner, macros last since the first file sets the units
@@ -34,7 +37,14 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 set_reset_inputs $resets
-read_rtl -top $top {*}$files
+# defines of a sizing run, such as another lane count
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$files
 link_design $top
 
 # an always-enabled clock gate would otherwise go

@@ -11,6 +11,18 @@ SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MA
 # layout_step.tcl names for it.
 ROUTER_FLAGS := -exit -no_splash -threads $(LAYOUT_THREADS) --no-guess
 
+# synthesis at another lane count for sizing (make synth VQ_LANES=N): the count reaches the RTL as
+# ACX_VQ_LANES and names the stamp, and three lanes add the 512x64 codebook macro. The floorplan holds four
+# codebook banks, so no layout stage is built from it.
+ifneq ($(VQ_LANES),)
+ifneq ($(filter-out synth,$(MAKECMDGOALS)),)
+$(error VQ_LANES=$(VQ_LANES) is for synthesis alone, as the layout is built at four lanes)
+endif
+export SYNTH_DEFINES := ACX_VQ_LANES=$(VQ_LANES)
+export SYNTH_EXTRA_MACROS := $(if $(filter 3,$(VQ_LANES)),RM_IHPSG13_1P_512x64_c2_bm_bist)
+SYNTH_STAMP := $(SYNTH_STAMP)-lanes$(VQ_LANES)
+endif
+
 # synthesis, with the cell count by unit
 $(SYNTH_STAMP):
 	rm -rf $(@D)
@@ -88,12 +100,66 @@ $(BUILD)/unit/%.log: tb/unit/%.f FORCE
 	mkdir -p $(@D)
 	timeout 900 $(SIMULATOR) sim -f $< --top $* > $@ 2> $(@D)/$*.messages; echo $$? > $@.status
 
-# four-state run from reset: no control output may stay unknown
+# lane counts: 2 and 6 must stop elaboration with the lane message, the BIST bench must reach every macro at
+# 3 and 5 lanes, and at 5 lanes it must fail on a controller that tests/cases/lanes_bad edits to give the
+# fifth codebook bank no select
+LANES_CHECK := $(BUILD)/lanes-check
+LANES_BENCH := $(SIMULATOR) sim --top bist_lanes_tb
+.PHONY: lanes-check
+lanes-check:
+	rm -rf $(LANES_CHECK)
+	mkdir -p $(LANES_CHECK)
+	@for lanes in 2 6; do \
+	    if timeout 300 $(SIMULATOR) elab -f tb/unit/bist_lanes_tb.f --top bist_lanes_tb -DACX_VQ_LANES=$$lanes \
+	        > $(LANES_CHECK)/elab_$$lanes.log 2>&1; then \
+	        echo "lanes-check: FAIL, VQ_LANES = $$lanes elaborates"; exit 1; \
+	    fi; \
+	    grep "VQ_LANES = $$lanes is not supported" $(LANES_CHECK)/elab_$$lanes.log || { \
+	        echo "lanes-check: FAIL, no lane message at VQ_LANES = $$lanes"; \
+	        tail -n 5 $(LANES_CHECK)/elab_$$lanes.log; exit 1; }; \
+	done
+	@for lanes in 3 5; do \
+	    timeout 300 $(LANES_BENCH) -f tb/unit/bist_lanes_tb.f -DACX_VQ_LANES=$$lanes > $(LANES_CHECK)/bist_$$lanes.log \
+	        2> $(LANES_CHECK)/bist_$$lanes.messages; status=$$?; \
+	    grep '^bist: select' $(LANES_CHECK)/bist_$$lanes.log; \
+	    if [ $$status != 0 ] || [ "$$(tail -n 1 $(LANES_CHECK)/bist_$$lanes.log)" != "BENCH PASS" ]; then \
+	        echo "lanes-check: FAIL, BIST bench at VQ_LANES = $$lanes (exit $$status)"; \
+	        tail -n 5 $(LANES_CHECK)/bist_$$lanes.log $(LANES_CHECK)/bist_$$lanes.messages; exit 1; \
+	    fi; \
+	done
+	sed -f tests/cases/lanes_bad/no_fifth_select.sed rtl/acx_bist_ctrl.sv > $(LANES_CHECK)/acx_bist_ctrl.sv
+	! cmp -s rtl/acx_bist_ctrl.sv $(LANES_CHECK)/acx_bist_ctrl.sv
+	sed 's#^rtl/acx_bist_ctrl.sv$$#$(LANES_CHECK)/acx_bist_ctrl.sv#' rtl/acx.f > $(LANES_CHECK)/bad_rtl.f
+	sed 's#^-f rtl/acx.f$$#-f $(LANES_CHECK)/bad_rtl.f#' tb/unit/bist_lanes_tb.f > $(LANES_CHECK)/bad.f
+	grep -q lanes-check/acx_bist_ctrl $(LANES_CHECK)/bad_rtl.f && grep -q bad_rtl $(LANES_CHECK)/bad.f
+	@timeout 300 $(LANES_BENCH) -f $(LANES_CHECK)/bad.f -DACX_VQ_LANES=5 > $(LANES_CHECK)/bad.log \
+	    2> $(LANES_CHECK)/bad.messages; \
+	if [ "$$(tail -n 1 $(LANES_CHECK)/bad.log)" = "BENCH FAIL" ] \
+	    && grep 'select 9, codebook bank 4' $(LANES_CHECK)/bad.log; then \
+	    echo "lanes-check: the bench fails on the controller without a fifth codebook select, as expected"; \
+	else \
+	    echo "lanes-check: FAIL, the bench did not fail on the controller of tests/cases/lanes_bad"; \
+	    tail -n 5 $(LANES_CHECK)/bad.log $(LANES_CHECK)/bad.messages; exit 1; \
+	fi
+	@echo "lanes-check: PASS"
+
+# four-state run from power-up through each reset: no control output may be unknown and every operation must
+# complete. Then runs of the block in two states from random starts, in which a search of a register that
+# was never written must complete in the search time. These drop the block's assertions, because a random
+# start can enable them before the first reset.
 reset-x:
 	mkdir -p $(BUILD)/reset-x
 	timeout 900 $(SIMULATOR) sim -f scripts/x_after_reset.f --top x_after_reset > $(BUILD)/reset-x/run.log \
 	    2> $(BUILD)/reset-x/messages || { tail -n 20 $(BUILD)/reset-x/run.log $(BUILD)/reset-x/messages; false; }
 	tail -n 1 $(BUILD)/reset-x/run.log | grep '^X AFTER RESET PASS'
+	for seed in 1 2 3; do \
+	    log=$(BUILD)/reset-x/random_$$seed; \
+	    timeout 900 $(SIMULATOR) sim --two-state=random:$$seed --two-state-module $(TOP) --two-state-no-assert \
+	        -f scripts/x_after_reset.f --top x_after_reset +unwritten_target > $$log.log 2> $$log.messages \
+	        || { tail -n 20 $$log.log $$log.messages; exit 1; }; \
+	    grep 'search of' $$log.log; \
+	    tail -n 1 $$log.log | grep '^X AFTER RESET PASS' || exit 1; \
+	done
 
 # clock insertion, skew and clock-path slew of the final layout, in each mode
 clock-tree: $(FINAL_STAMP)
@@ -143,20 +209,64 @@ check-tests: $(FINAL_STAMP)
 	! timeout 900 $(SIMULATOR) sim -f scripts/x_after_reset.f --top x_after_reset +no_reset \
 	    > $(BUILD)/check-tests/reset.log 2> $(BUILD)/check-tests/reset.messages
 	tail -n 1 $(BUILD)/check-tests/reset.log | grep '^X AFTER RESET FAIL'
+	! timeout 900 $(SIMULATOR) sim -f scripts/x_after_reset.f --top x_after_reset +unwritten_target \
+	    > $(BUILD)/check-tests/operand.log 2> $(BUILD)/check-tests/operand.messages
+	grep 'has no result' $(BUILD)/check-tests/operand.log
+	tail -n 1 $(BUILD)/check-tests/operand.log | grep '^X AFTER RESET FAIL'
 
-# views for the chip: layout, abstract, netlist, constraints of each mode, and a timing model and
-# parasitics of each corner, each corner in a session of its own
+# named paths of the functional mode at sign-off's slow corner, on the layout and parasitics that a sign-off
+# run left in SIGNOFF_DIR (make paths SIGNOFF_DIR=build/signoff/NAME)
+SIGNOFF_DIR ?= build/signoff/$(TOP)
+.PHONY: paths
+paths:
+	mkdir -p $(BUILD)/paths
+	PATHS_SIGNOFF=$(SIGNOFF_DIR) THREADS=$(THREADS) $(ROUTER) -exit -no_splash -threads $(THREADS) \
+	    -log $(BUILD)/paths/paths.log scripts/report_paths.tcl > /dev/null || { tail -n 20 $(BUILD)/paths/paths.log; exit 1; }
+	grep '^paths:' $(BUILD)/paths/paths.log
+
+# views for the chip: layout, netlist, abstract, constraints and clock arrivals of each mode, and parasitics
+# and a timing model of each corner, each corner in a session of its own. Every session runs at THREADS.
 HANDOFF := $(BUILD)/handoff
+handoff_session = VIEW=$(1) IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) THREADS=$(THREADS) \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF)/$(2).log flow/handoff.tcl > /dev/null \
+	|| { tail -n 20 $(HANDOFF)/$(2).log; exit 1; }
 handoff: $(FINAL_STAMP)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
-	for mode in func shift; do \
-	    MODE=$$mode IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) $(ROUTER) -exit -no_splash -threads $(THREADS) \
-	        -log $(HANDOFF)/$$mode.log flow/handoff.tcl > /dev/null || { tail -n 20 $(HANDOFF)/$$mode.log; exit 1; }; \
-	done
-	for corner in slow typ fast; do \
-	    CORNER=$$corner IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) $(ROUTER) -exit -no_splash -threads $(THREADS) \
-	        -log $(HANDOFF)/$$corner.log flow/handoff.tcl > /dev/null || { tail -n 20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
+	$(call handoff_session,abstract,abstract)
+	grep '^handoff:' $(HANDOFF)/abstract.log
+	for mode in func shift; do MODE=$$mode $(call handoff_session,constraints,$$mode); done
+	for corner in slow typ fast; do CORNER=$$corner $(call handoff_session,timing,$$corner); done
+	! grep -L 'Using $(THREADS) thread' $(HANDOFF)/*.log | grep .
 	ls $(HANDOFF)
+
+# the views read back as the chip reads them: pins of every view against the netlist, then each corner's
+# model with the abstract in the timer under the port budgets. A copy with a pin flipped and a pin taken
+# out, and a database with a signal wire on the supply pin layer, must fail.
+HANDOFF_CHECK := $(BUILD)/handoff-check
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+handoff_timing = HANDOFF_VIEWS=$(1) HANDOFF_CHECK=$(2) CORNER=$(3) THREADS=$(THREADS) \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) -log $(2)/timing_$(3).log scripts/handoff_timing.tcl > /dev/null
+.PHONY: handoff-check
+handoff-check:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/check_handoff.py --views $(HANDOFF) --tech-lef $(TECH_LEF) --out $(HANDOFF_CHECK)
+	for corner in slow typ fast; do \
+	    $(call handoff_timing,$(HANDOFF),$(HANDOFF_CHECK),$$corner); status=$$?; \
+	    grep '^handoff timing' $(HANDOFF_CHECK)/timing_$$corner.log; \
+	    test $$status = 0 || exit 1; \
+	done
+	python3 scripts/interface_timing.py --views $(HANDOFF) --timer $(HANDOFF_CHECK) > $(HANDOFF_CHECK)/interface_timing.rst
+	bash tests/cases/handoff_bad/run.sh $(HANDOFF) $(HANDOFF_CHECK)/bad $(TECH_LEF)
+	! $(call handoff_timing,$(HANDOFF_CHECK)/bad/views,$(HANDOFF_CHECK)/bad/check,slow)
+	grep 'FAIL slow host_req_valid is output in the abstract' $(HANDOFF_CHECK)/bad/check/timing_slow.log
+	grep 'FAIL slow abstract pin m_axis_tvalid is not in the timing model' $(HANDOFF_CHECK)/bad/check/timing_slow.log
+	IN_DB=$(BUILD)/final/$(TOP).odb OUT_DB=$(HANDOFF_CHECK)/bad/stray.odb \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) tests/cases/handoff_bad/stray_top_metal.tcl > /dev/null
+	! VIEW=abstract IN_DB=$(HANDOFF_CHECK)/bad/stray.odb OUT_DIR=$(HANDOFF_CHECK)/bad/abstract THREADS=$(THREADS) \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF_CHECK)/bad/abstract.log flow/handoff.tcl > /dev/null
+	grep 'TopMetal1 holds more than the supply pins: host_req_valid' $(HANDOFF_CHECK)/bad/abstract.log
+	rm $(HANDOFF_CHECK)/bad/stray.odb
+	@echo "handoff check: PASS"
