@@ -91,6 +91,8 @@ reason = "address, write flag and data are held from before the request rises un
 
 # the chip feeds the TopMetal1 straps where its TopMetal2 straps cross them
 [power]
+# generated from the strap settings in flow/settings.tcl by python3 scripts/feed_points.py --write,
+# which takes the outline from a DEF named with --def where the settings have none
 sources.VDD = [
     ["TopMetal1", 35.28, 61.74], ["TopMetal1", 136.08, 61.74], ["TopMetal1", 236.88, 61.74], ["TopMetal1", 337.68, 61.74],
     ["TopMetal1", 438.48, 61.74], ["TopMetal1", 539.28, 61.74], ["TopMetal1", 640.08, 61.74], ["TopMetal1", 740.88, 61.74],
@@ -243,3 +245,4 @@ sources.VSS = [
     ["TopMetal1", 1597.68, 1372.14], ["TopMetal1", 1698.48, 1372.14], ["TopMetal1", 1799.28, 1372.14], ["TopMetal1", 1900.08, 1372.14],
     ["TopMetal1", 2000.88, 1372.14], ["TopMetal1", 2101.68, 1372.14],
 ]
+# end of generated feed points
