@@ -4,50 +4,216 @@ read_db $::env(IN_DB)
 source $platform_dir/setRC.tcl
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set supply_pin_layer TopMetal1
 
-# parasitics
-# The kit gives one extraction model, so every corner's file holds the same wires. A session of one
-# mode keeps its file only while it runs.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-if {[info exists ::env(CORNER)]} {
-  set spef $out_dir/${design}_$::env(CORNER).spef
-} else {
-  set spef $out_dir/${design}_$::env(MODE).spef
-}
-write_spef $spef
-read_spef $spef
-
-if {[info exists ::env(MODE)]} {
-  # constraints of one mode, flattened, and the abstract
-  read_sdc constraints/$::env(MODE).sdc
-  write_sdc $out_dir/$::env(MODE).sdc
-  write_abstract_lef $out_dir/$design.lef
-  file delete $spef
-} else {
-  # timing model of one corner
-  # The model counts the clock ports' driving cell into every arc, so func.sdc is read with the
-  # driving cell of the clock source ports left out.
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-      }
-    }
-    set kept {}
-    foreach port [lindex $args end] {
-      if {[get_full_name $port] ni $clock_ports} {
-        lappend kept $port
-      }
-    }
-    if {[llength $kept] > 0} {
-      sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+proc inside {box boxes} {
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+      return 1
     }
   }
-  read_sdc constraints/func.sdc
-  rename set_driving_cell {}
-  rename sdc_set_driving_cell set_driving_cell
-  write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER) \
-    $out_dir/${design}_$::env(CORNER).lib
+  return 0
+}
+
+switch $::env(VIEW) {
+  abstract {
+    # Each routing layer that the block uses is obstructed over the whole outline, since the chip router
+    # would otherwise route through the gaps between the block's own wires.
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+
+    # supply pin layer
+    # The abstract puts the TopMetal1 straps under an obstruction as well as into the VDD and VSS pins,
+    # and a via that the chip drops onto a strap would then land on a blockage. The obstruction on that
+    # layer is left out, once every shape of the block there is found inside a supply pin of its own net.
+    set layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+
+    # supply pin shapes
+    set pin_boxes {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $layer} {
+            dict lappend pin_boxes [[$bterm getNet] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    foreach net {VDD VSS} {
+      if {![dict exists $pin_boxes $net]} {
+        error "handoff: no $supply_pin_layer pin shape of $net"
+      }
+    }
+
+    # anything else on the layer: special wires outside the pins, routing, cells
+    set strays {}
+    foreach net [$block getNets] {
+      set own [expr {[dict exists $pin_boxes [$net getName]] ? [dict get $pin_boxes [$net getName]] : {}}]
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+          foreach shape $shapes {
+            if {[$shape getTechLayer] eq $layer && ![inside $shape $own]} {
+              lappend strays [format "%s special wire at %.2f %.2f" [$net getName] \
+                [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}]]
+            }
+          }
+        }
+      }
+    }
+    set wire_shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      $wire_shapes begin $wire
+      while {[$wire_shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set top [$via getTopLayer]
+        } else {
+          set top [$shape getTechLayer]
+        }
+        if {$top eq $layer} {
+          lappend strays [format "%s routing at %.2f %.2f" [$net getName] \
+            [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}]]
+          break
+        }
+      }
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    }
+    dict for {name master} $masters {
+      set boxes [$master getObstructions]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          lappend boxes {*}[$mpin getGeometry]
+        }
+      }
+      foreach box $boxes {
+        if {[$box getTechLayer] eq $layer} {
+          lappend strays "cell $name"
+          break
+        }
+      }
+    }
+    if {[llength $strays] > 0} {
+      error "handoff: $supply_pin_layer holds more than the supply pins: [join [lrange $strays 0 9] {, }]"
+    }
+
+    # obstruction on the layer left out
+    set lef [open $out_dir/$design.lef]
+    set lines [split [read $lef] "\n"]
+    close $lef
+    set kept {}
+    set section ""
+    set dropped 0
+    foreach line $lines {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        OBS { set section obs }
+        LAYER {
+          if {$section eq "obs" || $section eq "dropped"} {
+            set section [expr {[lindex $words 1] eq $supply_pin_layer ? "dropped" : "obs"}]
+          }
+        }
+        END { set section "" }
+      }
+      if {$section eq "dropped"} {
+        if {[lindex $words 0] in {RECT POLYGON}} {
+          incr dropped
+        }
+        continue
+      }
+      lappend kept $line
+    }
+    set lef [open $out_dir/$design.lef w]
+    puts -nonewline $lef [join $kept "\n"]
+    close $lef
+    puts "handoff: [dict size $pin_boxes] supply pins on $supply_pin_layer,\
+      [expr {[llength [dict get $pin_boxes VDD]] + [llength [dict get $pin_boxes VSS]]}] shapes;\
+      $dropped obstruction shapes on $supply_pin_layer left out"
+  }
+
+  constraints {
+    # constraints of one mode, flattened, and the clock arrivals that its port budgets count from
+    # The parasitics pass through a file of the session's own, since only read_spef brings the
+    # couplings to the timer.
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $out_dir/$::env(MODE).spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    read_sdc constraints/$::env(MODE).sdc
+    write_sdc $out_dir/$::env(MODE).sdc
+
+    set report [open $out_dir/$::env(MODE)_insertion.rpt w]
+    puts $report [format "%-9s %-6s %9s %9s %9s %9s  %s" clock corner earliest mean latest reference reference_pin]
+    foreach clock {core_clk ring_clk} {
+      set reference [lindex [at_mean_arrival $clock] end]
+      foreach corner [dict keys $cell_corners] {
+        with_output_to_variable text [list report_clock_latency -clock $clock -scenes $corner -digits 4]
+        set rising [string range $text [string first "rise -> rise" $text] end]
+        if {![regexp -line {^[ \t]*([-0-9.]+)[ \t]+([-0-9.]+) latency$} $rising -> earliest latest]} {
+          error "handoff: no $clock latency read at $corner:\n$text"
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 4 $reference]
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] {%f:%f} early late] != 2} {
+          error "handoff: no $clock arrival at [get_full_name $reference] at $corner"
+        }
+        puts $report [format "%-9s %-6s %9.3f %9.3f %9.3f %9.3f  %s" $clock $corner $earliest \
+          [mean_clock_arrival $clock $corner] $latest [expr {($early + $late) / 2}] [get_full_name $reference]]
+      }
+    }
+    close $report
+  }
+
+  timing {
+    # parasitics and timing model of one corner
+    # The kit gives one extraction model, so every corner's file holds the same wires.
+    set corner $::env(CORNER)
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/${design}_$corner.spef
+    read_spef $out_dir/${design}_$corner.spef
+
+    # The clock ports' driving cell is left out of func.sdc here, because a model counts it into every
+    # arc. This router's model came out the same with and without it.
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {
+      set clock_ports {}
+      foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+          lappend clock_ports [get_full_name $source]
+        }
+      }
+      set kept {}
+      foreach port [lindex $args end] {
+        if {[get_full_name $port] ni $clock_ports} {
+          lappend kept $port
+        }
+      }
+      if {[llength $kept] > 0} {
+        sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+      }
+    }
+    read_sdc constraints/func.sdc
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+    write_timing_model -corner $corner -library_name ${design}_$corner $out_dir/${design}_$corner.lib
+  }
+
+  default {
+    error "handoff: VIEW is abstract, constraints or timing, not $::env(VIEW)"
+  }
 }
