@@ -133,9 +133,10 @@ covers it. A row whose test does not exist yet says so.
    * - R14
      - The standard-cell area estimate was 10 to 15% low.
      - moderate
-     - planning figure 680,000 um2, outline recomputed from the first
-       synthesis
-     - synthesis area report by unit (``runs/sizing.rst``)
+     - planning figure 680,000 um2, outline derived from the frozen netlist
+       at 52% and then fixed in the floorplan settings
+     - synthesis area report by unit (``runs/sizing.rst``), starting
+       utilization band of the floorplan step and check
    * - S1
      - A one-bit scale per FFT stage with a free-top-bit threshold overflows:
        a butterfly can grow a component by 1 + sqrt(2), so two 0.98+0.98j

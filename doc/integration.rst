@@ -4,7 +4,7 @@ Integration notes
 Pincoya-ACX is delivered as a hard block for the chip's top level. This
 note gives what the chip team needs to place it, feed it and connect it. The
 ports and their behaviour are in :doc:`interface`, the port budgets in
-:doc:`spec/constraints`.
+:doc:`spec/constraints`, and the position of every pin in :doc:`pin_map`.
 
 Hand-off views
 --------------
@@ -16,87 +16,333 @@ Hand-off views
 View                Contents
 =================== ===========================================================
 ``acx.gds``         the routed block with the kit's cell and SRAM layouts merged
-``acx.lef``         the block abstract: outline, pins, obstructions on Metal1
-                    to Metal5 and the TopMetal1 supply pins
-``acx_*.lib``       timing views at the slow, typical and fast corners, each
-                    written from a session with that corner alone
-``acx.v``           the final netlist, without fill and tap cells
-``acx_*.spef``      extracted parasitics at each corner
-``func.sdc``,       the block's constraints by mode
-``shift.sdc``
+``acx.lef``         the block abstract: outline, signal pins on Metal3 and
+                    Metal4, obstructions over the whole outline on Metal1 to
+                    Metal5, and the TopMetal1 straps as the ``VDD`` and
+                    ``VSS`` pins, with no obstruction over them
+``acx_*.lib``       timing models of the functional mode at the slow, typical
+                    and fast corners, each written from a session with that
+                    corner alone
+``acx.v``           the final netlist, without filler and antenna diode cells
+``acx_*.spef``      parasitics for each corner from the kit's one extraction
+                    model, so that the three agree within 0.07%
+``func.sdc``,       the block's constraints by mode, flattened, with the port
+``shift.sdc``       budgets counted from a reference register
+``*_insertion.rpt`` clock arrivals at the registers by clock and corner in
+                    each mode, and the budgets' reference register
 =================== ===========================================================
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2,112.48 by 1,417.50 um. Its pins lie on three
+edges, and the east edge has none. Every signal pin is 0.2 um wide and reaches
+0.72 um into the outline. Positions in these notes are for the block placed
+as drawn (R0), and move with it in any other orientation.
+
+====== ===== ====== ===============================================================
+Edge   Pins  Layer  Ports
+====== ===== ====== ===============================================================
+North  248   Metal4 register ring, ``ring_clk``, ``ring_rst_n``, BIST bus, scan and
+                    test pins
+West   116   Metal3 host port
+South  74    Metal4 PCM input and coefficient output streams, ``core_clk``,
+                    ``core_rst_n``
+====== ===== ====== ===============================================================
+
+:doc:`pin_map` gives the layer, direction and position of every port and bus.
+``scripts/pin_table.py`` generates it from the abstract LEF. The page in this
+revision was read from a development abstract, whose signal pins match those
+of the release layout's final DEF in layer and place.
 
 Clocks and resets
 -----------------
 
-``core_clk`` enters at the south-east corner and is expected from the chip
-clock generator beside the radio. ``ring_clk`` enters on the north edge with
-the ring. The two clocks are asynchronous. The block's insertion delay on
+============ =============================== ================== ===============
+Clock        Pin                             Functional mode    Shift mode
+============ =============================== ================== ===============
+``core_clk`` south edge, south-east corner   115 MHz (8.695 ns) 25 MHz (40 ns)
+``ring_clk`` north edge, with the ring pins  25 MHz (40 ns)     25 MHz (40 ns)
+============ =============================== ================== ===============
+
+``core_clk`` is expected from the chip clock generator beside the radio. The
+two clocks are asynchronous, and both must run while a reset is held, because
+the reset lengths are counted in their cycles. The block was timed with
+260 ps of setup and 50 ps of hold uncertainty on each clock, which must cover
+the jitter of the clock at the pin. The block's insertion delay on
 ``core_clk`` is at most 2.7 ns at every corner, which the chip's tree must
 allow for at the block's port registers.
 
-Both resets are asserted asynchronously and released through synchronizers
-inside the block. ``core_rst_n`` must stay low for at least 16 ``core_clk``
-cycles and 3 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles. After a core reset the contents of every SRAM are
+Both resets are active low. Each may be asserted asynchronously at any time,
+alone or with the other, and is released through a two-flop synchronizer in
+its own domain, so its rising edge needs no timing at the pin.
+
+============== ========== ============================================== ==========
+Reset          Pin        Held low for at least                          Domain
+============== ========== ============================================== ==========
+``core_rst_n`` south edge 16 ``core_clk`` and 3 ``ring_clk`` cycles,     core_clk
+                          whichever is longer (139.1 ns at the nominal
+                          clocks)
+``ring_rst_n`` north edge 4 ``ring_clk`` cycles (160 ns)                 ring_clk
+============== ========== ============================================== ==========
+
+After a core reset the ready and valid outputs of the host port and the
+streams stay low for two cycles. The contents of every SRAM are then
 undefined, so the host reloads the window and twiddle tables and the codebook
-before it enables the PCM input.
+before it enables the PCM input. After a ring reset the first ring byte is the
+one sampled on the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+Interface timing
+----------------
+
+The timing models give the timing of each port at the block's pins, with the
+block's clock tree inside every figure: the setup and hold of an input
+against the rising edge of its clock pin, and the delay from that edge to an
+output. The 20 bits of operand A that no function reads have no arc, nor have
+``scan_en`` and ``test_mode``, which the functional mode holds low. Each reset
+pin has a setup arc for its release and no hold arc, because its synchronizer
+resolves the release.
+
+The port budgets of :doc:`spec/constraints` count from the clock's arrival at
+the block's registers, which the flattened constraints take at one register
+near the mean arrival (the budget reference in the last table). For a clock of
+period T and a reference arrival L after the edge at the block's clock pin, an
+input with the budget b may need a setup of up to T - 0.26 ns - b - L and a
+hold of up to L - 0.05 ns, and an output must change between L + 0.05 ns and
+T - 0.26 ns - b + L after the edge. The margins are these limits less the
+model's figures for the worst port of each interface. All figures are read at
+a transition of 0.1 ns on the clock and data pins and an output load of 10 fF
+beside the pin's own capacitance. The scan budget is 40% of the period
+(3.478 ns for ``core_clk``).
+
+================== ======== =========== ====== ========== ========= ================= ================
+Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ========== ========= ================= ================
+Host port          core_clk 3.5         slow   1.932      0.802     1.209             0.942
+PCM stream in      core_clk 4.7         slow   0.705      1.139     1.236             0.605
+Stream out         core_clk 4.7         slow   1.284      1.046     0.657             0.698
+Register ring      ring_clk 16          slow   2.479      -0.225    20.802            0.634
+Memory BIST        core_clk 3.5         slow   0.599      1.136     2.542             0.608
+Scan chains 0 to 6 core_clk 3.478       slow   -0.172     1.160     3.335             0.584
+Scan chain 7       ring_clk 16          slow   0.936      -0.609    22.345            1.018
+Core reset         core_clk none        slow   0.667
+Ring reset         ring_clk none        slow   0.048
+Host port          core_clk 3.5         fast   0.552      0.618     3.485             0.230
+PCM stream in      core_clk 4.7         fast   0.169      0.609     2.668             0.239
+Stream out         core_clk 4.7         fast   0.303      0.587     2.534             0.261
+Register ring      ring_clk 16          fast   1.014      -0.074    22.528            0.222
+Memory BIST        core_clk 3.5         fast   0.119      0.724     3.918             0.124
+Scan chains 0 to 6 core_clk 3.478       fast   -0.302     0.667     4.361             0.181
+Scan chain 7       ring_clk 16          fast   0.357      -0.213    23.185            0.361
+Core reset         core_clk none        fast   0.146
+Ring reset         ring_clk none        fast   0.002
+================== ======== =========== ====== ========== ========= ================= ================
+
+================== ======== =========== ====== ==================== ================= ================
+Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ==================== ================= ================
+Host port          core_clk 3.9         slow   2.603 to 2.775       3.554             0.759
+PCM stream in      core_clk 4.7         slow   3.800 to 3.826       1.703             1.956
+Stream out         core_clk 4.7         slow   2.559 to 3.839       1.690             0.715
+Register ring      ring_clk 16          slow   0.950 to 1.086       23.113            0.441
+Memory BIST        core_clk 3.9         slow   3.140 to 4.267       2.062             1.296
+Scan chains 0 to 6 core_clk 3.478       slow   3.268 to 4.134       2.617             1.424
+Scan chain 7       ring_clk 16          slow   1.532 to 1.618       22.581            1.023
+Host port          core_clk 3.9         fast   1.362 to 1.440       3.993             0.414
+PCM stream in      core_clk 4.7         fast   1.742 to 1.749       2.884             0.794
+Stream out         core_clk 4.7         fast   1.344 to 1.755       2.878             0.396
+Register ring      ring_clk 16          fast   0.417 to 0.473       23.465            0.169
+Memory BIST        core_clk 3.9         fast   1.525 to 1.944       3.489             0.577
+Scan chains 0 to 6 core_clk 3.478       fast   1.601 to 1.912       3.943             0.653
+Scan chain 7       ring_clk 16          fast   0.652 to 0.687       23.251            0.404
+================== ======== =========== ====== ==================== ================= ================
+
+Every margin is positive at both corners. The least are 0.657 ns of setup at
+``m_axis_tready`` at the slow corner and 0.124 ns of hold at the BIST write
+data at the fast corner.
+
+The clock arrivals below come from the constraint sessions of the hand-off
+(``func_insertion.rpt`` and ``shift_insertion.rpt``), with sign-off's derates:
+the earliest early and the latest late arrival at the register and macro clock
+pins, the mean over the registers, and the budget reference. The two modes
+share the tree and give the same figures. The latest arrival is the insertion
+delay that ``make clock-tree`` holds to 2.7 ns. The chip balances its tree to
+the budget reference, which gives the margins above. The models carry each
+tree as a minimum and a maximum clock tree path (the last column), which a
+timer adds at the clock pin when it reports the latency into the block.
+
+======== =========== ====== ============= ========= =========== ===================== =================
+Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
+======== =========== ====== ============= ========= =========== ===================== =================
+core_clk func, shift slow   1.579         1.861     2.190       1.794                 1.665 to 2.122
+core_clk func, shift typ    1.073         1.294     1.572       1.231                 1.145 to 1.531
+core_clk func, shift fast   0.785         0.965     1.207       0.898                 0.844 to 1.170
+ring_clk func, shift slow   0.432         0.459     0.486       0.459                 0.412 to 0.434
+ring_clk func, shift typ    0.274         0.291     0.308       0.291                 0.281 to 0.291
+ring_clk func, shift fast   0.186         0.198     0.210       0.198                 0.198 to 0.207
+======== =========== ====== ============= ========= =========== ===================== =================
+
+The kit's extraction rules hold one model, so the parasitics and the wires
+inside every timing model are the same at all three corners (within 0.07%),
+and only the cells change with the corner. Sign-off extracts the slow corner with maximum
+and the fast corner with minimum resistance and capacitance, about 11% from
+nominal as its documentation gives, so its port paths differ from the models
+by that share of their wire delay. The difference was not measured.
+
+The tables are written by ``scripts/interface_timing.py`` from the hand-off
+views. These figures come from views that ``flow/handoff.tcl`` wrote from the
+final database of the release layout (run "release", commit ``1c535ac``).
+``make handoff-check`` writes the tables again and fails unless every margin
+agrees within 2 ps with the slack that the router's timer finds for the same
+models under the budgets. The run is recorded under "Hand-off views" in the
+run records.
 
 Memory BIST
 -----------
 
 The chip's memory BIST controller reaches all nine macros through one muxed
-bus on the north edge. It raises ``bist_en`` and waits for ``bist_ready``,
-which comes after the request in progress and any search have completed.
+bus on the north edge. To enter BIST it raises ``bist_en`` and waits for
+``bist_ready``. The block stops accepting PCM (``s_axis_tready`` low) and
+starting requests, completes the request in progress and any search, and then
+raises ``bist_ready``, within 20 cycles when it is idle and within 1,000
+cycles while an ``MDCT`` runs. Host requests that arrive meanwhile are
+accepted up to the depth of the request queue and wait. While ``bist_ready``
+is high the bus is sampled on every edge. To leave, the controller lowers
+``bist_en``, and ``bist_ready`` falls on the next edge. The macros return to
+their functional port with an idle cycle on each side of the change, and the
+waiting requests run. A BIST run that writes leaves its patterns in the
+macros, so the host reloads the tables and the codebook afterwards, as after a
+core reset.
+
 A read presented at an edge returns on ``bist_dout`` after the third edge
 that follows. This is one cycle more than a bus registered only at the pins,
 because the read data is taken from the read register beside each macro,
 which keeps the long return path from the south frame-buffer banks inside a
 full cycle.
 
-========== ====================================================
+============ ======================================================================
 ``bist_sel`` Macro
-========== ====================================================
-0 to 3     frame-buffer banks, ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-4 to 7     codebook banks, ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-8          coefficient memory, ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-========== ====================================================
+============ ======================================================================
+0 to 3       frame-buffer banks 0 to 3, ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+4 to 7       codebook banks 0 to 3, ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+8            coefficient memory, ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+9            codebook bank 4, only at five lanes
+============ ======================================================================
+
+At three lanes the codebook banks 0 to 2 are ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+and select 7 reaches nothing. A select that reaches no macro writes nothing and
+reads zero.
 
 Test
 ----
 
-The block has eight scan chains. Chains 0 to 6 shift on ``core_clk`` and
-chain 7 on ``ring_clk``, both at 25 MHz in shift mode with ``scan_en`` and
-``test_mode`` high. ``test_mode`` also bypasses the reset synchronizers, so
-the chip's test controller drives the flops' resets from the reset pins.
-Outside test both pins must be held low.
+The block is full scan with eight chains. They shift with ``scan_en`` and
+``test_mode`` high and both clocks at 25 MHz. No chain crosses between the
+clocks, so none needs a lockup latch.
+
+========= ============ =========== =============================== ===============================
+Chain     Clock        Flops       Input                           Output
+========= ============ =========== =============================== ===============================
+0 to 6    ``core_clk`` 935 each    ``scan_in[0]`` to ``[6]``       ``scan_out[0]`` to ``[6]``
+7         ``ring_clk`` 134         ``scan_in[7]``                  ``scan_out[7]``
+========= ============ =========== =============================== ===============================
+
+The lengths are those of the chain list that scan stitching wrote for the
+release layout. The scan-shift simulation of the final netlist in the sign-off
+run of commit ``2945372`` shifted every chain at exactly these lengths. A full
+load takes 935 shift cycles. The SRAM macros are not in the chains and are
+disabled while ``scan_en`` is high, and BIST tests them.
+
+``test_mode`` bypasses the reset synchronizers, so the test controller drives
+the flops' resets from the reset pins. The shift-mode constraints bound the
+path from each reset pin to its flops at 20 ns, and the tester moves the
+reset pins only while the chains are still. Both constraint modes hold ``scan_en`` and ``test_mode``
+constant, so no timing covers their changes. The tester changes them between
+clock pulses and lets them settle before the next pulse. Capture differs from
+functional operation only in that reset bypass, so functional timing covers
+it. Outside test both pins must be held low.
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps, 4 um wide at a
-100.8 um pitch for each net: ``VDD`` at x = 35.28 + 100.8k um and ``VSS`` at
-x = 85.68 + 100.8k um from the die's west edge. The block uses nothing on
-TopMetal2. The chip is expected to cross these straps with horizontal
-TopMetal2 straps at a 100.8 um pitch, the first 61.74 um above the die's
-south edge, and to join them at every crossing. Sign-off computes the static
-drop with those crossings as the feed points. Where the chip's straps have
-another pitch, the drop must be computed again with the new points. The
-limit of 3% per rail is the whole path's, so the chip's own grid drop up to
-the crossings counts against it too.
+The block has one supply pair, ``VDD`` (to which each macro's array supply
+is joined) and ``VSS``. Its supply pins are vertical TopMetal1 straps, 4 um wide,
+that span the outline, 21 for each net at a 100.8 um pitch. The chip crosses
+them with horizontal TopMetal2 straps of its own at a 100.8 um pitch and joins
+every crossing with TopVia2. Sign-off's static drop analysis takes these
+crossings as its only sources (``[power]`` in ``signoff/acx.toml``), measured
+from the die's south-west corner with i = 0 to 20 and j = 0 to 13:
 
+======= ===================== ==================== ===========
+Net     Block straps, x (um)  Chip straps, y (um)  Feed points
+======= ===================== ==================== ===========
+``VDD`` 35.28 + 100.8 i       61.74 + 100.8 j      294
+``VSS`` 85.68 + 100.8 i       61.74 + 100.8 j      294
+======= ===================== ==================== ===========
+
+With these points the release sign-off run (commit ``1c535ac``) found a worst
+static drop of 0.19% (2.2 mV). Where the chip's straps have another pitch or
+offset, or the block another orientation, the drop must be computed again
+with the new points. The limit of 3% per rail is the whole path's, so the
+chip's own grid drop up to the crossings counts against it too.
+
+Routing over the block
+----------------------
+
+The block uses Metal1 to Metal5 for its cells, macros and wiring and
+TopMetal1 for its supply alone. It keeps out of TopMetal2 entirely: its
+power grid ends at the TopMetal1 pins, its GDS holds no TopMetal2 shape, and
+its abstract has neither pin nor obstruction there. All of TopMetal2 over the
+outline is therefore the chip's, for its straps and any wiring of its own.
 Spacing rules on TopMetal2 (5 um between lines wider than 5 um that run side
 by side for over 50 um) belong to the chip's straps above the block.
+
+The abstract obstructs Metal1 to Metal5 over the whole outline, because the
+block was extracted and timed with no chip wiring on those layers. TopMetal1
+carries only the supply pins and no obstruction, so the chip may route
+TopMetal1 between the straps, and only the TopVia2 cuts of the supply
+crossings reach down to the straps.
+
+Fill
+----
+
+The block carries no metal fill. Its GDS has no shape on the fill or no-fill
+datatypes (22 and 23) of any layer, as a layer listing of the release GDS in
+KLayout shows, and the final stage merges only the cell and SRAM layouts into
+the routed block. The gaps in the rows hold filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``), which are standard cells and not fill. The density rules
+of the kit's KLayout deck that reach over the block are these:
+
+==================== ========================== ===================
+Layers               Any 800 x 800 um window    Whole chip
+==================== ========================== ===================
+Activ                25% to 65%                 35% to 55%
+GatPoly                                         at least 15%
+Metal1 to Metal5     25% to 75%, fill included  35% to 60%
+TopMetal1, TopMetal2                            25% to 70%
+==================== ========================== ===================
+
+The chip's fill step adds nothing inside the outline on Activ, GatPoly,
+Metal1 to Metal5 or TopMetal1, because the block was extracted and timed
+without fill and fill among its wires would add capacitance that no sign-off
+saw. The chip draws the kit's no-fill shapes (datatype 23 of each of those
+layers) over the outline, so that the kit's fill script leaves the block
+alone. TopMetal2 over the block is filled around the chip's straps as the
+chip needs. TopMetal1 and TopMetal2 have rules over the whole chip only, which
+the chip meets outside the block, but the window rules of the lower layers
+fall inside the block and must be met by its own shapes. The density rules
+were not run on the block alone, so the chip's density check of the merged
+layout is the first to show whether they are met. A window inside the outline
+that fails would need fill added in the block's own flow, followed by
+extraction and timing again.
 
 Frame-buffer rebank
 -------------------
 
-The frame buffer moved from two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros,
-which the current memory release withdraws, to four
-``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros. :doc:`spec` gives the macro map
-before and after. The read latency from the frame-buffer address register to
-the butterfly operand register is unchanged at four cycles. The frame-buffer
-unit testbench (``tb/unit/fbuf_tb.sv``) measures it for every bank and
-steering case and prints ``read path ... 4 and 4 cycles`` for all twelve
-ordered bank pairs. The ports see the rebank only in the BIST bus, where the
-frame buffer now takes four select codes.
+The frame buffer sits on four ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros in
+place of the plan's two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` macros, which
+the current memory release withdraws, with the same read latency of four
+cycles. The ports see the rebank only on the BIST bus, where the frame buffer
+takes four select codes. :doc:`rebank` gives the macro map before and after
+with each instance's place in the floorplan, the testbench's latency
+measurement and the release check of the final layout.

@@ -27,6 +27,8 @@ it: units, memories, pipelines, clocks, floorplan and power grid.
    spec/constraints
    spec/layout
    integration
+   pin_map
+   rebank
    design_review
 
 Memories
@@ -77,7 +79,11 @@ Macro                              Size (um)       Area (um2)  Count
 ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  49,488      1
 ================================== =============== =========== ========
 
-The macros take 741,090 um2 in all.
+The macros take 741,090 um2 in all. The table holds the four codebook banks
+of the built block. The search unit is also specified for three banks of
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and for five of
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (:doc:`spec/search`), with the BIST select
+of each bank given in :doc:`interface`.
 
 Clocks and resets
 -----------------
