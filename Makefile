@@ -87,15 +87,19 @@ unit: $(UNIT_BENCHES:%=$(BUILD)/unit/%.log)
 	test $$failed = 0
 
 # project checks: floorplan and scan of the placed layout, released SRAMs only, no unknown control output
-# after reset
+# after reset, BIST reach at every lane count, and the sign-off feed points against the power grid settings
 check: place
 	@failed=0; \
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def --netlist $(NETLIST) || failed=1; \
 	python3 scripts/check_sram_release.py $(NETLIST) $(BUILD)/place/$(TOP).v $(BUILD)/place/$(TOP).def || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
+	$(MAKE) --no-print-directory lanes-check || failed=1; \
+	python3 scripts/feed_points.py --check --def $(BUILD)/place/$(TOP).def || failed=1; \
 	bash tests/cases/floorplan_bad/run.sh $(BUILD)/place/$(TOP).def || failed=1; \
 	bash tests/cases/utilization_bad/run.sh $(BUILD)/place/$(TOP).def $(NETLIST) || failed=1; \
 	bash tests/cases/sram_bad/run.sh || failed=1; \
+	bash tests/cases/feed_points_bad/run.sh --def $(BUILD)/place/$(TOP).def || failed=1; \
+	bash tests/cases/pin_table_bad/run.sh || failed=1; \
 	test $$failed = 0
 
 signoff: gds
@@ -105,6 +109,18 @@ signoff: gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x || status=1; \
 	exit $$status
+
+# pin table of the integration notes, from the abstract of make handoff
+.PHONY: pin-map
+pin-map:
+	python3 scripts/pin_table.py $(BUILD)/handoff/$(TOP).lef doc/pin_map.rst
+
+# floorplan picture of the final layout, routing hidden
+.PHONY: floorplan-image
+floorplan-image: $(FINAL_STAMP)
+	$(PYTHON_EXE) scripts/floorplan_image.py $(BUILD)/final/$(TOP).def doc/images/floorplan.png \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 # each step runs on its own, so one failure does not hide the others
 ci:
