@@ -324,8 +324,8 @@ module acx_tb;
     logic [31:0] data;
     get(sb.issue(FUNC_ID, $urandom, $urandom, {ID_CODE, ID_VERSION, 8'h00}, 32'hffff_ff00), data);
     sb.lanes = data[7:0];
-    if (sb.lanes < 1 || sb.lanes > 4) begin
-      fail($sformatf("ID gives %0d lanes, and the BIST map has codebook selects for 1 to 4", sb.lanes));
+    if (sb.lanes < 3 || sb.lanes > 5) begin
+      fail($sformatf("ID gives %0d lanes, and the block is specified for 3 to 5", sb.lanes));
       sb.lanes = 4;
     end
     sb.lane_codewords = (CODEWORDS + sb.lanes - 1) / sb.lanes;
@@ -372,9 +372,14 @@ module acx_tb;
     sb.drain(100000);
   endtask
 
+  // codebook banks 0 to 3 take BIST selects 4 to 7, and bank 4 takes 9
+  function automatic int codebook_select(int bank);
+    return bank < 4 ? 4 + bank : 9;
+  endfunction
+
   // codebook bank l row r holds codeword r * lanes + l
   function automatic void bist_codebook_write(int codeword, logic [63:0] data);
-    u_bist.operations.write(4'(4 + codeword % sb.lanes), 9'(codeword / sb.lanes), data);
+    u_bist.operations.write(4'(codebook_select(codeword % sb.lanes)), 9'(codeword / sb.lanes), data);
     sb.cb_shadow[codeword] = data;
     sb.cb_known[codeword] = 2'b11;
   endfunction
@@ -1061,7 +1066,11 @@ module acx_tb;
   endfunction
 
   function automatic bit macro_exists(int macro);
-    return macro < 4 || macro == 8 || (macro >= 4 && macro < 4 + sb.lanes);
+    if (macro < 4 || macro == 8) return 1;
+    for (int bank = 0; bank < sb.lanes; bank++) begin
+      if (macro == codebook_select(bank)) return 1;
+    end
+    return 0;
   endfunction
 
   // write, read back and restore a row, so the contents survive
@@ -1113,7 +1122,7 @@ module acx_tb;
   endtask
 
   task automatic bist_all_macros();
-    for (int macro = 0; macro < 9; macro++) begin
+    for (int macro = 0; macro < 10; macro++) begin
       if (!macro_exists(macro)) continue;
       bist_row_test(macro, 0);
       bist_row_test(macro, macro_rows(macro) - 1);
@@ -1140,7 +1149,7 @@ module acx_tb;
 
     // bus operations on every macro, block idle
     u_bist.enter(20, cycles);
-    for (int macro = 0; macro < 9; macro++) begin
+    for (int macro = 0; macro < 10; macro++) begin
       if (macro_exists(macro)) bist_latency_test(macro);
     end
     bist_all_macros();
@@ -1179,15 +1188,15 @@ module acx_tb;
     u_bist.enter(20, cycles);
     for (int index = 0; index < 16; index++) begin
       void'(u_bist.operations.read_expect(4'(fb_bank(address[index])), 9'(address[index] >> 2), {32'h0, value[index]}));
-      void'(u_bist.operations.read_expect(4'(4 + (index * 61) % sb.lanes), 9'((index * 61) / sb.lanes),
+      void'(u_bist.operations.read_expect(4'(codebook_select((index * 61) % sb.lanes)), 9'((index * 61) / sb.lanes),
                                sb.cb_shadow[index * 61]));
     end
     u_bist.leave();
 
     // selects that name no macro read 0
     u_bist.enter(20, cycles);
-    for (int macro = 4 + sb.lanes; macro < 16; macro++) begin
-      if (macro == 8) continue;
+    for (int macro = 4; macro < 16; macro++) begin
+      if (macro_exists(macro)) continue;
       u_bist.operations.write(4'(macro), 9'($urandom), {$urandom, $urandom});
       void'(u_bist.operations.read_expect(4'(macro), 9'($urandom), 64'h0));
     end
@@ -1273,7 +1282,7 @@ module acx_tb;
       u_host.check_latency = 0;
       u_bist.enter(40, cycles);
       // a write accepted but not yet started runs after the handover
-      read_id = u_bist.operations.read_any(4'(4 + codeword % sb.lanes), 9'(codeword / sb.lanes));
+      read_id = u_bist.operations.read_any(4'(codebook_select(codeword % sb.lanes)), 9'(codeword / sb.lanes));
       u_bist.wait_idle();
       check(u_bist.operations.read_data[read_id % BIST_SLOTS] == old_codeword
             || u_bist.operations.read_data[read_id % BIST_SLOTS] == sb.cb_shadow[codeword],
@@ -1686,6 +1695,35 @@ module acx_tb;
 
   // frames
 
+  // sample times of the PCM input when every request is granted at once
+  localparam int FB_READ_LATENCY = 4;
+  localparam int RAW_SAMPLE_CYCLES = 2;
+  localparam int FOLD_SAMPLE_CYCLES = 19 + FB_READ_LATENCY;
+
+  // with the input queue full, word w is accepted in the cycle after sample w - 16 leaves the queue, and two
+  // accepted words lie one sample's processing time apart
+  task automatic check_sample_times();
+    logic [31:0] data;
+    int first;
+    get(stream_ctrl(1'b1, 1'b1, 1'b1), data);
+    first = u_pcm.next_index;
+    random_pcm(first, 256);
+    u_pcm.valid_percent = 100;
+    u_pcm.send(256);
+    u_pcm.wait_idle();
+
+    // a raw sample leaves every two cycles and a word is offered on every cycle, so the queue is full within 32 words
+    for (int sample = 32; sample < 240; sample++) begin
+      int expected;
+      int taken;
+      expected = sample < 128 ? RAW_SAMPLE_CYCLES : FOLD_SAMPLE_CYCLES;
+      taken = u_pcm.accept_cycle[first + sample + 16] - u_pcm.accept_cycle[first + sample + 15];
+      check(taken == expected, $sformatf("stream: sample %0d took %0d cycles with the queue full, expected %0d",
+                                         sample, taken, expected));
+    end
+    check_stream_rest(1);
+  endtask
+
   task automatic test_frames();
     logic [31:0] data;
     int          seq;
@@ -1749,6 +1787,9 @@ module acx_tb;
     get(stream_ctrl(1'b1, 1'b1, 1'b1), data);
     u_pcm.send(256 * 3);
     run_frames(0, 3);
+
+    // raw and fold sample times
+    check_sample_times();
   endtask
 
   // clocks, with edges at whole multiples of the half period so that rounding does not accumulate

@@ -21,6 +21,8 @@ module acx_tb_pcm
   int  valid_percent = 100;
   int  wrong_last_index = -1;
   int  accepted = 0;
+  int  cycle = 0;
+  int  accept_cycle [CAPACITY];
   bit  checks_on = 0;
   bit  reset_at_edge = 0;
   bit  transfer = 0;
@@ -31,6 +33,7 @@ module acx_tb_pcm
     tlast = 1'b0;
     for (int index = 0; index < CAPACITY; index++) begin
       samples[index] = '0;
+      accept_cycle[index] = 0;
     end
   end
 
@@ -88,7 +91,9 @@ module acx_tb_pcm
   always @(negedge clk) begin
     bit cut;
     cut = reset_at_edge || !rst_n;
+    cycle++;
     if (!cut && transfer) begin
+      accept_cycle[next_index] = cycle;
       next_index++;
       position = (position + 1) % 256;
       accepted++;
