@@ -51,7 +51,7 @@ EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FI
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
 CI_STEPS := bench unit synth place equiv early check
 
-.PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift \
+.PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
 FORCE:
 
@@ -107,8 +107,17 @@ signoff: gds
 	python3 scripts/check_sram_release.py $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x || status=1; \
+	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x paths || status=1; \
 	exit $$status
+
+# the kit's full DRC deck on the final GDS, its extra rules included, from a copy of the configuration
+# without the line that leaves them out
+drc-full: gds
+	mkdir -p build/signoff
+	{ echo 'name = "$(TOP)"'; echo 'patience = 4'; sed '/^extra_rules = false$$/d' signoff/$(TOP).toml; } \
+	    > build/signoff/$(TOP).drc-full.toml
+	! grep -q '^extra_rules' build/signoff/$(TOP).drc-full.toml
+	signoff run build/signoff/$(TOP).drc-full.toml -j $(THREADS) --only drc --out build/signoff/$(TOP).drc-full
 
 # pin table of the integration notes, from the abstract of make handoff
 .PHONY: pin-map
