@@ -71,13 +71,13 @@ Cycle Stage
 Each macro has ``A_DLY`` tied to 1 and its BIST clock on the same branch as its
 functional clock. Macro sizes from the kit's LEF:
 
-================================== =============== =========== ========
-Macro                              Size (um)       Area (um2)  Count
-================================== =============== =========== ========
-``RM_IHPSG13_1P_512x32_c2_bm_bist``  416.64 x 191.34  79,720      4
-``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78  93,181      4
-``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  49,488      1
-================================== =============== =========== ========
+=================================== =============== =========== ========
+Macro                               Size (um)       Area (um2)  Count
+=================================== =============== =========== ========
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` 416.64 x 191.34 79,720      4
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` 784.48 x 118.78 93,181      4
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` 416.64 x 118.78 49,488      1
+=================================== =============== =========== ========
 
 The macros take 741,090 um2 in all. The table holds the four codebook banks
 of the built block. The search unit is also specified for three banks of

@@ -86,9 +86,10 @@ Signals                              Meaning
 ``out_valid``, ``out_ready``,        one word into acx_stream_out
 ``out_data[31:0]``, ``out_first``,
 ``out_last``, ``out_kind``
-``stream_enable``, ``stream_restart``, control of acx_stream_in from
-``stream_clear_error``,              ``STREAM_CTRL`` (restart and clear are one
-``frame_done``                       cycle), ``FRAME_DONE``
+``stream_enable``,                   control of acx_stream_in from
+``stream_restart``,                  ``STREAM_CTRL`` (restart and clear are one
+``stream_clear_error``,              cycle), ``FRAME_DONE``
+``frame_done``
 ``pending_clear[1:0]``               clear one channel's frame-pending flag
 ``stream_status[31:0]``              status word bits 0 to 2 and 8 to 23 from
                                      acx_stream_in; acx_seq adds bits 3 and 4
@@ -120,5 +121,6 @@ Signals                              Meaning
 ``rdata_cm``
 ==================================== ===========================================
 
-Macro index: 0 to 3 frame-buffer banks, 4 to 7 codebook banks, 8 coefficient
-memory.
+Macro enables, in order: frame-buffer banks 0 to 3, codebook banks 0 to
+``VQ_LANES`` - 1, coefficient memory. Codebook banks 0 to 3 answer selects 4 to
+7, the coefficient memory 8 and a fifth codebook bank 9.

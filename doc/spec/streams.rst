@@ -148,13 +148,13 @@ The coefficient memory is one ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind
 ``acx_sram_256x32``. Its contents are given in the coefficient-memory map of
 :doc:`../interface`.
 
-========== ============ ================================================ =========
-Port       Requester    Access                                           Priority
-========== ============ ================================================ =========
-``xf_cm_`` acx_xform    read, always granted, also under ``mem_hold``    1
-``cm_in_`` PCM input    read                                             2
-``cm_seq_`` acx_seq     read and write of whole words                    3
-========== ============ ================================================ =========
+=========== ============ ================================================ =========
+Port        Requester    Access                                           Priority
+=========== ============ ================================================ =========
+``xf_cm_``  acx_xform    read, always granted, also under ``mem_hold``    1
+``cm_in_``  PCM input    read                                             2
+``cm_seq_`` acx_seq      read and write of whole words                    3
+=========== ============ ================================================ =========
 
 ``cm_in_`` and ``cm_seq_`` are not granted while ``xf_cm_req``,
 ``xform_busy`` or ``mem_hold`` is high. A grant is combinational on the
