@@ -92,3 +92,33 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 870,467
      - ``signoff.rst``
+   * - full DRC deck
+     - ``2945372``
+     - ``make drc-full``, extra rules
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     -
+     - ``drc-extra.rst``
+   * - repeatability
+     - ``4511b0c``
+     - GDS, ``THREADS`` 4 and 8
+     - same layout
+     -
+     -
+     -
+     -
+     - 870,467
+     - ``repeat.rst``
+   * - closure
+     - ``9214240``
+     - sign-off, ``make signoff``, ``SIGNOFF PASS``
+     - +0.130
+     - 0
+     - +0.044
+     - 0
+     - 0 (deck)
+     - 870,467
+     - ``signoff.rst``

@@ -58,3 +58,37 @@ these checks failing as it should on its bad input.
 
 Not run: the kit's extra DRC rules and the density rules, and any check of
 the SRAM macros' insides, which sign-off treats as the kit's black boxes.
+
+Closure run
+-----------
+
+After the outline was fixed in the settings (and joined the specification's
+limits as the ``die_area_um2`` goal), the layout's thread count was fixed, the
+RTL assertions were held off until reset, and the BIST select map was
+extended to every lane count, a plain ``make signoff`` (``THREADS`` = 4) ran on
+a clean checkout of commit ``9214240``. It took 40 minutes, with the layout
+stages already built from the same inputs in that checkout. The layout is the
+release layout (``runs/repeat.rst``), so the recorded figures hold unchanged:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 589 s
+   PASS  coverage     3 of 3 items passed, 874 s
+   PASS  drc          3 of 3 items passed, 1372 s
+   PASS  lvs          12 of 12 items passed, 1714 s
+   PASS  ir           2 of 2 items passed, 2175 s
+   PASS  mutants      2 of 2 items passed, 2291 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS acx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The goals include the die area, 2,994,440 um2 against 2,994,400 to
+2,994,500. Coverage reads 99.38% of lines and 98.97% of branches (the select
+function of the lane-count BIST map adds a branch for a fifth bank that a
+four-lane block never takes), and the mutants 27 of
+30 and 17 of 20, since the frames run now catches the inverted fold read-wait
+flag. The clock-tree check gave 2.190 ns of insertion and 0.445 ns of skew at
+the slow corner in both modes, the scan shift passed all eight chains, the
+four-state reset check and its two-state runs passed, each of the project's
+checks failed on its bad input, and ``make paths`` reported the named paths
+within 1.5 ps of sign-off's worst setup slack.
