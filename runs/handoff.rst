@@ -91,6 +91,28 @@ Clock arrival reports            none                  one for each mode
 Read-back of the views           none                  ``make handoff-check``
 ================================ ===================== =====================
 
+Whole-layer obstructions
+------------------------
+
+The abstract first obstructed Metal1 to Metal5 along the block's own shapes
+(74% to 92% of the outline), which left gaps that a chip router could route
+through. The abstract session now writes the abstract with
+``-bloat_occupied_layers``, so each of these layers is one obstruction over
+the whole outline, and the TopMetal1 obstruction that this leaves over the
+supply pins is dropped as before. ``make handoff handoff-check`` on a clean
+checkout of commit ``3f63271`` (the release layout) printed::
+
+    handoff: 2 supply pins on TopMetal1, 132 shapes; 1 obstruction shapes on TopMetal1 left out
+    handoff check: PASS views agree
+    handoff timing: PASS slow
+    handoff timing: PASS typ
+    handoff timing: PASS fast
+    handoff check: PASS
+
+``make pin-map`` then wrote the obstruction table of the pin map again, and
+the interface tables that the check generated were the ones in the
+integration notes.
+
 Not checked
 -----------
 
