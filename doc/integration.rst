@@ -32,6 +32,12 @@ View                Contents
                     each mode, and the budgets' reference register
 =================== ===========================================================
 
+The views are built from a checkout by ``make signoff`` (or ``make gds``)
+followed by ``make handoff``. ``make handoff-check`` then reads them back as
+the chip will: it compares the pins and directions of every view with the
+netlist and times each corner's model with the abstract under the port
+budgets.
+
 Outline and pins
 ----------------
 
