@@ -122,3 +122,13 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 870,467
      - ``signoff.rst``
+   * - release 1.0
+     - ``c431373``
+     - sign-off, ``make signoff`` and ``--release``, ``SIGNOFF PASS``
+     - +0.130
+     - 0
+     - +0.044
+     - 0
+     - 0 (deck)
+     - 870,467
+     - ``release.rst``
