@@ -270,3 +270,51 @@ handoff-check:
 	grep 'TopMetal1 holds more than the supply pins: host_req_valid' $(HANDOFF_CHECK)/bad/abstract.log
 	rm $(HANDOFF_CHECK)/bad/stray.odb
 	@echo "handoff check: PASS"
+
+# idle power: the netlist in the simulator with both clocks running, the tables loaded and one PCM sample
+# every 2,396 cycles, then power of the measured window at the typical corner with the layout's parasitics.
+# The window is analysed twice on the same activity: by the router, and by OpenROAD, the engine of sign-off's
+# power check. On the 1.0 layout and sign-off's own workload activity the router gave 51.8 mW where sign-off
+# gave 61.3 mW, almost all of it in flop clock pins, so the idle figure must pass in both, and the README
+# quotes the higher. It fails on a missing input or step, activity on under 95% of the pins, or power over
+# the limit. The Liberty gives the clock gate no function, so its model is tb/model/sg13g2_slgcp_1.v.
+IDLE_NETLIST ?= $(BUILD)/final/$(TOP).v
+IDLE_DEF ?= $(BUILD)/final/$(TOP).def
+IDLE_SPEF ?= build/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef
+IDLE_LIMIT_MW := 15
+IDLE_OUT = $(or $(OUT),$(BUILD)/idle-power)
+idle_session = IDLE_DEF=$(IDLE_DEF) IDLE_SPEF=$(IDLE_SPEF) IDLE_ACTIVITY=$(IDLE_OUT)/nets.tsv IDLE_OUT=$(2) \
+	IDLE_LIMIT_MW=$(IDLE_LIMIT_MW) timeout 1800 $(1) -exit -no_splash -threads $(THREADS) \
+	    -log $(2)/power.log scripts/idle_power.tcl > /dev/null; \
+	status=$$?; \
+	test -s $(2)/instances.tsv || { tail -n 20 $(2)/power.log; exit 1; }; \
+	python3 scripts/power_by_unit.py $(2)/instances.tsv > $(2)/units.rst || exit 1; \
+	python3 scripts/gate_activity.py --run idle $(2)/instances.tsv $(2)/gate_pins.tsv > $(2)/gates.rst || exit 1; \
+	grep '^idle power: [0-9.]* mW' $(2)/power.log || { tail -n 20 $(2)/power.log; exit 1; }; \
+	test $$status = 0
+.PHONY: idle-power
+idle-power:
+	@for file in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF); do \
+	    test -f $$file || { echo "idle-power: $$file not found"; exit 1; }; \
+	done
+	rm -rf $(IDLE_OUT)
+	mkdir -p $(IDLE_OUT)/openroad
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    write_verilog -noattr $(IDLE_OUT)/cells.v"
+	timeout 1800 $(SIMULATOR) sim --threads $(THREADS) -nospecify -f tb/idle/idle_tb.f $(IDLE_OUT)/cells.v \
+	    $(IDLE_NETLIST) --top idle_tb +vcd=$(IDLE_OUT)/idle.vcd > $(IDLE_OUT)/sim.log 2> $(IDLE_OUT)/sim.messages \
+	    || { tail -n 20 $(IDLE_OUT)/sim.log $(IDLE_OUT)/sim.messages; exit 1; }
+	tail -n 1 $(IDLE_OUT)/sim.log | grep -x 'BENCH PASS'
+	grep '^idle window:' $(IDLE_OUT)/sim.log
+	python3 scripts/net_activity.py $(IDLE_OUT)/idle.vcd --scope idle_tb.dut --out $(IDLE_OUT)/nets.tsv \
+	    --begin-ns $$(sed -n 's/^idle window: start \([0-9.]*\) ns.*/\1/p' $(IDLE_OUT)/sim.log) \
+	    --end-ns $$(sed -n 's/^idle window: end \([0-9.]*\) ns.*/\1/p' $(IDLE_OUT)/sim.log)
+	rm $(IDLE_OUT)/idle.vcd
+	@status=0; \
+	( $(call idle_session,$(ROUTER),$(IDLE_OUT)) ) || status=1; \
+	( $(call idle_session,openroad,$(IDLE_OUT)/openroad) ) || status=1; \
+	cat $(IDLE_OUT)/openroad/units.rst; \
+	echo "idle-power: router $$(sed -n 's/^idle power: \([0-9.]*\) mW.*/\1/p' $(IDLE_OUT)/power.log) mW," \
+	    "OpenROAD $$(sed -n 's/^idle power: \([0-9.]*\) mW.*/\1/p' $(IDLE_OUT)/openroad/power.log) mW," \
+	    "limit $(IDLE_LIMIT_MW) mW"; \
+	exit $$status
