@@ -132,3 +132,13 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 870,467
      - ``release.rst``
+   * - 1.0 power baseline
+     - ``c431373``
+     - workload power 61.3 mW (sign-off), idle power 40.20 mW (OpenROAD) and 27.25 mW (router), over the 15 mW limit
+     - +0.130
+     - 0
+     - +0.044
+     - 0
+     - 0 (deck)
+     - 870,467
+     - ``power-1.0.rst``
