@@ -614,6 +614,7 @@ module acx
   acx_bist_ctrl u_bist_ctrl (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .bist_en           (bist_en),
     .bist_ready        (bist_ready),
     .bist_sel          (bist_sel),

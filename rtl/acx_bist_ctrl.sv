@@ -3,6 +3,7 @@ module acx_bist_ctrl
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // bist pins
   input  logic                      bist_en,
@@ -69,6 +70,8 @@ module acx_bist_ctrl
   logic [3:0]  sel_delay1;
   logic [3:0]  sel_delay2;
   logic [63:0] read_word;
+  logic        bus_enable;
+  logic        bus_clk;
 
   assign units_idle = mem_idle_seq & mem_idle_stream_in & mem_idle_xform & mem_idle_fbuf
                     & mem_idle_coefmem & mem_idle_vq;
@@ -134,8 +137,24 @@ module acx_bist_ctrl
     end
   end
 
+  // bus clock
+  // bist_en opens the gate, and the state register, which samples it on the free
+  // clock, holds it open until the exit sequence has ended. While it is closed the
+  // bus registers keep stale pin values, which nothing reads with bist_mode and
+  // the macro enables low. The gate is also open during reset, because a two-state
+  // simulator sees no falling edge on a reset that is low from time 0 and resets
+  // bist_dout and the bus enables only on a clock edge.
+  assign bus_enable = !rst_n || bist_en || state != STATE_IDLE;
+
+  acx_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (bus_enable),
+    .scan_en  (scan_en),
+    .gated_clk(bus_clk)
+  );
+
   // bus registers at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_men <= 1'b0;
       bist_bus_wen <= 1'b0;
@@ -147,7 +166,7 @@ module acx_bist_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     bus_sel <= bist_sel;
     bist_bus_addr <= bist_addr;
     bist_bus_din <= bist_din;
@@ -168,7 +187,7 @@ module acx_bist_ctrl
   end
 
   // read data, two cycles behind the bus registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay1 <= 1'b0;
       read_delay2 <= 1'b0;
@@ -178,7 +197,7 @@ module acx_bist_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bus_clk) begin
     sel_delay1 <= bus_sel;
     sel_delay2 <= sel_delay1;
   end
@@ -196,11 +215,25 @@ module acx_bist_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_dout <= 64'd0;
     end else if (read_delay2) begin
       bist_dout <= read_word;
+    end
+  end
+
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
+  // no macro enable or read in flight while the bus clock is stopped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && !bus_enable) begin
+      assert (!bist_ready && !bus_men && !read_delay1 && !read_delay2)
+        else $error("bist bus registers load with their clock stopped");
     end
   end
 

@@ -80,6 +80,9 @@ module acx_vq
   logic [63:0]                       bank_din;
   logic [63:0]                       bank_bm;
 
+  logic                              shared_enable;
+  logic                              shared_clk;
+
   // search admission
   assign vq_start_ready = !active[start_parity] && !mem_hold && !host_busy;
   assign start_accept = vq_start && vq_start_ready;
@@ -94,14 +97,36 @@ module acx_vq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (search_load[0]) begin
-      target[0] <= vq_target;
-    end
-    if (search_load[1]) begin
-      target[1] <= vq_target;
+  // targets, one gate per parity
+  for (genvar p = 0; p < 2; p++) begin : g_target
+    logic target_clk;
+
+    acx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (search_load[p]),
+      .scan_en  (scan_en),
+      .gated_clk(target_clk)
+    );
+
+    always_ff @(posedge target_clk) begin
+      target[p] <= vq_target;
     end
   end
+
+  // shared search clock
+  // it also opens on the accepting edge, where active is still low but the start
+  // best, the count and the issued flags load, and for a host access, which
+  // loads the address generator with no search active. It is open during reset
+  // as well, because a two-state simulator sees no falling edge on a reset that is
+  // low from time 0 and resets these flops only on a clock edge.
+  assign shared_enable = !rst_n || start_accept || (|active) || host_grant || host_busy;
+
+  acx_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (shared_enable),
+    .scan_en  (scan_en),
+    .gated_clk(shared_clk)
+  );
 
   // codewords retired per search
   always_comb begin
@@ -113,7 +138,7 @@ module acx_vq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge shared_clk or negedge rst_n) begin
     if (!rst_n) begin
       retired <= '0;
     end else begin
@@ -182,7 +207,7 @@ module acx_vq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (host_grant) begin
       host_we <= cb_seq_we;
       host_codeword <= cb_seq_addr;
@@ -205,7 +230,7 @@ module acx_vq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (host_stage[READ_LATENCY-2] && !host_we) begin
       cb_seq_rdata <= host_half ? host_rdata[63:32] : host_rdata[31:0];
     end
@@ -215,6 +240,8 @@ module acx_vq
   acx_vq_agu u_agu (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .enable          (shared_enable),
     .search_active   (active),
     .search_load     (search_load),
     .lane_fetch_ready(lane_fetch_ready),
@@ -278,6 +305,7 @@ module acx_vq
     ) u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .abort_enable    (abort_enable),
       .target          (target),
       .best_key        (best_key),
@@ -295,11 +323,28 @@ module acx_vq
   acx_vq_best u_best (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .enable   (shared_enable),
     .load     (search_load),
     .candidate(lane_candidate),
     .parity   (lane_parity),
     .key      (lane_key),
     .best_key (best_key)
   );
+
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
+  // shared registers have nothing to load while their clock is stopped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && !shared_enable) begin
+      assert (!(|search_load) && !host_grant && !(|host_stage) && !(|lane_fetch) && !(|lane_retire)
+              && !(|bank_men) && !(|bank_wen) && !(|bank_ren))
+        else $error("search shared registers load with their clock stopped");
+    end
+  end
 
 endmodule

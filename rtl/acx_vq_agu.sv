@@ -5,6 +5,8 @@ module acx_vq_agu
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
+  input  logic                                 enable,
 
   // search issue
   input  logic [1:0]                           search_active,
@@ -25,6 +27,15 @@ module acx_vq_agu
   output logic [VQ_LANES-1:0][CB_ROW_BITS-1:0] bank_addr
 );
 
+  logic agu_clk;
+
+  acx_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (enable),
+    .scan_en  (scan_en),
+    .gated_clk(agu_clk)
+  );
+
   for (genvar l = 0; l < VQ_LANES; l++) begin : g_lane
     localparam int ROWS = (1024 - l + VQ_LANES - 1) / VQ_LANES;
     localparam logic [CB_ROW_BITS-1:0] LAST_ROW = CB_ROW_BITS'(ROWS - 1);
@@ -42,7 +53,7 @@ module acx_vq_agu
     assign lane_fetch[l] = issue;
 
     // the address register doubles as the row counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge agu_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_addr[l] <= '0;
         fresh <= 1'b1;
@@ -58,7 +69,7 @@ module acx_vq_agu
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge agu_clk or negedge rst_n) begin
       if (!rst_n) begin
         issued <= '0;
       end else begin
@@ -72,7 +83,7 @@ module acx_vq_agu
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge agu_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_men[l] <= 1'b0;
         bank_wen[l] <= 1'b0;

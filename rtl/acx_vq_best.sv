@@ -3,6 +3,8 @@ module acx_vq_best
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       enable,
   input  logic [1:0]                 load,
   input  logic [VQ_LANES-1:0]        candidate,
   input  logic [VQ_LANES-1:0]        parity,
@@ -19,6 +21,7 @@ module acx_vq_best
   logic [1:0][VQ_LANES-1:0]          win;
   logic [1:0][29:0]                  win_key;
   logic [1:0][29:0]                  best_next;
+  logic                              best_clk;
 
   // every pair compared at once
   always_comb begin
@@ -58,7 +61,14 @@ module acx_vq_best
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  acx_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (enable),
+    .scan_en  (scan_en),
+    .gated_clk(best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_key <= {INIT, INIT};
     end else begin
@@ -85,6 +95,14 @@ module acx_vq_best
             else $error("running best %0d missed lane %0d", p, i);
         end
       end
+    end
+  end
+
+  // nothing to load while the clock is stopped
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && !enable) begin
+      assert (best_next == best_key)
+        else $error("running best changes with its clock stopped");
     end
   end
 

@@ -5,6 +5,7 @@ module acx_vq_lane
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             abort_enable,
   input  logic [1:0][63:0] target,
   input  logic [1:0][29:0] best_key,
@@ -64,6 +65,9 @@ module acx_vq_lane
   logic              abort;
   logic              proceed;
 
+  logic              pipeline_enable;
+  logic              lane_clk;
+
   // reads in flight
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,6 +78,22 @@ module acx_vq_lane
       fetch_qq <= fetch_q;
     end
   end
+
+  // pipeline clock
+  // the fetch flags stay on the free clock because they open the gate, and the
+  // result flags because they clear on the edge after the last decide step,
+  // when the gate can already be closed. The gate is also open during reset,
+  // because a two-state simulator sees no falling edge on a reset that is low
+  // from time 0 and resets the flops behind it only on a clock edge.
+  assign pipeline_enable = !rst_n || fetch_q || fetch_qq || held_valid || queue_count != 2'd0 || continuing
+                         || half_valid;
+
+  acx_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (pipeline_enable),
+    .scan_en  (scan_en),
+    .gated_clk(lane_clk)
+  );
 
   // codeword queue
   // the bank read register holds the youngest codeword and is copied into the
@@ -87,7 +107,7 @@ module acx_vq_lane
   assign outstanding = 3'(queue_count) + 3'(held_valid) + 3'(fetch_q) + 3'(fetch_qq);
   assign fetch_ready = outstanding < 3'd3 || take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
       queue_count <= '0;
@@ -97,7 +117,7 @@ module acx_vq_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (take && queue_count != 2'd0) begin
       queue[0] <= queue[1];
     end
@@ -107,7 +127,7 @@ module acx_vq_lane
   end
 
   // codeword order in this bank
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_index <= 10'(LANE);
       next_parity <= 1'b0;
@@ -136,7 +156,7 @@ module acx_vq_lane
     pair_sum[1] = 17'(square[2]) + 17'(square[3]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_valid <= 1'b0;
     end else begin
@@ -145,7 +165,7 @@ module acx_vq_lane
   end
 
   // the last add of the half sum is left to the decide step to shorten the compute step
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     half_second <= continuing;
     half_pair <= pair_sum;
   end
@@ -157,7 +177,7 @@ module acx_vq_lane
   assign proceed = half_valid && !half_second && !abort;
 
   // the two codewords trade places every cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       continuing <= 1'b0;
     end else begin
@@ -165,7 +185,7 @@ module acx_vq_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     compute_upper <= decide_upper;
     compute_index <= decide_index;
     compute_parity <= decide_parity;
@@ -192,10 +212,24 @@ module acx_vq_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     result_parity <= decide_parity;
     result_key[29:10] <= {2'b00, decide_partial} + {2'b00, half_sum};
     result_key[9:0] <= decide_index;
+  end
+
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
+  // a closed gate must not cost a load that a later cycle reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && !pipeline_enable) begin
+      assert (!fetch_qq && !compute_valid && !half_valid)
+        else $error("lane %0d pipeline loads with its clock stopped", LANE);
+    end
   end
 
 endmodule

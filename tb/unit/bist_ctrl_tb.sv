@@ -72,6 +72,7 @@ module bist_ctrl_tb;
   acx_bist_ctrl dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .bist_en           (bist_en),
     .bist_ready        (bist_ready),
     .bist_sel          (bist_sel),
