@@ -370,6 +370,7 @@ module acx
   acx_norm u_norm (
     .clk      (core_clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .in_valid (norm_in_valid),
     .in_data  (vrf_rd0_data),
     .out_valid(norm_out_valid),
@@ -380,6 +381,7 @@ module acx
   acx_xform u_xform (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .xform_start          (xform_start),
     .xform_channel        (xform_channel),
     .xform_busy           (xform_busy),

@@ -21,7 +21,10 @@ module acx_bfly (
   output logic [31:0] out_x,
   output logic [31:0] out_y,
   output logic        out_large,
-  output logic        out_saturated
+  output logic        out_saturated,
+
+  // results in flight
+  output logic        busy
 );
 
   localparam logic signed [18:0] LARGE_THRESHOLD = 19'sd11264;
@@ -109,6 +112,8 @@ module acx_bfly (
       p4_q <= b_im * w_re;
     end
   end
+
+  assign busy = product_valid_q | round_valid_q | out_valid;
 
   // sum of products, rounded to q15
   always_comb begin

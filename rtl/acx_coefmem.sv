@@ -47,6 +47,8 @@ module acx_coefmem #(
   logic        blocked;
   logic        write_granted;
   logic [2:0]  read_granted;
+  logic        access_granted;
+  logic        input_clk;
   logic        macro_men;
   logic        macro_wen;
   logic        macro_ren;
@@ -66,6 +68,7 @@ module acx_coefmem #(
 
   assign write_granted = cm_seq_gnt & cm_seq_we;
   assign read_granted = {cm_seq_gnt & ~cm_seq_we, cm_in_gnt, xf_cm_req};
+  assign access_granted = |read_granted | write_granted;
 
   // macro inputs straight from registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,7 +80,7 @@ module acx_coefmem #(
       read_accessed <= 3'b000;
       read_returned <= 3'b000;
     end else begin
-      macro_men <= |read_granted | write_granted;
+      macro_men <= access_granted;
       macro_wen <= write_granted;
       macro_ren <= |read_granted;
       read_issued <= read_granted;
@@ -86,7 +89,16 @@ module acx_coefmem #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address and write data load only on a grant, because the macro ignores
+  // both while its enable is low
+  acx_clock_gate u_input_gate (
+    .clk      (clk),
+    .enable   (access_granted),
+    .scan_en  (scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (xf_cm_req) begin
       macro_addr <= xf_cm_addr;
     end else if (cm_in_req) begin
@@ -96,7 +108,7 @@ module acx_coefmem #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (write_granted) begin
       macro_din <= cm_seq_wdata;
     end
@@ -142,14 +154,31 @@ module acx_coefmem #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (|read_returned) begin
-        data_pipe[0] <= macro_rdata;
-      end
+    logic [EXTRA_STAGES-1:0] stage_load;
+    logic [31:0]             stage_in [EXTRA_STAGES];
+
+    always_comb begin
+      stage_load[0] = |read_returned;
+      stage_in[0] = macro_rdata;
       for (int i = 1; i < EXTRA_STAGES; i++) begin
-        if (|valid_pipe[i-1]) begin
-          data_pipe[i] <= data_pipe[i-1];
-        end
+        stage_load[i] = |valid_pipe[i-1];
+        stage_in[i] = data_pipe[i-1];
+      end
+    end
+
+    // one gate per stage
+    for (genvar stage = 0; stage < EXTRA_STAGES; stage++) begin : g_stage
+      logic stage_clk;
+
+      acx_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (stage_load[stage]),
+        .scan_en  (scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        data_pipe[stage] <= stage_in[stage];
       end
     end
 

@@ -66,6 +66,7 @@ module acx_fbuf (
   logic [10:0]      take_addr;
   logic [31:0]      take_wdata;
 
+  logic             request_clk;
   logic             gen_valid_q;
   logic             gen_we_q;
   logic             gen_from_in_q;
@@ -99,6 +100,8 @@ module acx_fbuf (
   logic [1:0]       read1_bank_q2;
   logic [READ_LATENCY-1:1] in_read_q;
   logic [READ_LATENCY-1:1] seq_read_q;
+  logic             read0_clk;
+  logic             read1_clk;
   logic [31:0]      rdata0_q;
   logic [31:0]      rdata1_q;
   logic             in_rvalid_q;
@@ -122,14 +125,19 @@ module acx_fbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      gen_we_q <= take_we;
-      gen_from_in_q <= fb_in_req;
-      gen_row_q <= take_addr[10:2];
-      gen_bank_q <= {^take_addr, take_addr[0]};
-      gen_wdata_q <= take_wdata;
-    end
+  acx_clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (take),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    gen_we_q <= take_we;
+    gen_from_in_q <= fb_in_req;
+    gen_row_q <= take_addr[10:2];
+    gen_bank_q <= {^take_addr, take_addr[0]};
+    gen_wdata_q <= take_wdata;
   end
 
   // bank steering into the macro pins
@@ -216,13 +224,26 @@ module acx_fbuf (
   end
 
   // bank to operand steering by the delayed bank bits
-  always_ff @(posedge clk) begin
-    if (read0_valid_q2) begin
-      rdata0_q <= bank_rdata[read0_bank_q2];
-    end
-    if (read1_valid_q2) begin
-      rdata1_q <= bank_rdata[read1_bank_q2];
-    end
+  acx_clock_gate u_read0_gate (
+    .clk      (clk),
+    .enable   (read0_valid_q2),
+    .scan_en  (scan_en),
+    .gated_clk(read0_clk)
+  );
+
+  acx_clock_gate u_read1_gate (
+    .clk      (clk),
+    .enable   (read1_valid_q2),
+    .scan_en  (scan_en),
+    .gated_clk(read1_clk)
+  );
+
+  always_ff @(posedge read0_clk) begin
+    rdata0_q <= bank_rdata[read0_bank_q2];
+  end
+
+  always_ff @(posedge read1_clk) begin
+    rdata1_q <= bank_rdata[read1_bank_q2];
   end
 
   assign xf_rdata0 = rdata0_q;

@@ -1,6 +1,7 @@
 module acx_norm (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   output logic         out_valid,
@@ -11,6 +12,7 @@ module acx_norm (
   logic [14:0]  redundant;
   logic [3:0]   shift;
   logic         valid_q;
+  logic         step_clk;
   logic [127:0] data_q;
   logic [3:0]   shift_q;
 
@@ -40,11 +42,16 @@ module acx_norm (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      data_q <= in_data;
-      shift_q <= shift;
-    end
+  acx_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    data_q <= in_data;
+    shift_q <= shift;
   end
 
   // shifters

@@ -15,6 +15,7 @@ module acx_sram_guard #(
 );
 
   logic             read_q;
+  logic             read_clk;
   logic             bist_en_q;
   logic             bist_en_qq;
   logic             access_q;
@@ -28,10 +29,17 @@ module acx_sram_guard #(
     read_q <= read & (macro_men | macro_bist_men);
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+  // the gate enable is the load condition, so no enable multiplexer sits
+  // between the macro output and the register
+  acx_clock_gate u_read_gate (
+    .clk      (clk),
+    .enable   (read_q),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
   end
 
   // the datasheet allows no access one cycle before and after an A_BIST_EN change

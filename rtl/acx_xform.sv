@@ -5,6 +5,7 @@ module acx_xform
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // sequencer
   input  logic        xform_start,
@@ -51,6 +52,12 @@ module acx_xform
   input  logic [31:0] xf_cm_rdata
 );
 
+  logic        pass_enable;
+  logic        pass_clk;
+  logic        datapath_enable;
+  logic        datapath_clk;
+  logic        butterfly_busy;
+
   logic        op_valid;
   logic        op_twiddle;
   logic        op_fold;
@@ -81,10 +88,33 @@ module acx_xform
   logic [4:0]  exponent_q;
   logic        decision;
 
+  // clock gates
+  // Each gate is also open while reset is asserted, so the reset flops behind it see clock edges as
+  // ungated ones do. A simulation that starts with reset already low gives them no falling edge.
+  assign pass_enable = !rst_n | xform_start | xform_busy | xform_done;
+
+  acx_clock_gate u_pass_gate (
+    .clk      (clk),
+    .enable   (pass_enable),
+    .scan_en  (scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  // outside a pass the datapath stays open from vb_valid until the result's
+  // valid flag has left the result register
+  assign datapath_enable = !rst_n | xform_busy | vb_valid | operand_valid | butterfly_busy;
+
+  acx_clock_gate u_datapath_gate (
+    .clk      (clk),
+    .enable   (datapath_enable),
+    .scan_en  (scan_en),
+    .gated_clk(datapath_clk)
+  );
+
   acx_xform_agu #(
     .CM_READ_LATENCY(CM_READ_LATENCY)
   ) u_agu (
-    .clk              (clk),
+    .clk              (pass_clk),
     .rst_n            (rst_n),
     .start            (xform_start),
     .channel          (xform_channel),
@@ -117,7 +147,7 @@ module acx_xform
   );
 
   acx_xform_operand u_operand (
-    .clk             (clk),
+    .clk             (datapath_clk),
     .rst_n           (rst_n),
     .fb_rdata0       (xf_rdata0),
     .fb_rdata1       (xf_rdata1),
@@ -144,7 +174,7 @@ module acx_xform
   );
 
   acx_bfly u_bfly (
-    .clk          (clk),
+    .clk          (datapath_clk),
     .rst_n        (rst_n),
     .in_valid     (operand_valid),
     .in_vector    (operand_vector),
@@ -160,7 +190,8 @@ module acx_xform
     .out_x        (out_x),
     .out_y        (out_y),
     .out_large    (out_large),
-    .out_saturated(out_saturated)
+    .out_saturated(out_saturated),
+    .busy         (butterfly_busy)
   );
 
   assign xf_wr0_data = out_x;
@@ -169,7 +200,7 @@ module acx_xform
   // stage scale and block exponent
   assign decision = large_seen_q | out_large;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       large_seen_q <= 1'b0;
       stage_scale_q <= 1'b0;
@@ -209,6 +240,11 @@ module acx_xform
         else $error("vector butterfly during a transform");
       assert (!(result_valid && !out_valid))
         else $error("butterfly result out of step with the address generator");
+      assert (pass_enable || !(op_valid || result_valid || xf_rd0_en || xf_rd1_en || xf_wr0_en || xf_wr1_en
+                               || xf_cm_req || xform_pretwiddle_done || xform_done))
+        else $error("transform step in flight while its clock gate is closed");
+      assert (datapath_enable || !(op_valid || vb_valid || operand_valid || butterfly_busy))
+        else $error("butterfly operand or result in flight while its clock gate is closed");
     end
   end
 

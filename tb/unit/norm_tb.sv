@@ -13,6 +13,7 @@ module norm_tb;
   acx_norm dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .in_valid (in_valid),
     .in_data  (in_data),
     .out_valid(out_valid),

@@ -63,6 +63,7 @@ module xform_agu_tb;
   acx_xform dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .xform_start          (xform_start),
     .xform_channel        (xform_channel),
     .xform_busy           (xform_busy),
