@@ -238,6 +238,7 @@ module acx
   acx_host_if u_host_if (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .host_req_valid(host_req_valid),
     .host_req_ready(host_req_ready),
     .host_req_func (host_req_func),
@@ -262,6 +263,7 @@ module acx
   acx_seq u_seq (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .op_valid             (op_valid),
     .op_ready             (op_ready),
     .op_func              (op_func),
@@ -506,6 +508,7 @@ module acx
   acx_stream_in u_stream_in (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tready     (s_axis_tready),
@@ -536,6 +539,7 @@ module acx
   acx_stream_out u_stream_out (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),

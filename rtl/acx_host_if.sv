@@ -1,6 +1,7 @@
 module acx_host_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // host request
   input  logic        host_req_valid,
@@ -44,15 +45,19 @@ module acx_host_if (
   logic                    skid_valid;
   logic                    main_valid_next;
   logic                    skid_valid_next;
+  logic                    main_load;
+  logic                    skid_load;
+  logic                    main_clk;
+  logic                    skid_clk;
   logic [2:0]              outstanding;
   logic [2:0]              outstanding_next;
 
-  logic [QUEUE_DEPTH-1:0][RESULT_BITS-1:0] queue;
-  logic [1:0]                              queue_count;
-  logic [RESULT_BITS-1:0]                  result_in;
-  logic                                    pop;
-  logic                                    push;
-  logic [1:0]                              push_index;
+  logic [RESULT_BITS-1:0] queue [QUEUE_DEPTH];
+  logic [1:0]             queue_count;
+  logic [RESULT_BITS-1:0] result_in;
+  logic                   pop;
+  logic                   push;
+  logic [1:0]             push_index;
 
   assign accept = host_req_valid & host_req_ready;
   assign take = main_valid & op_ready;
@@ -82,13 +87,30 @@ module acx_host_if (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!main_valid || take) begin
-      main_request <= skid_valid ? skid_request : request_in;
-    end
-    if (accept && main_valid && !(take && !skid_valid)) begin
-      skid_request <= request_in;
-    end
+  // the main entry loads only what the sequencer will see, not the idle request lines
+  assign main_load = (!main_valid || take) && (skid_valid || accept);
+  assign skid_load = accept && main_valid && !(take && !skid_valid);
+
+  acx_clock_gate u_main_gate (
+    .clk      (clk),
+    .enable   (main_load),
+    .scan_en  (scan_en),
+    .gated_clk(main_clk)
+  );
+
+  acx_clock_gate u_skid_gate (
+    .clk      (clk),
+    .enable   (skid_load),
+    .scan_en  (scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_request <= skid_valid ? skid_request : request_in;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_request <= request_in;
   end
 
   assign op_valid = main_valid;
@@ -143,14 +165,36 @@ module acx_host_if (
     if (load_result) begin
       {host_rsp_data, host_rsp_tag} <= queue_count != 2'd0 ? queue[0] : result_in;
     end
-    if (pop) begin
-      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-        queue[i] <= queue[i+1];
+  end
+
+  // queue entries, shifted towards entry 0 on every pop
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic                   write;
+    logic                   shift;
+    logic                   entry_clk;
+    logic [RESULT_BITS-1:0] stored;
+
+    assign write = push && (push_index == 2'(entry));
+    assign shift = pop && (entry < QUEUE_DEPTH - 1);
+
+    acx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write || shift),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    if (entry < QUEUE_DEPTH - 1) begin : g_shift
+      always_ff @(posedge entry_clk) begin
+        stored <= write ? result_in : queue[entry+1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        stored <= result_in;
       end
     end
-    if (push) begin
-      queue[push_index] <= result_in;
-    end
+
+    assign queue[entry] = stored;
   end
 
   // flops are unknown before the first reset, so the checks start at its release
@@ -164,6 +208,12 @@ module acx_host_if (
     if (reset_seen && rst_n && push) begin
       assert (push_index < 2'(QUEUE_DEPTH))
         else $error("result queue overflow");
+    end
+
+    // a request that reaches op_valid must have been loaded through the gate
+    if (reset_seen && rst_n && (!main_valid || take) && main_valid_next) begin
+      assert (main_load)
+        else $error("request for the sequencer loaded with its gate closed");
     end
   end
 

@@ -3,6 +3,7 @@ module acx_seq
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // requests and results
   input  logic         op_valid,
@@ -163,6 +164,15 @@ module acx_seq
   logic [31:0] b_q;
   logic [4:0]  tag_q;
 
+  // register gates
+  logic        request_clk;
+  logic        fb_open;
+  logic        fb_clk;
+  logic        operand_clk;
+  logic        target_clk;
+  logic        result_open;
+  logic        result_clk;
+
   // request state
   logic        accept;
   logic        waiting_q;
@@ -264,7 +274,15 @@ module acx_seq
   assign op_ready = !waiting_q && !running_q;
   assign accept = op_valid && op_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open in reset too, for the reset flops behind the gate
+  acx_clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (accept || !rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       immediate_q <= 1'b0;
       id_q <= 1'b0;
@@ -287,7 +305,7 @@ module acx_seq
       send_fb_q <= 1'b0;
       send_word_q <= 1'b0;
       reads_vrf_q <= 1'b0;
-    end else if (accept) begin
+    end else begin
       immediate_q <= dec_immediate;
       id_q <= dec_id;
       status_q <= dec_status;
@@ -312,13 +330,11 @@ module acx_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      a_q <= op_a[16:0];
-      b_q <= op_b;
-      tag_q <= op_tag;
-      last_index_q <= dec_last_index;
-    end
+  always_ff @(posedge request_clk) begin
+    a_q <= op_a[16:0];
+    b_q <= op_b;
+    tag_q <= op_tag;
+    last_index_q <= dec_last_index;
   end
 
   // start and finish
@@ -491,7 +507,17 @@ module acx_seq
   assign next_pair = issue_pair + 2'd1;
   assign return_pair = returned_q[1:0];
 
-  always_ff @(posedge clk) begin
+  // frame-buffer address and write data
+  assign fb_open = waiting_q || reading_q || fb_req_q;
+
+  acx_clock_gate u_fb_gate (
+    .clk      (clk),
+    .enable   (fb_open),
+    .scan_en  (scan_en),
+    .gated_clk(fb_clk)
+  );
+
+  always_ff @(posedge fb_clk) begin
     if (start) begin
       fb_addr_q <= (vload_q || vstore_q) ? b_q[10:0] : a_q[10:0];
     end else if (fb_grant) begin
@@ -533,6 +559,7 @@ module acx_seq
   acx_seq_words u_words (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .claim     (words_claim),
     .space     (words_space),
     .push      (words_push),
@@ -603,12 +630,17 @@ module acx_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (vb_issue) begin
-      vb_a <= vrf_rd0_data[32*issue_pair +: 32];
-      vb_b <= vrf_rd1_data[32*issue_pair +: 32];
-      vb_w <= vrf_rd2_data[32*issue_pair +: 32];
-    end
+  acx_clock_gate u_operand_gate (
+    .clk      (clk),
+    .enable   (vb_issue),
+    .scan_en  (scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    vb_a <= vrf_rd0_data[32*issue_pair +: 32];
+    vb_b <= vrf_rd1_data[32*issue_pair +: 32];
+    vb_w <= vrf_rd2_data[32*issue_pair +: 32];
   end
 
   assign vb_scale = b_q[0];
@@ -634,11 +666,16 @@ module acx_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading_q && search_q) begin
-      for (int dimension = 0; dimension < 8; dimension++) begin
-        vq_target[8*dimension +: 8] <= vrf_rd0_data[16*dimension+8 +: 8];
-      end
+  acx_clock_gate u_target_gate (
+    .clk      (clk),
+    .enable   (reading_q && search_q),
+    .scan_en  (scan_en),
+    .gated_clk(target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    for (int dimension = 0; dimension < 8; dimension++) begin
+      vq_target[8*dimension +: 8] <= vrf_rd0_data[16*dimension+8 +: 8];
     end
   end
 
@@ -651,6 +688,7 @@ module acx_seq
   acx_seq_tags u_tags (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .push    (search_started),
     .push_tag(tag_q),
     .pop     (result_take),
@@ -722,7 +760,17 @@ module acx_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  // every finish comes from a waiting immediate request or a running one
+  assign result_open = vq_result_valid || running_q || (waiting_q && immediate_q);
+
+  acx_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (result_open),
+    .scan_en  (scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (result_take) begin
       res_data_q <= {vq_result_distance, 2'd0, vq_result_index};
       res_tag_q <= search_tag;
@@ -748,6 +796,12 @@ module acx_seq
     if (reset_seen && rst_n) begin
       assert (!(finish_result && result_take))
         else $error("request result and search result in one cycle");
+
+      // gated registers load only through an open gate
+      assert (!((start || reading_q || fb_grant) && !fb_open))
+        else $error("frame-buffer address or data loaded with its gate closed");
+      assert (!((finish_result || result_take) && !result_open))
+        else $error("result loaded with its gate closed");
     end
   end
 

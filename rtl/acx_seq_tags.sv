@@ -1,6 +1,7 @@
 module acx_seq_tags (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       push,
   input  logic [4:0] push_tag,
   input  logic       pop,
@@ -12,11 +13,18 @@ module acx_seq_tags (
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] filled;
+  logic       tags_clk;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      tags[write_pointer] <= push_tag;
-    end
+  // one gate for all four entries, each under 16 flops
+  acx_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (push),
+    .scan_en  (scan_en),
+    .gated_clk(tags_clk)
+  );
+
+  always_ff @(posedge tags_clk) begin
+    tags[write_pointer] <= push_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

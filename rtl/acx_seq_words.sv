@@ -1,6 +1,7 @@
 module acx_seq_words (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // space is claimed when a read is granted, so every word in flight has an entry
   input  logic        claim,
@@ -22,8 +23,8 @@ module acx_seq_words (
   localparam int DEPTH = 1 << POINTER_BITS;
 
   logic [31:0]             data [DEPTH];
-  logic [DEPTH-1:0]        first;
-  logic [DEPTH-1:0]        last;
+  logic                    first [DEPTH];
+  logic                    last [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   filled;
@@ -33,12 +34,31 @@ module acx_seq_words (
   assign pop = out_valid && out_ready;
 
   // entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      data[write_pointer] <= push_data;
-      first[write_pointer] <= push_first;
-      last[write_pointer] <= push_last;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        write;
+    logic        entry_clk;
+    logic [31:0] stored_data;
+    logic        stored_first;
+    logic        stored_last;
+
+    assign write = push && (write_pointer == POINTER_BITS'(entry));
+
+    acx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_data <= push_data;
+      stored_first <= push_first;
+      stored_last <= push_last;
     end
+
+    assign data[entry] = stored_data;
+    assign first[entry] = stored_first;
+    assign last[entry] = stored_last;
   end
 
   // pointers and counts

@@ -1,11 +1,13 @@
 module acx_stream_fold (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        datapath_clk,
   input  logic        start,
   input  logic [31:0] sample_p,
   input  logic [31:0] sample_q,
   input  logic [31:0] window,
   output logic        done,
+  output logic        busy,
   output logic [31:0] fold_left,
   output logic [31:0] fold_right
 );
@@ -64,7 +66,7 @@ module acx_stream_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (active) begin
       operand_step <= step;
       operand_x <= second ? x_q : x_p;
@@ -81,7 +83,7 @@ module acx_stream_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (operand_valid) begin
       product_step <= operand_step;
       product <= operand_x * operand_w;
@@ -100,7 +102,7 @@ module acx_stream_fold (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (product_valid) begin
       sum_step <= product_step;
       sum <= sum_base + addend;
@@ -110,7 +112,7 @@ module acx_stream_fold (
   // the sum lies in [-2^31 + 2^15, 2^31 + 2^15], so only the top can overflow
   assign term = (sum[31] & ~sum[32]) ? 16'h7FFF : sum[31:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (sum_valid) begin
       case (sum_step[2:1])
         2'd0: fold_left[31:16] <= term;
@@ -128,5 +130,7 @@ module acx_stream_fold (
       done <= sum_valid & (sum_step == 3'd7);
     end
   end
+
+  assign busy = active | operand_valid | product_valid | sum_valid;
 
 endmodule

@@ -3,6 +3,7 @@ module acx_stream_in
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // pcm in
   input  logic [31:0] s_axis_tdata,
@@ -75,12 +76,16 @@ module acx_stream_in
 
   logic        fold_start;
   logic        fold_done;
+  logic        fold_busy;
+  logic        fold_open;
+  logic        fold_clk;
   logic [31:0] fold_left;
   logic [31:0] fold_right;
 
   acx_stream_queue u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .accept       (stream_enable & ~mem_hold),
     .flush        (stream_restart),
     .s_axis_tdata (s_axis_tdata),
@@ -145,6 +150,18 @@ module acx_stream_in
 
   assign fold_start = (state == READ) & reads_done;
 
+  // fold datapath gate
+  // a restart drops the state to idle under a granted read or a running fold, so the
+  // gate also stays open until both have drained and the registers load as before
+  assign fold_open = read_start | (state != IDLE) | fb_read_wait | cm_read_wait | fold_busy;
+
+  acx_clock_gate u_fold_gate (
+    .clk      (clk),
+    .enable   (fold_open),
+    .scan_en  (scan_en),
+    .gated_clk(fold_clk)
+  );
+
   // frame-buffer request register, dropped on grant so that requests never come back to back
   assign fb_load = pop | (state == WRITE_LEFT) | read_start;
 
@@ -196,7 +213,7 @@ module acx_stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fold_clk) begin
     if (read_start) begin
       cm_in_addr <= CM_WINDOW_BASE + {1'b0, pair};
     end
@@ -221,7 +238,7 @@ module acx_stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fold_clk) begin
     if (fb_in_rvalid) begin
       raw_sample <= fb_in_rdata;
     end
@@ -233,15 +250,17 @@ module acx_stream_in
   assign mem_idle = ~fb_read_wait & ~cm_read_wait;
 
   acx_stream_fold u_fold (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (fold_start),
-    .sample_p  (raw_sample),
-    .sample_q  (head_data),
-    .window    (window),
-    .done      (fold_done),
-    .fold_left (fold_left),
-    .fold_right(fold_right)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .datapath_clk(fold_clk),
+    .start       (fold_start),
+    .sample_p    (raw_sample),
+    .sample_q    (head_data),
+    .window      (window),
+    .done        (fold_done),
+    .busy        (fold_busy),
+    .fold_left   (fold_left),
+    .fold_right  (fold_right)
   );
 
   // sample and block counters, frame-pending flags, framing error
@@ -278,5 +297,19 @@ module acx_stream_in
   end
 
   assign stream_status = {8'd0, 3'd0, fill, block_count, 5'd0, framing_error, |pending, stream_enable};
+
+  // flops are unknown before the first reset, so the checks start at its release
+  logic reset_seen;
+
+  // read data must arrive inside the fold gate's window
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
+      assert (!((fb_in_rvalid || cm_in_rvalid) && !fold_open))
+        else $error("read data returned with the fold gate closed");
+    end
+  end
 
 endmodule

@@ -1,6 +1,7 @@
 module acx_stream_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // words from the sequencer
   input  logic        out_valid,
@@ -38,11 +39,26 @@ module acx_stream_out (
   assign pop = load & (fill != '0);
   assign head = entries[read_pointer];
 
-  // queue
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {out_kind, out_last, out_first, out_data};
+  // queue entries
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        write;
+    logic        entry_clk;
+    logic [34:0] stored;
+
+    assign write = push && (write_pointer == POINTER_BITS'(entry));
+
+    acx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {out_kind, out_last, out_first, out_data};
     end
+
+    assign entries[entry] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,7 @@
 module acx_stream_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        accept,
   input  logic        flush,
 
@@ -33,10 +34,26 @@ module acx_stream_queue (
   assign head_data = entries[read_pointer][31:0];
   assign head_last = entries[read_pointer][32];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {s_axis_tlast, s_axis_tdata};
+  // entries
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic        write;
+    logic        entry_clk;
+    logic [32:0] stored;
+
+    assign write = push && (write_pointer == 4'(entry));
+
+    acx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (write),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {s_axis_tlast, s_axis_tdata};
     end
+
+    assign entries[entry] = stored;
   end
 
   // pointers and registered ready

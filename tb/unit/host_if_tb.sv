@@ -75,6 +75,7 @@ module host_if_tb;
   acx_host_if dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .host_req_valid(host_req_valid),
     .host_req_ready(host_req_ready),
     .host_req_func (host_req_func),

@@ -31,6 +31,7 @@ module stream_out_tb;
   acx_stream_out dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),
