@@ -87,7 +87,8 @@ unit: $(UNIT_BENCHES:%=$(BUILD)/unit/%.log)
 	test $$failed = 0
 
 # project checks: floorplan and scan of the placed layout, released SRAMs only, no unknown control output
-# after reset, BIST reach at every lane count, and the sign-off feed points against the power grid settings
+# after reset, BIST reach at every lane count, the sign-off feed points against the power grid settings, and
+# the gating testbench against RTL copies whose clock gates close too early
 check: place
 	@failed=0; \
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def --netlist $(NETLIST) || failed=1; \
@@ -100,6 +101,7 @@ check: place
 	bash tests/cases/sram_bad/run.sh || failed=1; \
 	bash tests/cases/feed_points_bad/run.sh --def $(BUILD)/place/$(TOP).def || failed=1; \
 	bash tests/cases/pin_table_bad/run.sh || failed=1; \
+	bash tests/cases/gating_bad/run.sh $(BUILD)/gating_bad || failed=1; \
 	test $$failed = 0
 
 signoff: gds
