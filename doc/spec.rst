@@ -109,6 +109,80 @@ clock to the four quadrant centres and the tree builder spans at most about
 500 um below each. Insertion delay must stay at or below 2.7 ns and skew at or
 below 0.6 ns at every corner, macro clock pins included.
 
+Clock gating
+------------
+
+Every unit that idles for long stretches has its clock gated, so the block
+draws little more than its clock trunk and ungated control while it waits for
+PCM. Each gate is an ``acx_clock_gate`` with ``scan_en`` on its test enable, so
+every gate is open in scan shift. A gate covers at least 16 flops, and smaller
+groups keep their enable multiplexer. Its enable covers every cycle in which a
+flop of its group loads a value that is read later, and is built from
+registers, or from an input port through a few gates. Flops of one group that
+load on different conditions keep their own data enables behind the gate. A
+gate over flops with an asynchronous reset is also open while that reset is
+asserted, so the flops see clock edges during reset as ungated ones do.
+
+The table counts the flops of the four-lane netlist behind each gate. 78 gates
+cover 6,095 of the 6,679 flops.
+
+=============================================== ===== ===== ===============================================================
+Gate (instance below ``acx``)                   Gates Flops Open
+=============================================== ===== ===== ===============================================================
+``u_vq.g_lane[n].u_lane.u_gate``                4     332   from the cycle after the lane's first fetch of a search until
+                                                            its fetch, held, queue, continuing and half-valid flags are all
+                                                            low, and in reset
+``u_vq.g_lane[n].g_bank.u_bank.u_guard``        4     64    in the cycle after any read of the codebook bank (search,
+                                                            ``CB_READ`` or BIST)
+``u_vq.g_target[p].u_gate``                     2     64    on the start of a search of parity ``p``
+``u_vq.u_gate``, ``u_vq.u_agu.u_gate``,         3     218   on ``start_accept``, while a search is active, while a host
+``u_vq.u_best.u_gate``                                      codebook access is granted or staged, and in reset
+``u_xform.u_pass_gate``                         1     195   from ``xform_start`` until ``done`` has fallen, and in reset
+``u_xform.u_datapath_gate``                     1     406   while a pass runs, and from ``vb_valid`` until the butterfly
+                                                            result has left, and in reset
+``u_norm.u_gate``                               1     132   while a normalize step enters
+``u_stream_in.u_fold_gate``                     1     242   from a fold sample's start until its fold words are written
+``u_stream_in.u_queue.g_entry[n].u_gate``       16    33    on the write of the input-queue entry
+``u_stream_out.g_entry[n].u_gate``              8     35    on the write of the output-queue entry
+``u_seq.u_request_gate``                        1     78    on the acceptance of a request, and in reset
+``u_seq.u_operand_gate``                        1     96    on the issue of a ``VBFLY`` operand set
+``u_seq.u_target_gate``                         1     64    on the read of a search target
+``u_seq.u_fb_gate``                             1     43    while a frame-buffer access is requested or read
+``u_seq.u_result_gate``                         1     37    while a result is formed
+``u_seq.u_words.g_entry[n].u_gate``             8     34    on the push of the word-buffer entry
+``u_seq.u_tags.u_gate``                         1     20    on a push of the tag queue
+``u_host_if.u_main_gate``, ``u_skid_gate``      2     55    on the load of the request entry
+``u_host_if.g_entry[n].u_gate``                 3     37    on the push or shift of the result-queue entry
+``u_bist_ctrl.u_gate``                          1     218   while ``bist_en`` is high or the controller is out of idle
+                                                            (``bist_ready``, entry and exit), and in reset
+``u_fbuf.g_bank[n].u_sram.u_guard``             4     32    in the cycle after any read of the frame-buffer bank
+``u_fbuf.u_request_gate``                       1     45    on a grant of either request port
+``u_fbuf.u_read0_gate``, ``u_read1_gate``       2     32    when read data of that port reaches the steering register
+``u_coefmem.u_sram.u_guard.u_read_gate``        1     32    in the cycle after any read of the coefficient memory
+``u_coefmem.u_input_gate``                      1     40    on any grant of the coefficient memory
+``u_vrf.g_entry[n].u_gate``                     8     128   on a write of the register-file entry
+=============================================== ===== ===== ===============================================================
+
+The remaining 584 flops run on the free clocks. The ring node, the ring side
+of the core registers and the ``ring_clk`` reset synchronizer (136 flops) stay
+ungated because nothing in that domain idles for long. The synchronizers and
+the reset synchronizers stay ungated so that their settling time is never cut.
+The host result and the stream output registers (``host_rsp_*``, ``m_axis_*``)
+load on their ``*_ready`` input and stay ungated. The macro clock pins stay
+ungated, because a macro with ``A_MEN`` low draws no energy from its clock.
+State machines, counters, valid flags and the flags that drive the gate
+enables stay on the free clock, as do groups under 16 flops and the search
+result register, whose load follows the sequencer's ready.
+
+Registers that loaded on every cycle in release 1.0 now hold their value while
+their gate is closed, so their idle content differs from 1.0. None of them is
+read while its gate is closed: each is read only together with a valid flag or
+enable that is low whenever the gate is closed. They are the lane pipeline
+(``compute_*``, ``decide_*``, ``half_*``, ``result_key``, ``result_parity``),
+the transform's address, bank and operation registers, the coefficient
+memory's address, the BIST bus registers and the host interface's request
+entry.
+
 Floorplan
 ---------
 

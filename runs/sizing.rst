@@ -105,3 +105,40 @@ The floorplan places exactly four codebook banks in two facing pairs and stops
 when it finds another number of lanes, so the layout is built at four lanes
 only, and ``make`` refuses ``VQ_LANES`` for every target but ``synth``.
 Timing, layout, equivalence and sign-off were not run at three or five lanes.
+
+Release 1.1
+-----------
+
+The clock-gating RTL of commit ``1ba4884`` was counted at its first synthesis
+(``make synth``), beside the 1.0 netlist. Each unit's cell count falls where
+its gated flops lost their enable multiplexers, and the 78 gates add little:
+
+==================== ========== ========== ============ ============
+Unit                 Cells 1.0  Cells 1.1  um2 1.0      um2 1.1     
+==================== ========== ========== ============ ============
+top level            1,219      1,252      11,722       12,021      
+``u_bist_ctrl``      718        721        15,831       15,872      
+``u_coefmem``        270        198        5,711        5,132       
+``u_core_regs``      293        289        5,470        5,468       
+``u_core_reset``     3          3          116          116         
+``u_fbuf``           1,700      1,229      26,001       21,988      
+``u_host_if``        1,138      745        20,887       17,298      
+``u_norm``           635        324        11,357       8,815       
+``u_ring_node``      665        668        11,198       11,195      
+``u_ring_reset``     3          3          116          116         
+``u_seq``            5,162      4,014      76,493       67,269      
+``u_stream_in``      5,021      3,762      79,893       69,887      
+``u_stream_out``     1,596      915        27,801       21,984      
+``u_vq``             12,100     11,277     192,183      185,917     
+``u_vrf``            6,087      6,100      97,000       97,058      
+``u_xform``          7,438      7,407      93,678       93,977      
+Total                44,048     38,907     675,457      634,112     
+==================== ========== ========== ============ ============
+
+Synthesis reported ``[FLOW-040] 38916 cells, 6679 of them registers`` with the
+clock met by an estimate with 0.22 ns to spare. That count holds the 9 macros,
+and the unit report's 38,907 does not. Standard-cell area fell by
+41,345 um2, more than the 28,000 um2 that the plan expected from the enable
+multiplexers alone, because the gated queues and buffers also lost their load
+selects. The flop count is unchanged at 6,679, and 6,095 of them are behind a
+gate.
