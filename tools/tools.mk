@@ -98,7 +98,7 @@ $(EQUIV_STAMP): $(EQUIV_NETLIST_STAMP)
 # the simulator's messages to NAME.messages
 $(BUILD)/unit/%.log: tb/unit/%.f FORCE
 	mkdir -p $(@D)
-	timeout 900 $(SIMULATOR) sim -f $< --top $* > $@ 2> $(@D)/$*.messages; echo $$? > $@.status
+	timeout 900 $(SIMULATOR) sim --threads 1 -f $< --top $* > $@ 2> $(@D)/$*.messages; echo $$? > $@.status
 
 # lane counts: 2 and 6 must stop elaboration with the lane message, the BIST bench must reach every macro at
 # 3 and 5 lanes, and at 5 lanes it must fail on a controller that tests/cases/lanes_bad edits to give the
