@@ -25,9 +25,8 @@ foreach region [$block getRegions] {
 
 set trunk_cell sg13g2_buf_16
 set small_tree_cell sg13g2_buf_8
-set gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
-# register and macro clock pins below a clock net, through buffers and gates
+# register and macro clock pins below a clock net, through buffers and clock gates
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -44,7 +43,8 @@ proc tree_sinks {net} {
           set output [$pin getNet]
         }
       }
-      if {[$iterm isClocked] || [[$inst getMaster] isBlock] || $output eq ""} {
+      set gate [expr {[[$inst getMaster] getName] in $::clock_gate_cells}]
+      if {([$iterm isClocked] && !$gate) || [[$inst getMaster] isBlock] || $output eq ""} {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       } else {
         lappend nets $output
@@ -54,21 +54,19 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# mean late arrival of the rising clock edge over pins, at one corner
-proc mean_arrival {pins corner} {
-  set total 0.0
-  set count 0
+# earliest, middle and latest late arrival of the rising clock edge over pins, at one corner
+proc arrival_range {pins corner} {
+  set earliest 1e9
+  set latest -1e9
   foreach name $pins {
     with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $name]]
-    if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-      set total [expr {$total + $late}]
-      incr count
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      error "no clock arrival at $name"
     }
+    set earliest [expr {min($earliest, $late)}]
+    set latest [expr {max($latest, $late)}]
   }
-  if {$count == 0} {
-    error "no clock arrival at any of [llength $pins] pins"
-  }
-  return [expr {$total / $count}]
+  return [list $earliest [expr {($earliest + $latest) / 2}] $latest]
 }
 
 proc trunk_buffer {name input output x y} {
@@ -82,9 +80,9 @@ proc trunk_buffer {name input output x y} {
 # clock gates beside their registers
 # Each gate moves to the centre of its loads, so that its own tree stays short and it joins the
 # trunk tap of the quadrant that holds its registers.
-set gated_nets {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $gate_cells} {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -102,35 +100,61 @@ foreach inst [$block getInsts] {
   if {$loads > 0} {
     place_cell_at $inst [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
   }
-  lappend gated_nets [$gated getName]
+  dict set gates [$gated getName] $inst
 }
+set gated_nets [dict keys $gates]
 puts "cts: [llength $gated_nets] clock gates moved to the centres of their registers"
 
 # core_clk trunk
-# A root buffer at the south-east clock pin drives a centre buffer, which drives one tap buffer at
-# the centre of each quadrant. The four arms from the centre are of equal length.
+# A root buffer at the south-east clock pin drives the spine to the centre of the core. There one arm
+# buffer for each quadrant drives its own arm to a tap buffer at the centre of the quadrant's sinks, and
+# the taps are balanced by delay buffers once the trees stand. Each arm is a net of two pins, which the
+# router takes straight to its tap. Arms that shared one net formed a single Steiner tree, and the
+# router led the south-west arm round the west end of the codebook column, 0.9 ns after the centre
+# instead of the 0.2 ns estimated. Repeaters cut the spine into pieces of at most trunk_segment, since
+# one buffer left a slew of 0.36 ns at its far end.
 set clock_net [$block findNet core_clk]
 set sinks [$clock_net getITerms]
 set port_box [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
 set pin_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
-set spine [odb::dbNet_create $block clk_trunk_spine]
-set cross [odb::dbNet_create $block clk_trunk_cross]
-set trunk [list \
-  [trunk_buffer clk_trunk_root $clock_net $spine $pin_x $pin_y] \
-  [trunk_buffer clk_trunk_centre $spine $cross $centre_x $centre_y]]
+set trunk {}
+set trunk_nets {}
+proc trunk_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  lappend ::trunk_nets $name
+  return $net
+}
 
+set spine [trunk_net clk_trunk_spine]
+lappend trunk [trunk_buffer clk_trunk_root $clock_net $spine $pin_x $pin_y]
+set pieces [expr {int(ceil((abs($centre_x - $pin_x) + abs($centre_y - $pin_y)) / $trunk_segment))}]
+for {set piece 1} {$piece < $pieces} {incr piece} {
+  set share [expr {double($piece) / $pieces}]
+  set next [trunk_net clk_trunk_spine_$piece]
+  lappend trunk [trunk_buffer clk_trunk_repeater_$piece $spine $next \
+    [expr {$pin_x + $share * ($centre_x - $pin_x)}] [expr {$pin_y + $share * ($centre_y - $pin_y)}]]
+  set spine $next
+}
+
+set centroids {}
+foreach iterm $sinks {
+  lassign [pin_location $iterm] x y
+  dict lappend centroids [expr {$x < $centre_x}][expr {$y < $centre_y}] [list $x $y]
+}
 set taps {}
 foreach {quadrant west south} {sw 1 1 se 0 1 nw 1 0 ne 0 0} {
-  set x [expr {$west ? ($core_lx + $centre_x) / 2 : ($centre_x + $core_ux) / 2}]
-  set y [expr {$south ? ($core_ly + $centre_y) / 2 : ($centre_y + $core_uy) / 2}]
+  set points [dict get $centroids $west$south]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  puts [format "cts: tap %s at %.1f %.1f um, the centre of its sinks" $quadrant $x $y]
+  set arm [trunk_net clk_arm_$quadrant]
   set net [odb::dbNet_create $block clk_tap_$quadrant]
   $net setSigType CLOCK
-  lappend trunk [trunk_buffer clk_trunk_tap_$quadrant $cross $net $x $y]
+  lappend trunk [trunk_buffer clk_trunk_arm_$quadrant $spine $arm $centre_x $centre_y]
+  lappend trunk [trunk_buffer clk_trunk_tap_$quadrant $arm $net $x $y]
   dict set taps $west$south $net
-}
-foreach net [list $spine $cross] {
-  $net setSigType CLOCK
 }
 global_connect
 
@@ -150,7 +174,7 @@ foreach {name count} $tap_loads {
 
 # The trunk is drawn by this script, so repairs must not size or remove it.
 set_dont_touch [lmap inst $trunk {$inst getName}]
-set_dont_touch [list [$spine getName] [$cross getName]]
+set_dont_touch $trunk_nets
 join_fences
 detailed_placement
 estimate_parasitics -placement
@@ -158,15 +182,27 @@ estimate_parasitics -placement
 # trees below the gates, then below the taps and ring_clk
 # The gated trees are built first, so that the tap trees see their delay at each gate's clock pin
 # and balance against it. Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at
-# most 8 sinks.
-set tree_options [list -sink_clustering_size 8 -root_buf $trunk_cell \
+# most 8 sinks. Clusters span at most cluster_span and tree buffers stand at most tree_buffer_distance
+# apart, because the routes of longer upper nets left 0.16 ns of slew at the typical corner. Each gate
+# drives a small buffer beside it, which drives the root of its tree, since repair sized the roots up
+# to sg13g2_buf_16 and a gate that drove one directly had up to 0.18 ns of slew at the slow corner.
+set tree_options [list -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_span \
+  -distance_between_buffers $tree_buffer_distance -root_buf $trunk_cell \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+set gate_buffer_cell sg13g2_buf_4
 set hook tools/hooks/cts.tcl
 if {[file exists $hook]} {
   source $hook
 }
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+  set gate_buffers {}
+  dict for {name gate} $gates {
+    lassign [pin_location [$gate findITerm GCLK]] x y
+    lappend gate_buffers [get_full_name [insert_buffer -net $name -buffer_cell $gate_buffer_cell \
+      -location [list $x $y] -buffer_name clk_gate_buffer -net_name clk_gate_buffer]]
+  }
+  set_dont_touch $gate_buffers
 }
 clock_tree_synthesis -clk_nets [concat [lmap net [dict values $taps] {$net getName}] ring_clk] {*}$tree_options
 
@@ -223,82 +259,125 @@ puts "cts: $moved leaf buffers moved to the centres of their registers"
 join_fences
 detailed_placement
 
+# register and macro clock pins of each tap
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [$inst getName]/A_CLK [$inst getName]/A_BIST_CLK
+  }
+}
+set register_pins {}
+foreach quadrant {sw se nw ne} {
+  set pins {}
+  foreach name [tree_sinks [$block findNet clk_tap_$quadrant]] {
+    if {$name ni $macro_clock_pins} {
+      lappend pins $name
+    }
+  }
+  dict set tap_registers $quadrant $pins
+  lappend register_pins {*}$pins
+}
+
+# The trees are built on the estimates from placement, while the global routes of their upper nets go
+# round the macros and the crowded lane gaps. The taps and macro pins are padded on the estimates from
+# a global route, which came within 0.1 ns of the extracted arrivals on the release layout, and each
+# round of padding is routed incrementally.
+set_routing_capacity
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+proc pad_pin {pin name x y} {
+  set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $pin] -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  return [get_full_name $buffer]
+}
+
 # tap balance
-# Each tap's tree is balanced on its own, and a tap whose tree holds the clock gates ends one gate and
-# its tree later than the others. The earlier taps get delay buffers ahead of their tap buffer until
-# the mean arrival of their sinks at the slow corner is within half a buffer of the latest tap's, as
-# it was before the first buffer.
+# Each tap's tree is balanced on its own, and the taps differ by the length of their arms, the depth of
+# their trees and the clock gates that they hold. The earlier taps get delay buffers ahead of their tap
+# buffer until the middle of their register arrivals at the slow corner is within half a buffer of the
+# latest tap's, as it was before the first buffer.
 set delay_cell sg13g2_buf_8
 set delay_step 0.1
 set delays {sw {} se {} nw {} ne {}}
-unset_dont_touch [lmap inst [lrange $trunk 2 end] {$inst getName}]
-unset_dont_touch [$cross getName]
-foreach quadrant {sw se nw ne} {
-  dict set tap_sinks $quadrant [tree_sinks [$block findNet clk_tap_$quadrant]]
-}
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  set means [dict map {quadrant pins} $tap_sinks {mean_arrival $pins slow}]
+set tap_cells [lmap quadrant {sw se nw ne} {string cat clk_trunk_tap_ $quadrant}]
+set arm_nets [lmap quadrant {sw se nw ne} {string cat clk_arm_ $quadrant}]
+unset_dont_touch $tap_cells
+unset_dont_touch $arm_nets
+for {set round 0} {$round < 8} {incr round} {
+  set middles [dict map {quadrant pins} $tap_registers {lindex [arrival_range $pins slow] 1}]
   if {$round == 0} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [tcl::mathfunc::max {*}[dict values $middles]]
   }
-  puts "cts: tap means at the slow corner [dict map {quadrant mean} $means {format %.3f $mean}]"
+  puts "cts: tap middles at the slow corner [dict map {quadrant middle} $middles {format %.3f $middle}]"
+  global_route -start_incremental
   set added 0
-  dict for {quadrant mean} $means {
-    if {$latest - $mean < $delay_step / 2} {
+  dict for {quadrant middle} $middles {
+    if {$latest - $middle < $delay_step / 2} {
       continue
     }
-    set input [get_pins clk_trunk_tap_$quadrant/A]
-    set chain [llength [dict get $delays $quadrant]]
-    if {$chain > 0} {
-      set input [get_pins [lindex [dict get $delays $quadrant] end]/A]
-    }
-    set tap [$block findInst clk_trunk_tap_$quadrant]
-    lassign [pin_location [$tap findITerm A]] x y
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $input -location [list $x $y] \
-      -buffer_name clk_trunk_delay_${quadrant}_$chain -net_name clk_trunk_delay_${quadrant}_$chain]
-    dict lappend delays $quadrant [get_full_name $buffer]
+    set chain [dict get $delays $quadrant]
+    set pin [expr {[llength $chain] > 0 ? "[lindex $chain end]/A" : "clk_trunk_tap_$quadrant/A"}]
+    lassign [pin_location [[$block findInst clk_trunk_tap_$quadrant] findITerm A]] x y
+    dict lappend delays $quadrant [pad_pin $pin clk_trunk_delay_${quadrant}_[llength $chain] $x $y]
     incr added
-  }
-  if {$added == 0} {
-    break
   }
   join_fences
   detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {$added == 0} {
+    break
+  }
 }
-set_dont_touch [concat [lmap inst [lrange $trunk 2 end] {$inst getName}] {*}[dict values $delays]]
-set_dont_touch [$cross getName]
+set tap_delays [concat {*}[dict values $delays]]
+set_dont_touch [concat $tap_cells $tap_delays]
+set_dont_touch $arm_nets
 
 # macro clock pins
 # The tree builder drives the macro clock pins from a level above the registers' leaves, so they
-# arrive early. Each gets delay buffers ahead of it until it is within half a buffer of the mean
-# arrival of all sinks at the slow corner.
-estimate_parasitics -placement
-set target [mean_arrival [concat {*}[dict values $tap_sinks]] slow]
+# arrive early. Each gets delay buffers ahead of it until it is within half a buffer of the middle of
+# the register arrivals at the slow corner.
+set target [lindex [arrival_range $register_pins slow] 1]
 set macro_delays {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin_name {A_CLK A_BIST_CLK} {
-    set name [$inst getName]/$pin_name
-    for {set chain 0} {$chain < 4} {incr chain} {
-      if {$target - [mean_arrival [list $name] slow] < $delay_step / 2} {
-        break
-      }
-      lassign [pin_location [$inst findITerm $pin_name]] x y
-      lappend macro_delays [get_full_name [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
-        -location [list $x $y] -buffer_name clk_macro_delay -net_name clk_macro_delay]]
-      estimate_parasitics -placement
+for {set round 0} {$round < 6} {incr round} {
+  global_route -start_incremental
+  set added 0
+  foreach name $macro_clock_pins {
+    if {$target - [lindex [arrival_range [list $name] slow] 1] < $delay_step / 2} {
+      continue
     }
+    lassign [split $name /] inst_name pin_name
+    lassign [pin_location [[$block findInst $inst_name] findITerm $pin_name]] x y
+    lappend macro_delays [pad_pin $name clk_macro_delay $x $y]
+    incr added
+  }
+  join_fences
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {$added == 0} {
+    break
   }
 }
 if {[llength $macro_delays] > 0} {
   set_dont_touch $macro_delays
-  join_fences
-  detailed_placement
 }
-puts "cts: [llength $macro_delays] delay buffers ahead of macro clock pins"
+
+# padding and the tree at every corner
+set padding [concat $tap_delays $macro_delays]
+set padding_area 0.0
+foreach name $padding {
+  lassign [master_size [$block findInst $name]] width height
+  set padding_area [expr {$padding_area + $width * $height}]
+}
+puts [format "cts: %d padding buffers, %d ahead of taps and %d ahead of macro clock pins, %.0f um2" \
+  [llength $padding] [llength $tap_delays] [llength $macro_delays] $padding_area]
+foreach corner [dict keys $cell_corners] {
+  lassign [arrival_range [concat $register_pins $macro_clock_pins] $corner] earliest - latest
+  puts [format "cts: %s insertion %.3f ns, skew %.3f ns over %d register and macro clock pins, global routes" \
+    $corner $latest [expr {$latest - $earliest}] [expr {[llength $register_pins] + [llength $macro_clock_pins]}]]
+}
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -310,12 +389,6 @@ report_clock_latency -digits 3
 # repair after the tree
 # The SRAM inputs need 0.1 ns more hold in hand than the registers, so the macro clock pins get that
 # much more hold uncertainty while the repairs run. The constraints leave it out.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_clock_pins [$inst getName]/A_CLK [$inst getName]/A_BIST_CLK
-  }
-}
 set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
 repair_design
 repair_timing -setup_margin 0.0 -hold_margin 0.03
@@ -351,9 +424,5 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $reports/hold_fast.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/limits.rpt
 report_clock_latency -digits 3 > $reports/latency.rpt
-foreach scene [sta::scenes] {
-  puts [format "cts: %s setup %.3f ns tns %.3f ns, hold %.3f ns tns %.3f ns" [$scene name] \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-}
+report_slacks "after the tree" "placement estimates"
 report_design_area

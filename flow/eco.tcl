@@ -7,20 +7,6 @@ set out_dir $::env(OUT_DIR)
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-proc report_slack {label} {
-  foreach scene [sta::scenes] {
-    puts [format "eco: %s, %s setup %.3f ns tns %.3f ns, hold %.3f ns tns %.3f ns" $label [$scene name] \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-  }
-}
-
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::out_dir/eco.spef
-  read_spef $::out_dir/eco.spef
-}
-
 # pins and places of every net, to find the nets that the repair touched
 proc net_pins {} {
   set pins [dict create]
@@ -40,23 +26,26 @@ proc net_pins {} {
 
 # The port budgets are taken again from the clock arrivals on the extracted wires, as sign-off takes
 # them, since the registers nearest the mean arrival differ from those of the estimates.
-extract
+extract_corners $out_dir/eco.spef
 read_sdc $::env(SDC)
-report_slack "routed"
+report_slacks "routed" "extracted wires"
 
 # anything to fix
-# Sign-off's extraction reads hold up to 0.02 ns tighter at the fast corner than this one, so hold with
-# less than eco_hold_margin in hand is repaired too.
+# Hold with less than eco_hold_margin in hand is repaired too, as a margin against sign-off's own
+# extraction.
 set setup_worst 0.0
 set hold_worst 0.0
 foreach scene [sta::scenes] {
   set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene $scene max])}]
   set hold_worst [expr {min($hold_worst, [sta::worst_slack_scene $scene min] - $eco_hold_margin * 1e-9)}]
 }
+set limit_violations [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] +
+  [sta::max_fanout_violation_count]}]
+puts "eco: $limit_violations pins over a capacitance, slew or fanout limit on the extracted wires"
 # Extraction drops the router's patches from the session, so an unchanged layout is copied from the
 # routed stage rather than written again.
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
-  puts "eco: setup and hold are met at every corner, the routed layout is kept unchanged"
+if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $limit_violations == 0} {
+  puts "eco: setup, hold and limits are met at every corner, the routed layout is kept unchanged"
   file mkdir $out_dir
   foreach extension {odb def v} {
     file copy -force [file rootname $::env(IN_DB)].$extension $out_dir/$design.$extension
@@ -79,6 +68,10 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
   }
   set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
   global_route -start_incremental
+
+  # Extraction can load a repair buffer a little past its capacitance limit where its global route met
+  # it, so the limits are repaired first, with the margin of the route stage.
+  repair_design -cap_margin 10
 
   # The new cells' wires are estimated during the repair and come out about 0.03 ns faster once
   # extracted, so the repair aims that much above the margin that is wanted on the extracted wires.
@@ -130,7 +123,7 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
   stage_output $design
   write_verilog $out_dir/$design.v
 
-  extract
+  extract_corners $out_dir/eco.spef
   read_sdc $::env(SDC)
-  report_slack "after the repair"
+  report_slacks "after the repair" "extracted wires"
 }

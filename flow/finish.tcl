@@ -35,11 +35,8 @@ if {[info exists ::env(PYTHON_EXE)]} {
 }
 exec $python [file join [file dirname [info script]] .. scripts merge_gds.py] {*}$merge_args >@ stdout 2>@ stderr
 
-# extracted parasitics
-# The kit gives one extraction model, so every corner is timed with the same wires.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$design.spef
-read_spef $out_dir/$design.spef
+# extracted parasitics, the typical corner's and a scaled copy for each other corner
+extract_corners $out_dir/$design.spef
 read_sdc $::env(SDC)
 
 # timing
@@ -48,11 +45,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $out_dir/hold_fast.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $out_dir/limits.rpt
 report_clock_latency -digits 3 > $out_dir/latency.rpt
-foreach scene [sta::scenes] {
-  puts [format "finish: %s setup %.3f ns tns %.3f ns, hold %.3f ns tns %.3f ns" [$scene name] \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-}
+report_slacks "final" "extracted wires"
 
 # placement and routing
 check_placement -verbose

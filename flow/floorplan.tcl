@@ -8,7 +8,7 @@ foreach name $sram_macros {
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
+read_corner_rc
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -67,9 +67,13 @@ puts [format "floorplan: cells %.0f um2 after scan replacement, macros %.0f um2"
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: core %.2f x %.2f um, %.0f um2, utilization %.1f%%" $core_width $core_height \
   [expr {$core_width * $core_height}] [expr {100.0 * $utilization}]]
-if {$utilization < $utilization_min || $utilization > $utilization_max} {
-  error [format "utilization of %.1f%% is outside %.0f%% to %.0f%%" [expr {100.0 * $utilization}] \
-    [expr {100.0 * $utilization_min}] [expr {100.0 * $utilization_max}]]
+if {$utilization > $utilization_max} {
+  error [format "utilization of %.1f%% is over %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $utilization_max}]]
+}
+if {$utilization < $utilization_min} {
+  puts [format "floorplan: note, the netlist is smaller than the one the outline was derived from,\
+    %.1f%% against %.1f%%" [expr {100.0 * $utilization}] \
+    [expr {100.0 * ($outline_cell_area + $outline_macro_area) / ($core_width * $core_height)}]]
 }
 
 initialize_floorplan -die_area [list 0 0 $die_ux $die_uy] \

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 read_db $::env(IN_DB)
-source $platform_dir/setRC.tcl
+read_corner_rc
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 set block [ord::get_db_block]
@@ -146,13 +146,13 @@ switch $::env(VIEW) {
 
   constraints {
     # constraints of one mode, flattened, and the clock arrivals that its port budgets count from
-    # The parasitics pass through a file of the session's own, since only read_spef brings the
+    # The parasitics pass through files of the session's own, since only read_spef brings the
     # couplings to the timer.
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef $out_dir/$::env(MODE).spef
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    extract_corners $spef
+    foreach corner [dict keys $cell_corners] {
+      file delete [corner_spef $spef $corner]
+    }
     read_sdc constraints/$::env(MODE).sdc
     write_sdc $out_dir/$::env(MODE).sdc
 
@@ -181,11 +181,15 @@ switch $::env(VIEW) {
 
   timing {
     # parasitics and timing model of one corner
-    # The kit gives one extraction model, so every corner's file holds the same wires.
+    # The typical corner's file is the extraction itself, and the other corners' are scaled copies.
     set corner $::env(CORNER)
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/${design}_$corner.spef
-    read_spef $out_dir/${design}_$corner.spef
+    set spef $out_dir/$design.spef
+    extract_corners $spef
+    if {[corner_spef $spef $corner] eq $spef} {
+      file rename -force $spef $out_dir/${design}_$corner.spef
+    } else {
+      file delete $spef
+    }
 
     # The clock ports' driving cell is left out of func.sdc here, because a model counts it into every
     # arc. This router's model came out the same with and without it.

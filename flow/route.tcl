@@ -6,12 +6,7 @@ set_routing_layers -signal $route_layers -clock Metal4-Metal5
 set reports $::env(OUT_DIR)
 file mkdir $reports
 
-# routing capacity
-# Crowding Metal2 slows detailed routing most, so global routing leaves most of it to pin access.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_capacity
 
 # global route
 # An overflow stops the stage here, before the long detailed route, with the congestion report.
@@ -20,15 +15,8 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -guide_
   error $message
 }
 
-proc report_slack {label} {
-  foreach scene [sta::scenes] {
-    puts [format "route: %s, %s setup %.3f ns tns %.3f ns, hold %.3f ns tns %.3f ns" $label [$scene name] \
-      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
-  }
-}
 estimate_parasitics -global_routing
-report_slack "global route"
+report_slacks "global route" "global routes"
 
 # repair on the global routes
 # Hold keeps 0.05 ns in hand, since extracted wires read up to that much faster at the fast corner, and
@@ -41,14 +29,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_clock_uncertainty -hold 0.15 [get_pins $macro_clock_pins]
 global_route -start_incremental
-repair_design
+# The extracted wires of the first gated netlist loaded four nets up to 7% past their capacitance
+# limit at the slow corner, where the global routes had met it, so the repair keeps 10% in hand.
+repair_design -cap_margin 10
 repair_timing -setup_margin 0.0 -hold_margin 0.05
 join_fences
 detailed_placement
 move_macro_pin_drivers
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_slack "after the repair"
+report_slacks "after the repair" "global routes"
 
 # antennas on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -77,8 +67,6 @@ puts "route: [check_antennas -report_file $reports/antenna.rpt] antenna violatio
 
 # The end checks judge timing and limits on the extracted wires, not on the global routes that the
 # detailed route has replaced.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports/$design.spef
-read_spef $reports/$design.spef
+extract_corners $reports/$design.spef
 read_sdc $::env(SDC)
-report_slack "routed"
+report_slacks "routed" "extracted wires"

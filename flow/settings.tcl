@@ -1,10 +1,17 @@
 set design acx
 
 # floorplan
-# The outline is fixed, so that a new netlist cannot move it. The starting utilization of the netlist
-# must stay within the band.
+# The outline is fixed, so that a new netlist cannot move it. It was derived from the frozen release
+# netlist, whose cells after scan replacement and macros fill the core to outline_utilization at
+# outline_aspect, with the height rounded up to whole rows and the width to whole sites.
 set core_width 2092.32
 set core_height 1394.82
+set outline_cell_area 772746
+set outline_macro_area 741090
+set outline_utilization 0.52
+set outline_aspect 1.5
+# A netlist above utilization_max stops the floorplan. One below utilization_min is only noted,
+# because the outline cannot shrink.
 set utilization_min 0.51
 set utilization_max 0.53
 set placed_utilization_max 0.60
@@ -65,5 +72,20 @@ set place_density 0.70
 set macro_clearance 5.0
 set route_layers Metal2-Metal5
 
+# clock tree
+# Clock slew is held at every pin of the trees to the 150 ps that sign-off allows at the clock pins at
+# the typical corner.
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_slew_max 0.15
+set clock_slew_corner typ
+set trunk_segment 1000.0
+set cluster_span 100.0
+set tree_buffer_distance 250.0
+
 # routing
 set eco_hold_margin 0.05
+
+# parasitics
+# Sign-off extracts the wires once and scales their capacitance by corner, its resistance not, so
+# the estimates and the extraction of every step take the same factors.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}

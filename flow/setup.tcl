@@ -40,7 +40,147 @@ proc stage_output {name} {
 proc read_stage_input {} {
   read_db $::env(IN_DB)
   read_sdc $::env(SDC)
-  source $::platform_dir/setRC.tcl
+  read_corner_rc
+}
+
+# wire estimates of each corner
+# The platform's values are read once for every corner of the session, with the capacitance scaled
+# by the corner's factor.
+proc read_corner_rc {} {
+  rename ::set_layer_rc ::platform_set_layer_rc
+  rename ::set_wire_rc ::platform_set_wire_rc
+  proc ::set_layer_rc {args} {
+    uplevel 1 [list ::platform_set_layer_rc {*}[corner_rc_args $args]]
+  }
+  proc ::set_wire_rc {args} {
+    uplevel 1 [list ::platform_set_wire_rc {*}[corner_rc_args $args]]
+  }
+  try {
+    foreach corner [dict keys $::cell_corners] {
+      set ::rc_corner $corner
+      source $::platform_dir/setRC.tcl
+    }
+  } finally {
+    rename ::set_layer_rc {}
+    rename ::set_wire_rc {}
+    rename ::platform_set_layer_rc ::set_layer_rc
+    rename ::platform_set_wire_rc ::set_wire_rc
+  }
+}
+
+proc corner_rc_args {words} {
+  set at [lsearch -exact $words -capacitance]
+  if {$at >= 0} {
+    lset words $at+1 [expr {[lindex $words $at+1] * [dict get $::corner_capacitance $::rc_corner]}]
+  }
+  return [concat $words -corner $::rc_corner]
+}
+
+# The platform's estimates write their own via resistances into the database, where extraction
+# takes them from. Sign-off restores the technology LEF's cut resistances before it extracts, and so
+# does the flow.
+proc lef_cut_resistances {} {
+  set resistances {}
+  set layer ""
+  set channel [open $::tech_lef]
+  while {[gets $channel line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER {
+        if {[llength $words] == 2} {
+          set layer [lindex $words 1]
+          set cut 0
+        }
+      }
+      TYPE {
+        if {$layer ne "" && [lindex $words 1] eq "CUT"} {
+          set cut 1
+        }
+      }
+      RESISTANCE {
+        if {$layer ne "" && $cut} {
+          dict set resistances $layer [lindex $words 1]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $layer} {
+          set layer ""
+        }
+      }
+    }
+  }
+  close $channel
+  if {[dict size $resistances] == 0} {
+    error "no cut layer resistance found in $::tech_lef"
+  }
+  return $resistances
+}
+
+# extracted parasitics of every corner
+# The wires are extracted once into spef, and each corner other than the typical one reads a copy
+# whose capacitance unit carries the corner's factor.
+proc corner_spef {spef corner} {
+  if {[dict get $::corner_capacitance $corner] == 1.0} {
+    return $spef
+  }
+  return [file rootname $spef]_$corner.spef
+}
+
+proc extract_corners {spef} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [lef_cut_resistances] {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set hook tools/hooks/extract.tcl
+  if {[file exists $hook]} {
+    source $hook
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [dict keys $::cell_corners] {
+    set copy [corner_spef $spef $corner]
+    if {$copy eq $spef} {
+      continue
+    }
+    set in [open $spef]
+    set out [open $copy w]
+    set scaled 0
+    while {!$scaled && [gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * [dict get $::corner_capacitance $corner]}] $unit"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    if {!$scaled} {
+      error "$spef has no capacitance unit to scale"
+    }
+  }
+  read_corner_spefs $spef
+}
+
+proc read_corner_spefs {spef} {
+  foreach corner [dict keys $::cell_corners] {
+    read_spef -corner $corner [corner_spef $spef $corner]
+  }
+}
+
+# slack of every corner, and the slow corner's setup slack on its own line to set beside sign-off's
+proc report_slacks {label parasitics} {
+  set step $::env(LAYOUT_STEP)
+  foreach scene [sta::scenes] {
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    puts [format "%s: %s, %s setup %.3f ns tns %.3f ns, hold %.3f ns tns %.3f ns" $step $label [$scene name] \
+      $setup [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    if {[$scene name] eq "slow"} {
+      set slow_setup $setup
+    }
+  }
+  puts [format "%s: %s, setup slack at the slow corner %.3f ns on %s" $step $label $slow_setup $parasitics]
 }
 
 proc unit_macros {unit} {
@@ -98,6 +238,15 @@ proc join_fences {} {
     }
   }
   puts "fences: $joined added cells joined their fence"
+}
+
+# routing capacity
+# Crowding Metal2 slows detailed routing most, so global routing leaves most of it to pin access.
+proc set_routing_capacity {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
 }
 
 # a point moved out of every macro, with clearance, to its nearest side
