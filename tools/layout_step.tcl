@@ -1,8 +1,8 @@
 set step $::env(LAYOUT_STEP)
 
 # end checks of each step, where standard cells are placed only from the place step on
-# Setup and hold on the routed wires are the eco step's to repair, so the route step leaves them to the
-# eco step's end checks.
+# Setup, hold and the electrical limits on the extracted wires of the route are the eco step's to repair,
+# so the route step leaves them to the eco step's end checks.
 set checks {
     floorplan    {}
     pins         {}
@@ -10,7 +10,7 @@ set checks {
     pdn          {power_grid}
     place        {placement power_grid timed}
     cts          {placement power_grid timed setup hold limits}
-    route        {placement power_grid timed limits routed route_violations antennas}
+    route        {placement power_grid timed routed route_violations antennas}
     eco          {placement power_grid timed setup hold limits routed route_violations antennas}
     finish       {placement power_grid timed setup hold limits routed route_violations antennas}
 }
