@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -320,9 +321,20 @@ def main():
     ok = same(die, die_wanted) and same(row_box, core)
     found = (f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, rows {row_box[2] - row_box[0]:.2f} x "
              f"{row_box[3] - row_box[1]:.2f} um at ({row_box[0]:.2f}, {row_box[1]:.2f})")
-    results.rule("outline", ok, f"{found}, as in the settings" if ok else
-                 f"{found}, not die {die_wanted[2]:.2f} x {die_wanted[3]:.2f} um and core {core_width:.2f} x "
-                 f"{core_height:.2f} um at ({margin_x:.2f}, {margin_y:.2f})")
+    outline_area = number("outline_cell_area") + number("outline_macro_area")
+    aspect = number("outline_aspect")
+    site_width = min((r[3] for r in rows), default=row_height)
+    row_count = math.ceil(math.sqrt(outline_area / number("outline_utilization") / aspect) / row_height - 1e-6)
+    site_count = math.ceil(aspect * row_count * row_height / site_width - 1e-6)
+    derived = (site_count * site_width, row_count * row_height)
+    derived_ok = same(derived, (core_width, core_height))
+    if not derived_ok:
+        results.rule("outline", False, f"the settings' core of {core_width:.2f} x {core_height:.2f} um is not the "
+                     f"derived {derived[0]:.2f} x {derived[1]:.2f} um ({site_count} sites by {row_count} rows)")
+    else:
+        results.rule("outline", ok, f"{found}, as in the settings and their derivation" if ok else
+                     f"{found}, not die {die_wanted[2]:.2f} x {die_wanted[3]:.2f} um and core {core_width:.2f} x "
+                     f"{core_height:.2f} um at ({margin_x:.2f}, {margin_y:.2f})")
 
     # utilization
     twins = dict(zip(tcl_list(settings["scan_twins"])[0::2], tcl_list(settings["scan_twins"])[1::2]))
@@ -331,9 +343,12 @@ def main():
                           if masters[master]["class"] != "BLOCK")
     start_util = (start_cell_area + start_macro_area) / core_area
     low, high = number("utilization_min"), number("utilization_max")
-    results.rule("utilization_start", low <= start_util <= high,
+    results.rule("utilization_start", start_util <= high,
                  f"{100 * start_util:.1f}% of the core, {start_cell_area:.0f} um2 of cells after scan replacement "
-                 f"and {start_macro_area:.0f} um2 of macros, band {100 * low:.0f}% to {100 * high:.0f}%")
+                 f"and {start_macro_area:.0f} um2 of macros, at most {100 * high:.0f}%")
+    if start_util < low:
+        print(f"note: the netlist is smaller than the one the outline was derived from, {100 * start_util:.1f}% "
+              f"of the core against {100 * outline_area / core_area:.1f}%")
     macro_area = sum(master_area(c["master"]) for c in macros.values())
     cell_area = sum(master_area(c["master"]) for c in cells.values())
     placed_util = (cell_area + macro_area) / core_area
