@@ -16,7 +16,8 @@ RTL_FILES := $(if $(wildcard rtl/acx.f),$(shell sed -e 's/\#.*//' rtl/acx.f),rtl
 FUNC_SDC := constraints/func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 # files that every layout step reads, and those of each stage's own steps
-LAYOUT_FILES := flow/setup.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES) tools/tools.mk tools/layout_step.tcl
+LAYOUT_FILES := flow/setup.tcl flow/settings.tcl flow/kit.tcl $(SDC_FILES) tools/tools.mk tools/layout_step.tcl \
+	$(wildcard tools/hooks/extract.tcl)
 stage_files = $(wildcard $(foreach step,$(1),flow/$(step).tcl tools/hooks/$(step).tcl))
 
 # what the layout scripts read, beside IN_DB and OUT_DIR of each step
@@ -105,12 +106,14 @@ check: place
 	bash tests/cases/gating_bad/run.sh $(BUILD)/gating_bad || failed=1; \
 	test $$failed = 0
 
+# idle power reads the parasitics that the sign-off run extracts, so it follows that run
 signoff: gds
 	$(MAKE) equiv EQUIV_STAGE=final
 	python3 scripts/check_sram_release.py $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
+	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def --netlist $(NETLIST)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x paths || status=1; \
+	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x paths idle-power || status=1; \
 	exit $$status
 
 # the kit's full DRC deck on the final GDS, its extra rules included, from a copy of the configuration

@@ -20,6 +20,11 @@ sdc = ["constraints/shift.sdc"]
 [decks]
 extra_rules = false
 
+# workload power with the units' clock gates, sign-off's power check on the workload run
+[[goal]]
+figure = "power_mw"
+max = 48
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
