@@ -318,3 +318,82 @@ idle-power:
 	    "OpenROAD $$(sed -n 's/^idle power: \([0-9.]*\) mW.*/\1/p' $(IDLE_OUT)/openroad/power.log) mW," \
 	    "limit $(IDLE_LIMIT_MW) mW"; \
 	exit $$status
+
+# equivalence of the RTL with that of release 1.0 at the ports, with registers free and both designs from
+# reset: make equiv-release RELEASE_SCOPES="acx units". RELEASE_GOLDEN and RELEASE_CANDIDATE are folders that
+# hold acx.f and its sources, and the default golden is exported from the release commit. The checker takes
+# word-level cells in the golden alone, so the candidate is read into generic gates by the synthesis front
+# end, and that reading is proved against the candidate's own reference first. The macros stay boxes compared
+# at their pins, so the SRAM wrappers of both designs are read from copies in which every pin that the macro
+# ignores in a cycle is driven with 0. Otherwise a register that holds a stale address while the macro is idle
+# fails the check. Only exit 0 of both jobs of every scope passes.
+RELEASE_COMMIT := c431373
+RELEASE_CHECK := $(BUILD)/equiv-release
+RELEASE_GOLDEN ?= $(RELEASE_CHECK)/golden/rtl
+RELEASE_CANDIDATE ?= rtl
+RELEASE_UNITS := acx_host_if acx_seq acx_vrf acx_norm acx_xform acx_fbuf acx_coefmem acx_stream_in \
+	acx_stream_out acx_vq acx_ring_node acx_core_regs acx_bist_ctrl
+RELEASE_SCOPES ?= $(TOP)
+RELEASE_WALL ?= 1200
+release_scopes := $(patsubst units,$(RELEASE_UNITS),$(RELEASE_SCOPES))
+RELEASE_WRAPPERS := acx_sram_256x32.sv acx_sram_256x64.sv acx_sram_512x32.sv acx_sram_512x64.sv
+release_ports = $(if $(filter $(TOP),$*),scan_out)
+release_resets = $(if $(filter $(TOP),$*),$(RESETS),rst_n)
+release_files = $$(sed -e 's/\#.*//' -e 's|^rtl/|$(1)/|' $(1)/acx.f | tr '\n' ' ')
+release_job = tclsh tools/release_equiv.tcl $(1) $* $(@D)/$*/in/$(2) $(@D)/$*/in/$(3) $(@D)/$*/in/lowered.v \
+	$(@D)/$*/in/$(4) $(@D)/$*/$(5) "$(CLOCKS) clk" "$(RESETS) rst_n" "scan_en 0 test_mode 0" "$(SLOW_LIBS)" \
+	$(THREADS) $(RELEASE_WALL)
+
+.PHONY: equiv-release release-golden
+release-golden:
+ifeq ($(RELEASE_GOLDEN),$(RELEASE_CHECK)/golden/rtl)
+	rm -rf $(RELEASE_CHECK)/golden
+	mkdir -p $(RELEASE_CHECK)/golden
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_CHECK)/golden
+endif
+	test -f $(RELEASE_GOLDEN)/acx.f
+	test -f $(RELEASE_CANDIDATE)/acx.f
+
+# each scope: references of both designs, the candidate in generic gates, then the two jobs. Registers that
+# can load only one constant stay in the candidate, because without a reset their power-up value shows until
+# the first load, as in the golden.
+$(RELEASE_CHECK)/%.status: FORCE | release-golden
+	rm -rf $(@D)/$* $@
+	mkdir -p $(@D)/$*/in
+	cp -r $(RELEASE_GOLDEN) $(@D)/$*/golden
+	cp -r $(RELEASE_CANDIDATE) $(@D)/$*/candidate
+	tclsh tests/cases/equiv/zero_ignored_pins.tcl \
+	    $(foreach design,golden candidate,$(RELEASE_WRAPPERS:%=$(@D)/$*/$(design)/%))
+	$(SYNTH) ref --top $* $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(addprefix --remove-port ,$(release_ports)) \
+	    --findings $(@D)/$*/in/golden.findings -o $(@D)/$*/in/golden.v $(call release_files,$(@D)/$*/golden) \
+	    > $(@D)/$*/golden.log 2>&1 || { tail -n 20 $(@D)/$*/golden.log; false; }
+	$(SYNTH) ref --top $* $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(addprefix --remove-port ,$(release_ports)) \
+	    --findings $(@D)/$*/in/reference.findings -o $(@D)/$*/in/reference.v \
+	    $(call release_files,$(@D)/$*/candidate) > $(@D)/$*/reference.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*/reference.log; false; }
+	$(SYNTH) -e "set_thread_count $(THREADS)" $(foreach lib,$(SLOW_LIBS),"read_liberty $(lib)") \
+	    "set_register_policy keep" set_keep_registers "set_design_rules -same_polarity" \
+	    "set_reset_inputs $(release_resets)" "read_rtl -top $* $(call release_files,$(@D)/$*/candidate)" \
+	    "link_design $*" "synthesize -dump blast=$(@D)/$*/in/blast.gates.v -stop_after blast" \
+	    > $(@D)/$*/lower.log 2>&1 || { tail -n 20 $(@D)/$*/lower.log; false; }
+	tclsh tools/strip_ports.tcl $(@D)/$*/in/blast.gates.v $(@D)/$*/in/lowered.v $(release_ports)
+	$(call release_job,replace,reference.findings,reference.v,reading.v,reading.yaml)
+	$(call release_job,reset,golden.findings,golden.v,candidate.v,release.yaml)
+	cd "$$(readlink -f $(@D)/$*)" && for job in reading release; do \
+	    start=$$SECONDS; \
+	    timeout $$(($(RELEASE_WALL) + 600)) $(EQUIVALENCE) --config $$job.yaml > $$job.log 2>&1; \
+	    echo "$$job $$? $$((SECONDS - start))" >> status; \
+	done
+	mv $(@D)/$*/status $@
+
+equiv-release: $(release_scopes:%=$(RELEASE_CHECK)/%.status)
+	@failed=0; \
+	for scope in $(release_scopes); do \
+	    while read job status seconds; do \
+	        echo "$$scope $$job: exit $$status in $$seconds s"; \
+	        grep -h -E 'Verdict|Found difference for|diagnosis: (not decided|points that differ|[0-9]+ points rest)' \
+	            $(RELEASE_CHECK)/$$scope/$$job.log | sed -E 's/^(\[[^]]*\] ){3}/    /'; \
+	        test "$$status" = 0 || failed=1; \
+	    done < $(RELEASE_CHECK)/$$scope.status; \
+	done; \
+	test $$failed = 0
