@@ -1,0 +1,1 @@
+s/\<acx[a-z0-9_]*\>/release_&/g
