@@ -397,3 +397,64 @@ equiv-release: $(release_scopes:%=$(RELEASE_CHECK)/%.status)
 	    done < $(RELEASE_CHECK)/$$scope.status; \
 	done; \
 	test $$failed = 0
+
+# the RTL in lockstep with that of release 1.0 at the ports. The release RTL, exported and renamed by
+# tb/lockstep/release_names.sed, is bound beside the block by tb/lockstep/acx_lockstep.sv, which compares every
+# output on both edges of both clocks. Every run of tb/acx_tb_runs.txt at the sign-off period and the gating
+# testbench must end with BENCH PASS and no difference, and the RTL with a host result bit inverted
+# (tests/cases/lockstep_bad) must differ.
+LOCKSTEP_DIR ?= $(BUILD)/lockstep
+
+# one run, whose files in LOCKSTEP_DIR are named by $(1), with the testbench, top and plusargs in $(2)
+lockstep_run = start=$$SECONDS; \
+	timeout 900 $(SIMULATOR) sim --threads 1 --build-threads 1 $(2) -f $(LOCKSTEP_DIR)/release.f < /dev/null \
+	    > $(LOCKSTEP_DIR)/$(1).log 2> $(LOCKSTEP_DIR)/$(1).messages; \
+	echo "$$? $$((SECONDS - start))" > $(LOCKSTEP_DIR)/$(1).status
+
+# a run passes on exit 0 with BENCH PASS as the last line of the testbench and no difference
+lockstep_judge = read status seconds < $(LOCKSTEP_DIR)/$(1).status; \
+	log=$(LOCKSTEP_DIR)/$(1).log; \
+	summary=$$(grep -E '^lockstep: [0-9]+ core_clk edges' $$log); \
+	if [ "$$status" = 0 ] && [ "$$(grep -v '^lockstep:' $$log | tail -n 1)" = "BENCH PASS" ] \
+	    && [[ "$$summary" == *", 0 differences" ]] && ! grep -q '^lockstep: difference' $$log; then \
+	    echo "lockstep $(1) ($(2)): PASS, $${summary\#lockstep: } in $$seconds s"; \
+	else \
+	    echo "lockstep $(1) ($(2)): FAIL, exit $$status, $${summary:-no summary}"; \
+	    tail -n 5 $$log $(LOCKSTEP_DIR)/$(1).messages; failed=1; \
+	fi
+
+.PHONY: lockstep
+lockstep:
+	test -s tb/acx_tb_runs.txt
+	rm -rf $(LOCKSTEP_DIR)
+	mkdir -p $(LOCKSTEP_DIR)/release $(LOCKSTEP_DIR)/bad
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(LOCKSTEP_DIR)/release
+	sed -i -f tb/lockstep/release_names.sed $(LOCKSTEP_DIR)/release/rtl/*.sv
+	! grep -E '^\s*(module|package)\s+acx' $(LOCKSTEP_DIR)/release/rtl/*.sv
+	sed 's|^rtl/|$(LOCKSTEP_DIR)/release/rtl/|' $(LOCKSTEP_DIR)/release/rtl/acx.f > $(LOCKSTEP_DIR)/release.f
+	cp -r rtl $(LOCKSTEP_DIR)/bad/rtl
+	sed -f tests/cases/lockstep_bad/host_rsp_bit.sed rtl/acx_host_if.sv > $(LOCKSTEP_DIR)/bad/rtl/acx_host_if.sv
+	! cmp -s rtl/acx_host_if.sv $(LOCKSTEP_DIR)/bad/rtl/acx_host_if.sv
+	sed 's|^rtl/|$(LOCKSTEP_DIR)/bad/rtl/|' rtl/acx.f > $(LOCKSTEP_DIR)/bad/acx.f
+	sed 's|^-f rtl/acx.f$$|-f $(LOCKSTEP_DIR)/bad/acx.f|' tb/lockstep/lockstep.f > $(LOCKSTEP_DIR)/bad/lockstep.f
+	grep -qx -- '-f $(LOCKSTEP_DIR)/bad/acx.f' $(LOCKSTEP_DIR)/bad/lockstep.f
+	@failed=0; run=0; \
+	while read -r arguments || [ -n "$$arguments" ]; do \
+	    [ -n "$$arguments" ] || continue; \
+	    run=$$((run + 1)); \
+	    $(call lockstep_run,run$$run,-f tb/lockstep/lockstep.f -f tb/acx_tb.f --top acx_tb $$arguments +period_ns=8.695); \
+	    $(call lockstep_judge,run$$run,$$arguments); \
+	done < tb/acx_tb_runs.txt; \
+	$(call lockstep_run,gating,-f tb/lockstep/lockstep.f tb/unit/gating_tb.sv --top gating_tb); \
+	$(call lockstep_judge,gating,gating_tb); \
+	$(call lockstep_run,bad,-f $(LOCKSTEP_DIR)/bad/lockstep.f -f tb/acx_tb.f --top acx_tb +test=protocol +seed=2 \
+	    +period_ns=8.695); \
+	read status seconds < $(LOCKSTEP_DIR)/bad.status; \
+	if [ "$$status" != 0 ] && grep -m 1 '^lockstep: difference .* on host_rsp_data:' $(LOCKSTEP_DIR)/bad.log \
+	    && grep -qE '^lockstep: .* compared, [1-9][0-9]* differences$$' $(LOCKSTEP_DIR)/bad.log; then \
+	    echo "lockstep bad: the RTL with an inverted result bit differs, as expected (exit $$status, $$seconds s)"; \
+	else \
+	    echo "lockstep bad: FAIL, the RTL of tests/cases/lockstep_bad showed no difference (exit $$status)"; \
+	    tail -n 5 $(LOCKSTEP_DIR)/bad.log $(LOCKSTEP_DIR)/bad.messages; failed=1; \
+	fi; \
+	test $$failed = 0
