@@ -50,7 +50,7 @@ EQUIV_NETLIST_STAMP := $($(shell echo $(EQUIV_STAGE) | tr a-z A-Z)_STAMP)
 EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FILES) $(wildcard tools/*.tcl))
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-CI_STEPS := bench unit synth place equiv early check
+CI_STEPS := bench unit lockstep synth place equiv early check
 
 .PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
