@@ -164,3 +164,82 @@ covers it. A row whose test does not exist yet says so.
      - ``frames`` run reloads the tables after a core reset; the testbench
        cannot scramble the macros because it may not reach inside the design,
        so the corruption itself is not simulated
+
+Release 1.1
+-----------
+
+The clock-gating plan of release 1.1 was read in the same way against the
+released RTL, with cases worked through by hand and no flow or simulation run.
+Rows P1 to P6 give what was found and where it is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A search gate open only during a search loses every ``CB_WRITE``,
+       which loads the address generator with no search active, and the
+       third lone search never starts, because ``search_load`` clears
+       ``issued`` and loads the start best while ``active`` is still low.
+     - serious
+     - the address generator and running-best gates also open on
+       ``start_accept`` and while a host codebook access is granted or staged
+     - ``tb/unit/gating_tb.sv``: ``CB_WRITE`` then ``CB_READ`` of every bank
+       with no search, and three lone searches in a row; the ``workload``
+       and ``search`` runs of the top testbench; assertion in ``acx_vq``
+   * - P2
+     - A transform gate open only during a pass hangs a ``VBFLY``, whose
+       operands and butterfly must load outside any pass.
+     - serious
+     - the datapath gate is also open from ``vb_valid`` until the result
+       has left the butterfly
+     - ``tb/unit/gating_tb.sv``: ``VBFLY`` after an MDCT and right after a
+       reset; the ``scaling`` and ``protocol`` runs; assertions in
+       ``acx_xform``
+   * - P3
+     - A codebook read register gated with its lane returns a stale
+       codeword to BIST or ``CB_READ`` with no search running, and a lane
+       gate that closes when no rows are left scores the last three
+       codewords from stale registers.
+     - serious
+     - each read register has its own gate, open in the cycle after any read
+       of its macro, and a lane gate stays open until the lane's fetch,
+       held, queue, continuing and half-valid flags are all low
+     - ``tb/unit/gating_tb.sv``: BIST read-back of every codebook bank right
+       after a search, and searches won by the last codeword of a lane; the
+       ``bist`` and ``search`` runs; assertion in ``acx_vq_lane``
+   * - P4
+     - Registers that loaded every cycle in 1.0 hold while gated, so the
+       next-state functions differ from 1.0 in idle cycles and a register by
+       register equivalence cannot pass.
+     - serious
+     - equivalence with 1.0 is shown at the ports with registers unpaired,
+       and every register whose idle content differs is listed with the
+       reason that nothing reads it
+     - ``make equiv-release`` and ``make lockstep`` (``runs/equiv-release.rst``);
+       the top testbench on the RTL and on every netlist that sign-off
+       simulates
+   * - P5
+     - A gate and the buffer it needs put gated leaves about 0.29 ns after
+       ungated ones at the slow corner, which takes the skew from 0.445 ns
+       to about 0.73 ns against 0.6 ns.
+     - moderate
+     - the tree is rebalanced for the gate stage: gates below the quadrant
+       taps beside their groups, one subtree a gate, early sinks delayed
+     - ``scripts/check_clock_tree.tcl`` (``make clock-tree``) at every corner
+       and mode, gated leaves and macro clock pins included, with the clock
+       slew at every tree pin
+   * - P6
+     - Removing about 1,630 enable multiplexers takes the starting
+       utilization below 51%, where the floorplan step stopped.
+     - moderate
+     - the outline stays the locked die; the check holds it to its 1.0
+       derivation, fails above 53% and reports a lower figure without
+       failing
+     - ``scripts/check_floorplan.py`` in ``make check``, with the bad input
+       ``tests/cases/utilization_doubled`` (cells counted twice)

@@ -142,3 +142,13 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 870,467
      - ``power-1.0.rst``
+   * - 1.1 equivalence with 1.0
+     - ``1ba4884``
+     - ports: undecided after 1,518 s with no difference found; lockstep simulation equal in 11 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``equiv-release.rst``
