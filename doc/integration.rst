@@ -259,6 +259,13 @@ run of commit ``2945372`` shifted every chain at exactly these lengths. A full
 load takes 935 shift cycles. The SRAM macros are not in the chains and are
 disabled while ``scan_en`` is high, and BIST tests them.
 
+The block contains 78 clock gates (``sg13g2_slgcp_1`` behind
+``acx_clock_gate``), listed in :doc:`spec` under Clock gating. Each
+has ``scan_en`` on its test enable, so all of them are open throughout shift
+and every chain flop sees each shift clock. In capture ``scan_en`` is low and
+each gate follows its functional enable. In release 1.0 the eight gates of the
+register file were the only ones.
+
 ``test_mode`` bypasses the reset synchronizers, so the test controller drives
 the flops' resets from the reset pins. The shift-mode constraints bound the
 path from each reset pin to its flops at 20 ns, and the tester moves the

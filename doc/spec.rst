@@ -103,11 +103,18 @@ lockup latch. In ``test_mode`` the reset synchronizers are bypassed and the
 reset pins drive the flops. Clock gates are ``sg13g2_slgcp_1`` cells behind
 ``acx_clock_gate`` with ``scan_en`` on their test enable.
 
-``core_clk`` enters at the south-east corner. Its tree reaches nine macros and
-the lanes at the far west, so a pre-placed trunk of strong buffers takes the
-clock to the four quadrant centres and the tree builder spans at most about
-500 um below each. Insertion delay must stay at or below 2.7 ns and skew at or
-below 0.6 ns at every corner, macro clock pins included.
+``core_clk`` enters at the south-east corner and reaches nine macros, the
+lanes at the far west and 78 clock gates. A pre-placed trunk of strong buffers
+carries it along a repeated spine to the centre of the core, and from there on
+a separate arm for each quadrant to a tap at the centre of that quadrant's
+clock pins. Each clock gate is placed at the centre of its registers and
+drives its subtree through one buffer. The taps and the macro clock pins are
+padded on global-route estimates, so that the gated and ungated branches
+arrive together. Insertion delay must stay at or below 2.7 ns and skew at or
+below 0.6 ns at every corner, macro clock pins and gated registers included.
+Clock slew must stay at or below 150 ps at each pin of the tree at the typical
+corner. The tree is timed with the parasitic corners of sign-off, which scale
+the capacitance by 1.12 at the slow corner and by 0.88 at the fast corner.
 
 Clock gating
 ------------
@@ -192,15 +199,15 @@ replacement (every flop at the area of its scan twin) plus the macro area, over
 the core area. The planning estimate of 680,000 um2 of cells and 741,090 um2
 of macros gave a core of about 2,020 by 1,350 um.
 
-The outline was derived from the frozen netlist, which is the signed-off
-release netlist. The floorplan step prints 772,746 um2 of cells after scan
-replacement and 741,090 um2 of macros for it (``make floorplan`` at commit
-``493a923``). At 52% their sum of 1,513,836 um2 asks for a core of
-2,911,223 um2, which is 1,393.13 um high at 1.5 to 1. The height is rounded up
-to whole rows (369 rows of 3.78 um) and the width, 1.5 times the height, up to
-whole sites (4,359 sites of 0.48 um). Core margins of 10.08 um (21 sites) on
-the west and east and 11.34 um (3 rows) on the south and north then give the
-die.
+The outline is the locked die derived from the frozen netlist, which is the
+signed-off netlist of release 1.0. The floorplan step prints 772,746 um2 of
+cells after scan replacement and 741,090 um2 of macros for it (``make
+floorplan`` at commit ``493a923``). At 52% their sum of 1,513,836 um2 asks for
+a core of 2,911,223 um2, which is 1,393.13 um high at 1.5 to 1. The height is
+rounded up to whole rows (369 rows of 3.78 um) and the width, 1.5 times the
+height, up to whole sites (4,359 sites of 0.48 um). Core margins of 10.08 um
+(21 sites) on the west and east and 11.34 um (3 rows) on the south and north
+then give the die.
 
 ==================== ========================================
 Figure               Value
@@ -214,8 +221,22 @@ The outline is fixed at these figures in the flow settings, so that an ECO or
 a new synthesis cannot move it, and the die area is a goal of the
 specification's limits (2,994,400 to 2,994,500 um2). The floorplan step and
 the floorplan check compute the starting utilization of the current netlist
-against the fixed core. The step stops and the check fails at a figure outside
-51% to 53%.
+against the fixed core, and the check also confirms that the core of the
+settings is the one derived above. The step stops and the check fails above
+53%. Below 51% both only print a note that the netlist is smaller than the one
+the outline was derived from, because the outline belongs to the chip and
+cannot shrink.
+
+Clock gating removes the enable multiplexers of most gated registers, so the
+netlist of release 1.1 needs 731,334 um2 of cells after scan replacement.
+With the 741,090 um2 of macros it fills 50.5% of the 2,918,410 um2 core. The
+floorplan step of the current build (commit ``c836a1f``) prints:
+
+.. code-block:: text
+
+   floorplan: cells 731334 um2 after scan replacement, macros 741090 um2
+   floorplan: core 2092.32 x 1394.82 um, 2918410 um2, utilization 50.5%
+   floorplan: note, the netlist is smaller than the one the outline was derived from, 50.5% against 51.9%
 
 ============================ ====================================================
 Region                       Contents
@@ -239,11 +260,12 @@ North edge                   ring node and ring pins, BIST multiplexer, test pin
 
 Each lane gap is sized from the synthesized area of its two lanes and their
 banks' read registers at 60% density, plus a 10 um halo on each side. The
-first full netlist gives 206 um, against the plan's early figure of about
-115 um, which is kept as the least gap. Macro channels are at least 40 um
-wide, and macros stand off every edge that carries pins. Signals route on
-Metal1 to Metal5. ``flow/README.rst`` gives the macro coordinates and the
-derivation of each size.
+first full netlist gives 206 um and the netlist of release 1.1 gives
+202.52 um in whole rows, against the plan's early figure of about 115 um,
+which is kept as the least gap. Macro channels are at least 40 um wide, and
+macros stand off every edge that carries pins. Signals route on Metal1 to
+Metal5. The macro coordinates and the derivation of each size are given in
+Layout flow, section Macro placement.
 
 Power grid
 ----------

@@ -9,106 +9,231 @@ the stage before it and the flow constraints, and writes ``acx.odb``,
 ``acx.def`` and ``acx.v``. Timing is read at the slow, typical and fast
 corners in one session.
 
+Parasitic corners
+-----------------
+
+Sign-off extracts the routed wires once and times each corner with the
+capacitance scaled by a factor of its own and the resistance unchanged. The
+flow takes the same factors for its wire estimates and its extraction:
+
+====== ================== ===========
+Corner Capacitance factor Timed for
+====== ================== ===========
+slow   1.12               setup
+typ    1.0
+fast   0.88               hold
+====== ================== ===========
+
+The platform's estimates are read once for each corner with the corner's
+factor on every capacitance, so placement and global-route estimates are
+slowest at the slow corner. They also write their own via resistances into
+the database, where extraction would find them, so the cut resistances of the
+technology LEF are restored before every extraction, as sign-off does. The
+wires are then extracted once into the typical corner's file (``NAME.spef``),
+and the slow and fast corners read copies (``NAME_slow.spef``,
+``NAME_fast.spef``) whose capacitance unit carries the factor. Extraction
+uses the router's default engine, which on the first gated layout read
++0.493 ns of setup slack at the slow corner on the path where sign-off read
++0.512 ns.
+
 Clock structure
 ---------------
 
-``core_clk`` enters at the south-east corner, while the codebook banks and
-their lanes sit at the far west. A tree grown by the tree builder from the
-pin alone would reach the north-west sinks late, so the upper levels are a
-trunk of ``sg13g2_buf_16`` cells that the script places from the core's
-outline:
+``core_clk`` enters at the south-east corner and reaches every unit, the nine
+macros and the 78 clock gates (``sg13g2_slgcp_1`` behind ``acx_clock_gate``),
+while the codebook banks and their lanes sit at the far west. The upper levels
+are a trunk of ``sg13g2_buf_16`` cells that the script places itself:
 
-========================== =========================== ======================
-Cell                       Place                       Drives
-========================== =========================== ======================
-``clk_trunk_root``         at the ``core_clk`` pin     ``clk_trunk_spine``
-``clk_trunk_centre``       centre of the core          ``clk_trunk_cross``
-``clk_trunk_tap_QUADRANT`` centre of its quadrant      ``clk_tap_QUADRANT``
-                           (``sw``, ``se``, ``nw``,
+========================== ===================================== ===========================
+Cell                       Place                                 Drives
+========================== ===================================== ===========================
+``clk_trunk_root``         at the ``core_clk`` pin               the spine
+``clk_trunk_repeater_N``   evenly along the line from the pin    the next piece of the spine
+                           to the centre of the core
+``clk_trunk_arm_QUADRANT`` centre of the core                    its own arm
+                                                                 (``clk_arm_QUADRANT``)
+``clk_trunk_tap_QUADRANT`` centre of the clock pins of its       ``clk_tap_QUADRANT``
+                           quadrant (``sw``, ``se``, ``nw``,
                            ``ne``)
-========================== =========================== ======================
+========================== ===================================== ===========================
 
-A point that falls on a macro is moved to the nearest side of that macro,
-5 um clear of it, and detailed placement then legalizes the cell. The four
-arms from the centre buffer have equal length, a quarter of the core's width
-plus a quarter of its height. On the 2,092 by 1,395 um core that is about
-870 um for each arm, and about 1,700 um for the spine from the pin to the
-centre.
+The spine is cut into pieces of at most 1,000 um (``trunk_segment``), because
+a single buffer left 0.36 ns of slew at its far end. It runs about 1,700 um
+from the pin to the centre, so one repeater stands halfway. Each arm is a net
+of two pins, which the router takes straight to its tap. When the four arms
+shared one net, the router built them as a single Steiner tree and led the
+south-west arm round the west end of the codebook column, where it arrived
+0.9 ns after the centre against the 0.2 ns of the placement estimate.
+
+The quadrants are divided at the centre of the core. Each tap stands at the
+mean position of the register, macro and clock gate clock pins of its
+quadrant, so the arms differ in length. A point that falls on a macro is moved
+to the nearest side of that macro, 5 um clear of it, and detailed placement
+then legalizes the cell.
 
 Every register and macro clock pin (``A_CLK``, ``A_BIST_CLK``) on
-``core_clk`` is moved to the tap of its quadrant. Each clock gate
-(``sg13g2_slgcp_1``) is first moved to the centre of the registers that it
-drives and then joins the tap of that place, so the gated branch stays short.
-The tree builder then runs twice with the nets given explicitly. The first
-run builds the trees below the clock gates, and the second builds the trees
-below the four taps and ``ring_clk``. Because the gated trees exist by then,
-the second run sees their delay at each gate's clock pin and balances the rest
-of its tap against it. The tree builder keeps its cells out of the lane
-fences, so every leaf buffer is then moved to the centre of its registers and
-joins the fence there before legalization. The trunk cells are kept under
-``dont_touch``, so no later repair resizes or removes them.
+``core_clk`` joins the tap of its quadrant. Each clock gate is first moved to
+the centre of the registers that it drives and then joins the tap of the
+quadrant where it stands. The tree builder runs twice with the nets given
+explicitly. The first run builds one tree below each gate, and an
+``sg13g2_buf_4`` is then inserted beside every gate to drive the root of its
+tree. Repair sized these roots up to ``sg13g2_buf_16``, and a gate that drove
+one directly had up to 0.18 ns of slew at its output at the slow corner. The
+second run builds the trees below the four taps and ``ring_clk``. Because the
+gated trees exist by then, the builder sees their delay at each gate's clock
+pin and balances the rest of the tap against it.
 
-Liberty gives every cell a fanout limit of 8, which binds clock nets too, so
-leaf clusters hold at most 8 sinks. Each tap's tree is built with a skew
-limit of 0.2 ns. Clock nets above the leaves, the trunk included, are routed
-on Metal4 and Metal5, whose resistance is about a quarter of Metal2's.
+========================= ============ ===================================================
+Tree setting              Value        Reason
+========================= ============ ===================================================
+sinks of a leaf cluster   at most 8    Liberty's fanout limit of 8 binds clock nets too
+span of a leaf cluster    100 um       ``cluster_span``
+distance between buffers  250 um       longer upper nets left 0.16 ns of slew at the
+                                       typical corner, and the limit costs about 0.2 ns
+                                       of insertion (``tree_buffer_distance``)
+skew of each tree         0.2 ns       set in ``tools/hooks/cts.tcl``, since the limit is
+                                       an option that OpenROAD's tree builder lacks
+clock routing layers      Metal4,      nets above the leaves, the trunk included, on the
+                          Metal5       layers with a quarter of Metal2's resistance
+========================= ============ ===================================================
 
-The tap that holds the clock gates ends about one gate and its tree later
-than the others. After the trees are built, ``sg13g2_buf_8`` delay cells are
-added ahead of each earlier tap buffer until the mean arrival of its sinks at
-the slow corner lies within 0.05 ns of the latest tap's mean. The tree
-builder also drives the macro clock pins from a level above the registers'
-leaves, so each macro clock pin gets the same delay cells until it lies within
-0.05 ns of the mean arrival of all sinks. A clock port
-that still drives a register directly after the tree builder (a clock of ten
-registers or fewer can be left without a tree) gets one ``sg13g2_buf_8``.
+The lane, band and shared-logic fences are lifted at the start of the step,
+and the cells keep their places. The builder keeps its cells out of every
+fence, and with the fences in place the clock cells of those regions landed
+beyond the bank ends with long wires and 0.66 ns of skew at the slow corner.
+Each leaf buffer of registers is moved to the centre of its registers before
+legalization.
+
+The upper nets of the trees are routed round the macros and the crowded lane
+gaps, which placement estimates do not see. The step therefore routes the
+design globally, with the capacities of the route stage, and pads the tree on
+the global-route estimates. On the release 1.0 layout these came within 0.1 ns
+of the extracted arrivals, where placement estimates were up to 0.6 ns early.
+Padding cells are ``sg13g2_buf_8``, about 0.1 ns each at the slow corner, and
+each round of padding is routed incrementally:
+
+* A tap whose registers' middle arrival at the slow corner (halfway between
+  the earliest and the latest) lies 0.05 ns or more before that of the latest
+  tap gets one more delay buffer ahead of its tap buffer in each round, for at
+  most eight rounds.
+* The builder drives the macro clock pins from a level above the registers'
+  leaves. Each macro clock pin that arrives 0.05 ns or more before the middle
+  arrival of all registers at the slow corner gets one more delay buffer
+  beside it in each round, for at most six rounds.
+
+The trunk, the gate buffers and the padding are kept under ``dont_touch``, so
+no later repair resizes or removes them. A clock port that still drives a
+register directly after the builder gets one ``sg13g2_buf_8``, since the
+builder can leave a clock of ten registers or fewer without a tree.
 
 After the tree the flow constraints are read again with
 ``::clock_tree_built`` set, so that the port budgets count from the mean
 clock arrival at the registers. Slew and capacitance are then repaired, and
-setup and hold after them. Hold keeps 0.03 ns in hand at the registers. The
-SRAM data and address inputs need 0.1 ns more, so the macro clock pins
-(``A_CLK``, ``A_BIST_CLK``) get 0.1 ns more hold uncertainty while the
-repairs of this and the later stages run. The constraints themselves leave
-it out. Legalization can move hold cells out of a crowded lane gap and leave
-a long wire behind a weak cell, so slew is repaired once more at the end,
-followed by a last setup repair. Before every legalization in this and the
-later stages, the new cells that stand inside a lane gap join its fence.
+setup and hold after them, on placement estimates. Hold keeps 0.03 ns in hand
+at the registers. The SRAM data and address inputs need 0.1 ns more, so the
+macro clock pins get 0.1 ns more hold uncertainty while the repairs of this
+and the later stages run. The constraints themselves leave it out. Slew is
+repaired once more, followed by a last setup repair, because legalization can
+move hold cells away from a crowded lane gap and leave a long wire behind a
+weak cell. Every cell that alone drives a macro input pin from more than
+100 um away is then moved beside that pin, and hold is repaired once more.
+Such a repair cell on a codebook pin was otherwise legalized out of the lane
+gap, and a weak one broke the slew limit at the pin. The route stage moves
+these drivers again after its own repair.
 
 Clock measurements
 ~~~~~~~~~~~~~~~~~~
 
-The clock tree check (``scripts/check_clock_tree.tcl``) reads the final DEF
-and its extracted parasitics, and the constraints of one mode. For every
-register clock pin and every macro ``A_CLK`` and ``A_BIST_CLK`` pin on
-``core_clk`` it reads the late arrival of the rising edge at each corner.
-Insertion is the latest of these arrivals, and skew is the difference
-between the latest and the earliest. The check fails where a pin has no
-arrival, where insertion exceeds 2.7 ns or where skew exceeds 0.6 ns. Where
-the constraints set ``set_max_transition -clock_path``, it also reads the
-slew at every pin of the clock network at every corner and fails on each pin
-over the limit. The limits are taken from ``CLOCK_CHECK_MAX_INSERTION`` and
-``CLOCK_CHECK_MAX_SKEW`` when these are set.
+The clock tree check (``scripts/check_clock_tree.tcl``) reads a layout, the
+constraints of one mode and the parasitics of every corner. It is given the
+typical corner's SPEF, whose name gives the other corners' files, or
+``placement`` for placement estimates. The check walks the tree of
+``core_clk`` from the port through buffers, inverters and clock gates and
+takes every register and macro clock pin at its ends, counting those behind
+clock gates. Any register that the timer clocks by ``core_clk`` besides is
+added to them. Insertion is the latest late arrival of the rising edge at
+these pins, and skew is the difference between the latest and the earliest.
+Slew is read at every pin of the trees of both clocks.
 
-Measured tree
-~~~~~~~~~~~~~
+========= ==================================================================
+Rule      Fails when
+========= ==================================================================
+tree      a register that the timer clocks by ``core_clk`` is not on the
+          tree, or the walk reaches a cell that is not a register, macro,
+          buffer, inverter or clock gate
+arrival   a register or macro clock pin has no arrival at some corner
+insertion insertion exceeds 2.7 ns at any corner
+          (``CLOCK_CHECK_MAX_INSERTION``)
+skew      skew exceeds 0.6 ns at any corner (``CLOCK_CHECK_MAX_SKEW``)
+slew      a tree pin exceeds 0.15 ns at the typical corner
+          (``clock_slew_max``, ``CLOCK_CHECK_MAX_SLEW``), or exceeds a
+          ``set_max_transition -clock_path`` of the constraints at any corner
+========= ==================================================================
 
-The synthesized netlist of 44,139 cells was taken through the tree on the
-current floorplan, with parasitics estimated from the placement. Both modes
-give the same figures, since ``scan_en`` only opens the clock gates.
+The slew limit is the 150 ps that sign-off allows at the clock pins at the
+typical corner, held at every pin of the trees. The block's constraints set
+no clock-path limit. The check prints the insertion, skew and worst slew of
+every corner with the pin where each is found. ``make clock-tree`` runs it on
+the final layout in both modes. ``make check-tests`` shows it failing with a
+skew limit of 0.01 ns and with constraints that set a clock-path slew limit
+of 0.01 ns (``tests/cases/clock_slew_limit.sdc``).
 
-========= ================ ========== ==========================================
-Corner    Insertion (ns)   Skew (ns)  Latest and earliest pins
-========= ================ ========== ==========================================
-slow      2.209            0.590      codebook bank 3 ``A_CLK``, search address
-                                      registers (``u_vq.u_agu``)
-typical   1.522            0.435      as at slow
-fast      1.130            0.346      as at slow
-========= ================ ========== ==========================================
+Tree figures
+~~~~~~~~~~~~
 
-Both are within the limits, the slow-corner skew by only 0.01 ns. Figures
-from extracted parasitics of the routed block are not yet available, because
-global routing of this floorplan overflows at the central band (see below).
+The figures below are the global-route estimates that the tree step of the
+current build (commit ``c836a1f``) prints over the 6,563 register and macro
+clock pins of ``core_clk``, 6,095 of them behind the 78 clock gates.
+
+========= ============== ==========
+Corner    Insertion (ns) Skew (ns)
+========= ============== ==========
+slow      2.563          0.164
+typical   1.637          0.093
+fast      1.133          0.065
+========= ============== ==========
+
+On the same netlist the tree of release 1.0 read 0.410 ns of skew at the slow
+corner and 0.536 ns of slew on its trunk. The taps were placed and padded as
+follows, with the middle arrivals of their registers at the slow corner:
+
+==== ================ ===== ============= ==================
+Tap  Centre (um)      Pins  Delay buffers Middle arrival (ns)
+                                          before / after
+==== ================ ===== ============= ==================
+sw   636.1, 458.8     153   0             2.498 / 2.498
+se   1,223.5, 472.3   231   3             2.149 / 2.458
+nw   633.4, 1,079.7   128   1             2.371 / 2.470
+ne   1,358.2, 949.0   34    3             2.167 / 2.478
+==== ================ ===== ============= ==================
+
+The pins of a tap are those it receives ahead of the tree builder, the clock
+gates among them. The centres of the south-west and north-west taps fall on
+codebook banks 1 and 3, so these tap buffers stand beside the banks. The 29
+padding buffers, 7 ahead of taps and 22 ahead of macro clock pins, take
+684 um2.
+
+The clock tree check of the final layout of the same build reads the
+figures below on the extracted wires, the same in both modes. It counts the
+same 6,563 clock pins, 18 of them on macros, and 10,785 pins on the trees of
+both clocks.
+
+========= ============== ========== ================ ============================ ============================
+Corner    Insertion (ns) Skew (ns)  Worst slew (ns)  Latest pin                   Earliest pin
+========= ============== ========== ================ ============================ ============================
+slow      2.539          0.203      0.239            frame-buffer bank 0 read     word buffer read pointer
+                                                     register                     (``u_seq.u_words``)
+typical   1.648          0.141      0.142            register file entry 7        frame-buffer bank 3 read
+                                                                                  register
+fast      1.159          0.108      0.105            register file entry 7        frame-buffer bank 3 read
+                                                                                  register
+========= ============== ========== ================ ============================ ============================
+
+Against the estimates of the tree step, insertion differs by at most 0.03 ns
+and skew is 0.04 to 0.05 ns larger at every corner. The worst slew lies at
+the input of a tree buffer below the north-east tap at the slow and typical
+corners, 8 ps under the limit at the typical corner, and at the south-east arm
+buffer at the fast corner.
 
 Routing
 -------
@@ -116,7 +241,8 @@ Routing
 Signals are routed on Metal2 to Metal5, with Metal1 used only to reach the
 cell pins. The routing tracks are made in the floorplan on the cells' pin
 grid, at a pitch of 0.48 um in x and 0.42 um in y on Metal1 to Metal5.
-Global routing reduces the capacity of each layer as follows:
+Global routing reduces the capacity of each layer as follows, in the route
+stage and in the global routes of the tree step:
 
 ========= =========== ==================================================
 Layer     Reduction   Reason
@@ -131,31 +257,48 @@ Metal5    0.15        shared with the macro grid's straps
 Detailed routing takes over half the time of the stage, and these values
 leave it about half the work of a flat reduction. The stage stops if global
 routing overflows, before detailed routing starts, and leaves the congestion
-report in ``congestion.rpt``. On the current floorplan it does: about 1,300
-nets must leave the central band (x 0 to 821 um, y 482 to 706 um), to the
-lanes round the bank ends and to the centre, where the router counts 862
-tracks at these reductions and 1,047 with reductions of 0.3 on Metal2 and
-Metal3 and 0.1 above. The band must grow or hold fewer of those nets.
+report in ``congestion.rpt``. The central band of the west column, which is
+open only to the east, overflowed on the first full layout. It now holds only
+the host interface and the search address generator, whose nets run east
+(Layout flow, section Keep-outs and fences).
 
-On the global routes, slew and capacitance are repaired, then setup and hold
-with 0.05 ns of hold in hand, since extracted wires read up to that much
-faster at the fast corner. Antennas are repaired next, with
-``sg13g2_antennanp`` diodes at a ratio margin of 30%. The gaps in the rows are then filled with ``sg13g2_fill_8``
+On the global routes, slew and capacitance are repaired with 10% of every
+capacitance limit in hand, because the extracted wires of the first gated
+netlist loaded four nets up to 7% past their limit at the slow corner where
+the global routes had met it. Setup and hold follow, with 0.05 ns of hold in
+hand, since extracted wires read up to that much faster at the fast corner.
+Antennas are repaired next, with ``sg13g2_antennanp`` diodes at a ratio
+margin of 30%. The gaps in the rows are then filled with ``sg13g2_fill_8``
 down to ``sg13g2_fill_1``. Decap cells are left out, because next to some
 cells they break the Metal1 spacing rule M1.b. Fill is placed before
 detailed routing, so the router sees it. The router's own check then counts
 the remaining violations into ``drc_check.rpt``.
 
+The stage ends by extracting its wires at every corner and reporting their
+slack. It judges neither timing nor the capacitance, slew and fanout limits,
+which the ECO stage reads and repairs on the extracted wires.
+
 ECO stage
 ---------
 
-The ECO stage extracts the routed database and reads setup and hold at every
-corner. When all are met it writes the database unchanged and says so. When
-not, it removes the fill, opens an incremental global route, repairs setup
-and hold as on the global routes and legalizes the new and resized cells
-with all other cells locked. Every net whose pins changed or moved loses its
-wires and is routed again. Fill and supply connections are then restored,
-the router's check is run and the result is extracted again.
+The ECO stage extracts the routed database at every corner and reads the
+port budgets again from the extracted clock arrivals, as sign-off takes them.
+It then reads setup and hold at every corner and counts the pins over a
+capacitance, slew or fanout limit. When setup is met, hold has 0.05 ns in
+hand (``eco_hold_margin``) and no pin is over a limit, the routed database is
+copied unchanged, because extraction drops the router's patches from the
+session.
+
+Otherwise the fill is removed and an incremental global route is opened.
+The limits are repaired first, with the 10% capacitance margin of the route
+stage, since extraction can load a repair buffer past a limit that its global
+route met. Setup and hold are repaired next, with hold aimed 0.03 ns above
+``eco_hold_margin``, because the new cells' wires are estimated during the
+repair and read about that much faster once extracted. The new and resized
+cells are legalized with all other cells locked. Every net whose pins changed
+or moved loses its wires and is routed again. Fill and supply connections are
+then restored, the router's check and the antenna check are run, and the
+result is extracted again at every corner.
 
 Final layout
 ------------
@@ -176,8 +319,9 @@ reads. The script fails on a cell without layout (the empty bit-cell
 placeholders inside the SRAM layouts aside), on a layout without routing
 vias and on any cell of ``RM_IHPSG13_1P_1024x32_c2_bm_bist``.
 
-The kit gives one extraction model, so the parasitics in ``acx.spef`` serve
-every corner. Sign-off extracts again with its own corners.
+The parasitics are written for the three corners as described under
+Parasitic corners (``acx.spef``, ``acx_slow.spef`` and ``acx_fast.spef``).
+Sign-off extracts the layout again in its own run.
 
 Scan and reset simulations
 --------------------------
