@@ -152,3 +152,23 @@ Cell area counts standard cells without fill, taps and macros.
      -
      -
      - ``equiv-release.rst``
+   * - 1.1 first gated layout
+     - ``2a3e8d2``
+     - sign-off, ``SIGNOFF FAIL`` (gatesim from a random start, record); 28.5 mW workload, 6.34 mW idle
+     - +0.512 (+0.589 flow)
+     - 0
+     - +0.098
+     - 0
+     - 0 (deck)
+     - 888,399
+     - ``signoff-1.1.rst``
+   * - 1.1 default extraction
+     - ``c836a1f``
+     - sign-off, ``SIGNOFF FAIL`` on record alone, then renewed; 28.5 mW workload, 6.34 mW idle
+     - +0.516 (+0.496 flow)
+     - 0
+     - +0.097
+     - 0
+     - 0 (deck)
+     - 888,263
+     - ``signoff-1.1.rst``, ``power-1.1.rst``
