@@ -124,48 +124,48 @@ beside the pin's own capacitance. The scan budget is 40% of the period
 ================== ======== =========== ====== ========== ========= ================= ================
 Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ========== ========= ================= ================
-Host port          core_clk 3.5         slow   1.932      0.802     1.209             0.942
-PCM stream in      core_clk 4.7         slow   0.705      1.139     1.236             0.605
-Stream out         core_clk 4.7         slow   1.284      1.046     0.657             0.698
-Register ring      ring_clk 16          slow   2.479      -0.225    20.802            0.634
-Memory BIST        core_clk 3.5         slow   0.599      1.136     2.542             0.608
-Scan chains 0 to 6 core_clk 3.478       slow   -0.172     1.160     3.335             0.584
-Scan chain 7       ring_clk 16          slow   0.936      -0.609    22.345            1.018
-Core reset         core_clk none        slow   0.667
-Ring reset         ring_clk none        slow   0.048
-Host port          core_clk 3.5         fast   0.552      0.618     3.485             0.230
-PCM stream in      core_clk 4.7         fast   0.169      0.609     2.668             0.239
-Stream out         core_clk 4.7         fast   0.303      0.587     2.534             0.261
-Register ring      ring_clk 16          fast   1.014      -0.074    22.528            0.222
-Memory BIST        core_clk 3.5         fast   0.119      0.724     3.918             0.124
-Scan chains 0 to 6 core_clk 3.478       fast   -0.302     0.667     4.361             0.181
-Scan chain 7       ring_clk 16          fast   0.357      -0.213    23.185            0.361
-Core reset         core_clk none        fast   0.146
-Ring reset         ring_clk none        fast   0.002
+Host port          core_clk 3.5         slow   0.862      1.819     1.735             0.469
+PCM stream in      core_clk 4.7         slow   0.164      1.970     1.233             0.318
+Stream out         core_clk 4.7         slow   -0.052     1.603     1.449             0.685
+Register ring      ring_clk 16          slow   2.468      -0.107    20.820            0.509
+Memory BIST        core_clk 3.5         slow   1.495      1.682     1.102             0.606
+Scan chains 0 to 6 core_clk 3.478       slow   -0.507     1.488     3.126             0.800
+Scan chain 7       ring_clk 16          slow   0.660      -0.393    22.628            0.795
+Core reset         core_clk none        slow   -0.408
+Ring reset         ring_clk none        slow   0.127
+Host port          core_clk 3.5         fast   0.218      0.855     3.659             0.153
+PCM stream in      core_clk 4.7         fast   -0.061     0.913     2.738             0.095
+Stream out         core_clk 4.7         fast   -0.113     0.742     2.790             0.266
+Register ring      ring_clk 16          fast   0.935      -0.014    22.609            0.160
+Memory BIST        core_clk 3.5         fast   0.442      0.800     3.435             0.208
+Scan chains 0 to 6 core_clk 3.478       fast   -0.383     0.747     4.282             0.261
+Scan chain 7       ring_clk 16          fast   0.183      -0.080    23.361            0.226
+Core reset         core_clk none        fast   -0.251
+Ring reset         ring_clk none        fast   0.030
 ================== ======== =========== ====== ========== ========= ================= ================
 
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 3.9         slow   2.603 to 2.775       3.554             0.759
-PCM stream in      core_clk 4.7         slow   3.800 to 3.826       1.703             1.956
-Stream out         core_clk 4.7         slow   2.559 to 3.839       1.690             0.715
-Register ring      ring_clk 16          slow   0.950 to 1.086       23.113            0.441
-Memory BIST        core_clk 3.9         slow   3.140 to 4.267       2.062             1.296
-Scan chains 0 to 6 core_clk 3.478       slow   3.268 to 4.134       2.617             1.424
-Scan chain 7       ring_clk 16          slow   1.532 to 1.618       22.581            1.023
-Host port          core_clk 3.9         fast   1.362 to 1.440       3.993             0.414
-PCM stream in      core_clk 4.7         fast   1.742 to 1.749       2.884             0.794
-Stream out         core_clk 4.7         fast   1.344 to 1.755       2.878             0.396
-Register ring      ring_clk 16          fast   0.417 to 0.473       23.465            0.169
-Memory BIST        core_clk 3.9         fast   1.525 to 1.944       3.489             0.577
-Scan chains 0 to 6 core_clk 3.478       fast   1.601 to 1.912       3.943             0.653
-Scan chain 7       ring_clk 16          fast   0.652 to 0.687       23.251            0.404
+Host port          core_clk 3.9         slow   3.127 to 3.612       3.261             0.739
+PCM stream in      core_clk 4.7         slow   3.168 to 3.219       2.854             0.780
+Stream out         core_clk 4.7         slow   3.034 to 3.458       2.615             0.646
+Register ring      ring_clk 16          slow   0.935 to 1.074       23.118            0.433
+Memory BIST        core_clk 3.9         slow   3.392 to 4.065       2.808             1.004
+Scan chains 0 to 6 core_clk 3.478       slow   3.216 to 4.538       2.757             0.828
+Scan chain 7       ring_clk 16          slow   1.582 to 1.669       22.523            1.080
+Host port          core_clk 3.9         fast   1.366 to 1.555       4.038             0.258
+PCM stream in      core_clk 4.7         fast   1.381 to 1.401       3.392             0.273
+Stream out         core_clk 4.7         fast   1.348 to 1.503       3.290             0.240
+Register ring      ring_clk 16          fast   0.413 to 0.462       23.474            0.167
+Memory BIST        core_clk 3.9         fast   1.497 to 1.710       3.883             0.389
+Scan chains 0 to 6 core_clk 3.478       fast   1.429 to 1.816       4.199             0.321
+Scan chain 7       ring_clk 16          fast   0.638 to 0.665       23.271            0.392
 ================== ======== =========== ====== ==================== ================= ================
 
-Every margin is positive at both corners. The least are 0.657 ns of setup at
-``m_axis_tready`` at the slow corner and 0.124 ns of hold at the BIST write
-data at the fast corner.
+Every margin is positive at both corners. The least are 1.102 ns of setup at
+the BIST inputs at the slow corner and 0.095 ns of hold at the PCM stream
+inputs at the fast corner.
 
 The clock arrivals below come from the constraint sessions of the hand-off
 (``func_insertion.rpt`` and ``shift_insertion.rpt``), with sign-off's derates:
@@ -180,24 +180,22 @@ timer adds at the clock pin when it reports the latency into the block.
 ======== =========== ====== ============= ========= =========== ===================== =================
 Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
 ======== =========== ====== ============= ========= =========== ===================== =================
-core_clk func, shift slow   1.579         1.861     2.190       1.794                 1.665 to 2.122
-core_clk func, shift typ    1.073         1.294     1.572       1.231                 1.145 to 1.531
-core_clk func, shift fast   0.785         0.965     1.207       0.898                 0.844 to 1.170
-ring_clk func, shift slow   0.432         0.459     0.486       0.459                 0.412 to 0.434
-ring_clk func, shift typ    0.274         0.291     0.308       0.291                 0.281 to 0.291
-ring_clk func, shift fast   0.186         0.198     0.210       0.198                 0.198 to 0.207
+core_clk func, shift slow   2.114         2.339     2.539       2.338                 2.221 to 2.422
+core_clk func, shift typ    1.364         1.514     1.648       1.514                 1.453 to 1.614
+core_clk func, shift fast   0.951         1.057     1.159       1.058                 1.015 to 1.132
+ring_clk func, shift slow   0.424         0.453     0.480       0.452                 0.410 to 0.435
+ring_clk func, shift typ    0.268         0.287     0.305       0.287                 0.279 to 0.299
+ring_clk func, shift fast   0.182         0.195     0.208       0.196                 0.201 to 0.214
 ======== =========== ====== ============= ========= =========== ===================== =================
 
-The kit's extraction rules hold one model, so the parasitics and the wires
-inside every timing model are the same at all three corners (within 0.07%),
-and only the cells change with the corner. Sign-off extracts the slow corner with maximum
-and the fast corner with minimum resistance and capacitance, about 11% from
-nominal as its documentation gives, so its port paths differ from the models
-by that share of their wire delay. The difference was not measured.
+The kit's extraction rules hold one model. As sign-off does, the hand-off
+extracts it once and scales the capacitance by 1.12 for the slow corner and
+0.88 for the fast one, and leaves resistance unscaled, so the slow and fast
+parasitics and models carry those wires.
 
 The tables are written by ``scripts/interface_timing.py`` from the hand-off
 views. These figures come from views that ``flow/handoff.tcl`` wrote from the
-final database of the release layout (run "release", commit ``1c535ac``).
+final database of the release 1.1 layout (run "release 1.1").
 ``make handoff-check`` writes the tables again and fails unless every margin
 agrees within 2 ps with the slack that the router's timer finds for the same
 models under the budgets. The run is recorded under "Hand-off views" in the
@@ -278,6 +276,13 @@ it. Outside test both pins must be held low.
 Power
 -----
 
+The block draws 28.5 mW on the top testbench's workload run (sign-off's power
+check at the typical corner on extracted parasitics) and 6.34 mW while it
+waits for PCM, with both clocks running, one stereo sample every 2,396 core
+cycles and no host or ring traffic (``make idle-power``, read by OpenROAD;
+5.21 mW by the router). Release 1.0 drew 61.3 and 40.20 mW. Most of the idle
+figure is the clock tree above the clock gates, which runs on every cycle.
+
 The block has one supply pair, ``VDD`` (to which each macro's array supply
 is joined) and ``VSS``. Its supply pins are vertical TopMetal1 straps, 4 um wide,
 that span the outline, 21 for each net at a 100.8 um pitch. The chip crosses
@@ -293,8 +298,8 @@ Net     Block straps, x (um)  Chip straps, y (um)  Feed points
 ``VSS`` 85.68 + 100.8 i       61.74 + 100.8 j      294
 ======= ===================== ==================== ===========
 
-With these points the release sign-off run (commit ``1c535ac``) found a worst
-static drop of 0.19% (2.2 mV). Where the chip's straps have another pitch or
+With these points the release 1.1 sign-off run found a worst static drop of
+0.066% (0.79 mV) at the workload's power, 0.19% (2.2 mV) in release 1.0. Where the chip's straps have another pitch or
 offset, or the block another orientation, the drop must be computed again
 with the new points. The limit of 3% per rail is the whole path's, so the
 chip's own grid drop up to the crossings counts against it too.
