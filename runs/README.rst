@@ -172,3 +172,13 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 888,263
      - ``signoff-1.1.rst``, ``power-1.1.rst``
+   * - release 1.1
+     - ``a4bf730``
+     - sign-off, ``make signoff`` and ``--release``, ``SIGNOFF PASS``; ``make drc-full`` 0 markers
+     - +0.516
+     - 0
+     - +0.097
+     - 0
+     - 0 (deck)
+     - 888,263
+     - ``release-1.1.rst``

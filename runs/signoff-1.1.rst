@@ -25,6 +25,13 @@ Cell area                       870,467 um2     888,399 um2     888,263 um2
 Gate runs from random starts    pass            2 of 20 fail    pass
 =============================== =============== =============== ===============
 
+.. image:: ../doc/images/layout-1.1.png
+   :width: 600
+   :alt: routed layout of commit c836a1f
+
+The routed layout of commit ``c836a1f``, drawn by ``scripts/layout_image.tcl``
+in OpenROAD from the final DEF (``DEF`` and ``IMAGE`` set, ``IMAGE_WIDTH`` 800).
+
 Timing follows sign-off
 -----------------------
 

@@ -16,7 +16,8 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The kit's extra rules take 53 minutes at this size, so routine runs leave them out. They passed with
-# no marker on the release GDS (make drc-full, recorded in runs/drc-extra.rst).
+# no marker on the GDS of release 1.0 (runs/drc-extra.rst) and of release 1.1 (runs/release-1.1.rst),
+# each by make drc-full.
 [decks]
 extra_rules = false
 
