@@ -7,10 +7,6 @@ KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_LIBS)/$(macro)_slow_1p08V_125C.lib)
 
-# a step fails on a constraint that matches nothing, an unconstrained endpoint and the end checks that
-# layout_step.tcl names for it.
-ROUTER_FLAGS := -exit -no_splash -threads $(LAYOUT_THREADS) --no-guess
-
 # synthesis at another lane count for sizing (make synth VQ_LANES=N): the count reaches the RTL as
 # ACX_VQ_LANES and names the stamp, and three lanes add the 512x64 codebook macro. The floorplan holds four
 # codebook banks, so no layout stage is built from it.
@@ -35,47 +31,8 @@ $(SYNTH_STAMP):
 	cat $(@D)/units.rpt
 	touch $@
 
-# layout: each step reads IN_DB (none for the first) and writes $(TOP).odb, $(TOP).def and, from placement
-# on, $(TOP).v into OUT_DIR, and the last step's files and reports are the stage's.
-run_layout = in=$(1); \
-	for step in $(2); do \
-	    mkdir -p $(@D)/$$step; \
-	    LAYOUT_STEP=$$step IN_DB=$$in OUT_DIR=$(@D)/$$step $(ROUTER) $(ROUTER_FLAGS) --run-record $(@D)/$$step.json \
-	        -log $(@D)/$$step.log tools/layout_step.tcl > /dev/null \
-	        || { tail -n 40 $(@D)/$$step.log; exit 1; }; \
-	    in=$(@D)/$$step/$(TOP).odb; \
-	done; \
-	cp -r $(@D)/$(lastword $(2))/. $(@D)/
-
-$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(call run_layout,,$(FLOORPLAN_STEPS))
-	touch $@
-
-$(PLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(call run_layout,$(BUILD)/floorplan/$(TOP).odb,$(PLACE_STEPS))
-	touch $@
-
-$(CTS_STAMP): $(PLACE_STAMP)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(call run_layout,$(BUILD)/place/$(TOP).odb,$(CTS_STEPS))
-	touch $@
-
-$(ROUTE_STAMP): $(CTS_STAMP)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(call run_layout,$(BUILD)/cts/$(TOP).odb,$(ROUTE_STEPS))
-	touch $@
-
-$(FINAL_STAMP): $(ROUTE_STAMP)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(call run_layout,$(BUILD)/route/$(TOP).odb,$(FINAL_STEPS))
-	touch $@
+# layout stages, whose rules are an input of every stage
+include tools/layout.mk
 
 # equivalence of a stage's netlist with the RTL, with scan_en held low and the scan outputs left out
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
@@ -164,14 +121,14 @@ reset-x:
 # clock insertion, skew and clock-path slew of the final layout, in each mode
 clock-tree: $(FINAL_STAMP)
 	mkdir -p $(BUILD)/clock-tree
-	for mode in func shift; do \
+	for mode in func shift; do for clock in $(CLOCKS); do \
 	    CLOCK_CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
-	    CLOCK_CHECK_SDC=constraints/$$mode.sdc CLOCK_CHECK_MODE=$$mode THREADS=$(THREADS) \
+	    CLOCK_CHECK_SDC=constraints/$$mode.sdc CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CLOCK=$$clock THREADS=$(THREADS) \
 	        $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl \
-	        > $(BUILD)/clock-tree/$$mode.log 2>&1; status=$$?; \
-	    grep '^clock tree' $(BUILD)/clock-tree/$$mode.log; \
+	        > $(BUILD)/clock-tree/$${mode}_$$clock.log 2>&1; status=$$?; \
+	    grep '^clock tree' $(BUILD)/clock-tree/$${mode}_$$clock.log; \
 	    test $$status = 0 || exit 1; \
-	done
+	done; done
 
 # shift through every scan chain of the final netlist
 scan-shift: $(FINAL_STAMP)
@@ -458,3 +415,6 @@ lockstep:
 	    tail -n 5 $(LOCKSTEP_DIR)/bad.log $(LOCKSTEP_DIR)/bad.messages; failed=1; \
 	fi; \
 	test $$failed = 0
+
+# rules of the other checks
+include $(filter-out tools/tools.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
