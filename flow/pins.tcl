@@ -3,38 +3,80 @@ read_stage_input
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_lx [expr {double([$core xMin]) / $dbu}]
-set core_ux [expr {double([$core xMax]) / $dbu}]
 
-set codebook [unit_macros $codebook_unit]
-set frame_buffer [unit_macros $frame_buffer_unit]
-set coefficient [unit_macros $coefficient_unit]
-lassign [macro_box [lindex $codebook 1]] - - column_ux band_ly
-lassign [macro_box [lindex $codebook 2]] - band_uy
-lassign [macro_box [lindex $coefficient 0]] coefficient_lx
-lassign [macro_box [lindex $frame_buffer 0]] frame0_lx
+# frozen pin table
+# The pins stay where the chip's copy of the abstract has them, so each signal pin is placed from the
+# table and nothing is left to the pin placer. Supply pins come from the power grid.
+set table [open $pin_table]
+set frozen [dict create]
+set outline {}
+foreach line [split [read $table] "\n"] {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    outline { set outline [lrange $words 1 4] }
+    pin {
+      lassign $words - name direction layer x1 y1 x2 y2
+      if {$direction ne "INOUT"} {
+        dict lappend frozen $name [list $layer $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+close $table
 
-# west: host port in the central band, a channel clear of the bank corners
-set host_ly [expr {$band_ly + $macro_channel}]
-set host_uy [expr {$band_uy - $macro_channel}]
-set_io_pin_constraint -pin_names [get_ports {host_req_* host_rsp_*}] -region left:$host_ly-$host_uy
+set die [$block getDieArea]
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+foreach value $die_box expected $outline {
+  if {abs($value - $expected) > 1e-6} {
+    error "die $die_box differs from the pin table's outline $outline"
+  }
+}
 
-# south: streams east of the codebook column, clock and reset at the south-east corner
-set clock_lx [expr {$core_ux - $pin_corner}]
-set stream_lx [expr {$column_ux + $macro_channel}]
-set stream_ux [expr {$clock_lx - $macro_channel}]
-set_io_pin_constraint -pin_names [get_ports {s_axis_* m_axis_*}] -region bottom:$stream_lx-$stream_ux
-set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] -region bottom:$clock_lx-$core_ux
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+foreach name $signal_ports {
+  if {![dict exists $frozen $name]} {
+    error "port $name has no row in the pin table"
+  }
+  if {[llength [dict get $frozen $name]] != 1} {
+    error "port $name has [llength [dict get $frozen $name]] shapes in the pin table, not one"
+  }
+}
+foreach name [dict keys $frozen] {
+  if {$name ni $signal_ports} {
+    error "the pin table's $name is no port of the netlist"
+  }
+}
 
-# north: ring west of the coefficient memory, bist up to frame-buffer bank 0, test pins east of bist
-set ring_lx [expr {$core_lx + $edge_standoff}]
-set ring_ux [expr {$coefficient_lx - $macro_halo}]
-set test_ux [expr {$frame0_lx + $test_pin_span}]
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region top:$ring_lx-$ring_ux
-set_io_pin_constraint -pin_names [get_ports {bist_*}] -region top:$coefficient_lx-$frame0_lx
-set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}] -region top:$frame0_lx-$test_ux
+foreach name $signal_ports {
+  lassign [lindex [dict get $frozen $name] 0] layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# every pin exactly as frozen
+set moved {}
+foreach name $signal_ports {
+  lassign [lindex [dict get $frozen $name] 0] layer x1 y1 x2 y2
+  set bpins [[$block findBTerm $name] getBPins]
+  set boxes {}
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] {*}[lmap value \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {double($value) / $dbu}]}]]
+    }
+  }
+  if {$boxes ne [list [list $layer $x1 $y1 $x2 $y2]]} {
+    lappend moved "$name at $boxes, frozen at $layer $x1 $y1 $x2 $y2"
+  }
+}
+if {[llength $moved] > 0} {
+  error "[llength $moved] pins differ from the pin table, first [lindex $moved 0]"
+}
+puts "pins: [llength $signal_ports] pins placed from the pin table"
 
 stage_output $design

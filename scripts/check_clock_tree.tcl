@@ -136,9 +136,16 @@ foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
     incr timer_only
   }
 }
+# Every macro clock pin belongs to the clock whose tree reaches any of them.
+set reaches_macros 0
+foreach name $walked {
+  if {[[[[ord::get_db_block] findInst [file dirname $name]] getMaster] isBlock]} {
+    set reaches_macros 1
+  }
+}
 set macro_pins 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {!$reaches_macros || ![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin_name $macro_clock_pins {
