@@ -98,6 +98,7 @@ check: place
 	$(MAKE) --no-print-directory lanes-check || failed=1; \
 	python3 scripts/feed_points.py --check --def $(BUILD)/place/$(TOP).def || failed=1; \
 	bash tests/cases/floorplan_bad/run.sh $(BUILD)/place/$(TOP).def || failed=1; \
+	bash tests/cases/spare_bad/run.sh $(BUILD)/place/$(TOP).def $(NETLIST) || failed=1; \
 	bash tests/cases/utilization_bad/run.sh $(BUILD)/place/$(TOP).def $(NETLIST) || failed=1; \
 	bash tests/cases/utilization_doubled/run.sh $(BUILD)/place/$(TOP).def $(NETLIST) || failed=1; \
 	bash tests/cases/sram_bad/run.sh || failed=1; \

@@ -17,9 +17,9 @@ PIN_SIDES = [
     ("south", ["s_axis_*", "m_axis_*", "core_clk", "core_rst_n"]),
     ("north", ["ring_*", "bist_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]),
 ]
-CORNER_PINS = ["core_clk", "core_rst_n"]
 TEST_PINS = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 THROUGH_PINS = ["CLK", "A"]
+TIE_CELLS = {"lo": ("sg13g2_tielo", "L_LO"), "hi": ("sg13g2_tiehi", "L_HI")}
 
 
 class Results:
@@ -157,16 +157,27 @@ def read_def(path):
 
     for statement in statements(tokens, index["PINS"], "PINS"):
         name = statement[1]
-        entry = {"layers": [], "x": None, "y": None, "special": "SPECIAL" in statement, "direction": ""}
+        use = statement[statement.index("USE") + 1] if "USE" in statement else "SIGNAL"
+        entry = {"layers": [], "x": None, "y": None, "direction": "", "shapes": [], "orients": set(),
+                 "supply": "SPECIAL" in statement or use in ("POWER", "GROUND")}
+        port_shapes = []
         for k, word in enumerate(statement):
             if word == "LAYER":
                 entry["layers"].append(statement[k + 1])
+                start = statement.index("(", k)
+                corners = [float(statement[start + j]) for j in (1, 2, 5, 6)]
+                port_shapes.append((statement[k + 1], *corners))
             elif word in ("PLACED", "FIXED", "COVER"):
-                entry["x"] = float(statement[k + 2]) / units
-                entry["y"] = float(statement[k + 3]) / units
+                x, y = float(statement[k + 2]), float(statement[k + 3])
+                entry["x"], entry["y"] = x / units, y / units
+                entry["orients"].add(statement[k + 5])
+                for layer, x1, y1, x2, y2 in port_shapes:
+                    entry["shapes"].append((layer, (x + x1) / units, (y + y1) / units, (x + x2) / units,
+                                            (y + y2) / units))
+                port_shapes = []
             elif word == "DIRECTION":
                 entry["direction"] = statement[k + 1]
-        if not entry["special"]:
+        if not entry["supply"]:
             layout["pins"][name] = entry
 
     for statement in statements(tokens, index["NETS"], "NETS"):
@@ -187,6 +198,55 @@ def read_def(path):
                 if word in ("ROUTED", "FIXED", "COVER", "NEW") and j + 1 < len(statement):
                     layout["special_layers"].add(statement[j + 1])
     return layout
+
+
+def read_pin_table(path):
+    """Outline and signal pin shapes of the frozen pin table, without the supply pins (INOUT)."""
+    outline = None
+    pins = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "outline" and len(words) == 5:
+                outline = tuple(float(value) for value in words[1:])
+                continue
+            if words[0] == "pin" and len(words) == 8:
+                name, direction, layer = words[1:4]
+                shape = (layer, *(float(value) for value in words[4:]))
+                if direction != "INOUT":
+                    pins.setdefault(name, {"direction": direction, "shapes": []})["shapes"].append(shape)
+                continue
+        except ValueError:
+            pass
+        raise ValueError(f"{path} line {number} cannot be read: {line}")
+    if outline is None or not pins:
+        raise ValueError(f"{path} has no outline or no signal pin")
+    return outline, pins
+
+
+def compare_pins(layout, die, outline, frozen):
+    rounded = lambda shapes: sorted((shape[0], *(round(value, 3) for value in shape[1:])) for shape in shapes)
+    text = lambda shapes: ", ".join(f"{layer} ({x1:.3f} {y1:.3f}) ({x2:.3f} {y2:.3f})"
+                                    for layer, x1, y1, x2, y2 in rounded(shapes))
+    differences = []
+    if any(abs(a - b) > 5e-4 for a, b in zip(die, outline)):
+        differences.append(f"die {' '.join(f'{v:.3f}' for v in die)}, frozen {' '.join(f'{v:.3f}' for v in outline)}")
+    pins = {unescape(name): pin for name, pin in layout["pins"].items()}
+    for name in sorted(set(pins) | set(frozen)):
+        if name not in frozen:
+            differences.append(f"{name} is not in the table")
+        elif name not in pins:
+            differences.append(f"{name} is missing")
+        elif pins[name]["orients"] - {"N"}:
+            differences.append(f"{name} is placed with orientation {', '.join(sorted(pins[name]['orients']))}, "
+                               f"not N")
+        elif rounded(pins[name]["shapes"]) != rounded(frozen[name]["shapes"]):
+            differences.append(f"{name} at {text(pins[name]['shapes'])}, frozen at {text(frozen[name]['shapes'])}")
+        elif pins[name]["direction"] != frozen[name]["direction"]:
+            differences.append(f"{name} is {pins[name]['direction']}, frozen as {frozen[name]['direction']}")
+    return differences
 
 
 def placed_box(component, masters):
@@ -421,13 +481,9 @@ def main():
                  f"no cell within {halo} um of a macro")
 
     # macro roles, orientation and gaps
-    def unit(prefix):
-        found = [name for name in boxes if name.startswith(prefix + ".")]
-        return sorted(found, key=index_of)
-
-    codebook = unit(settings["codebook_unit"])
-    frame = unit(settings["frame_buffer_unit"])
-    coefficient = unit(settings["coefficient_unit"])
+    codebook = unit_macros(boxes, settings["codebook_unit"])
+    frame = unit_macros(boxes, settings["frame_buffer_unit"])
+    coefficient = unit_macros(boxes, settings["coefficient_unit"])
     if len(codebook) != 4 or len(frame) != 4 or len(coefficient) != 1:
         results.rule("macro_roles", False, f"found {len(codebook)} codebook, {len(frame)} frame-buffer and "
                      f"{len(coefficient)} coefficient macros, not 4, 4 and 1")
@@ -506,11 +562,6 @@ def main():
             wrong.append(f"{name} has no side in the plan")
         elif side != expected[0]:
             wrong.append(f"{name} on the {side} edge, not {expected[0]}")
-    corner = number("pin_corner")
-    for name in CORNER_PINS:
-        if name in layout["pins"] and layout["pins"][name]["x"] is not None and \
-                die[2] - layout["pins"][name]["x"] > corner + margin_x:
-            wrong.append(f"{name} is more than {corner} um from the south-east corner")
     bist_x = [p["x"] for n, p in layout["pins"].items() if fnmatch.fnmatchcase(n, "bist_*") and p["x"] is not None]
     test_x = [p["x"] for n, p in layout["pins"].items()
               if any(fnmatch.fnmatchcase(n, t) for t in TEST_PINS) and p["x"] is not None]
@@ -518,6 +569,19 @@ def main():
         wrong.append("test pins are not east of the BIST pins")
     results.rule("pin_sides", not wrong, f"{len(wrong)} faults, such as {'; '.join(wrong[:5])}" if wrong else
                  f"{len(side_of)} pins on their planned edges")
+
+    # frozen pins
+    table_file = ROOT / settings["pin_table"]
+    try:
+        outline, frozen = read_pin_table(table_file)
+    except (OSError, ValueError) as error:
+        results.rule("frozen_pins", False, str(error))
+    else:
+        moved = compare_pins(layout, die, outline, frozen)
+        found = f"{len(moved)} difference{'s' if len(moved) > 1 else ''} from {settings['pin_table']}: " \
+                f"{'; '.join(moved[:5])}"
+        results.rule("frozen_pins", not moved, found if moved else
+                     f"die and {len(layout['pins'])} signal pins as in {settings['pin_table']}")
 
     # routing layers
     bad_layers = set()
@@ -534,21 +598,26 @@ def main():
                  f"signals on {settings['route_layers']}, nothing on TopMetal2")
 
     # scan chains
+    wiring = Netlist(layout, masters)
     chains_file = Path(args.chains) if args.chains else Path(args.def_file).resolve().parent / "chains.txt"
     if not chains_file.is_file():
         results.rule("scan_chains", False, f"chain order {chains_file} not found")
     else:
-        check_chains(results, chains_file, layout, masters, settings)
+        check_chains(results, chains_file, layout, masters, settings, wiring)
+
+    # spare cells
+    check_spares(results, layout, masters, settings, wiring, core, boxes)
 
     print(f"{len(results.failed)} rules failed" if results.failed else "all floorplan rules pass")
     return 1 if results.failed else 0
 
 
-def check_chains(results, chains_file, layout, masters, settings):
-    netlist = Netlist(layout, masters)
+def check_chains(results, chains_file, layout, masters, settings, netlist):
     components = layout["components"]
     scan_masters = tcl_list(settings["scan_twins"])[1::2]
-    flops = {name for name, c in components.items() if c["master"] in scan_masters}
+    is_spare = lambda name: name.startswith(settings["spare_prefix"])
+    scan_flops = {name for name, c in components.items() if c["master"] in scan_masters}
+    flops = {name for name in scan_flops if not is_spare(name)}
     plain = [name for name, c in components.items() if c["master"] in tcl_list(settings["scan_twins"])[0::2]]
 
     chains = []
@@ -566,9 +635,9 @@ def check_chains(results, chains_file, layout, masters, settings):
             results.rule("scan_chains", False, f"{chains_file} starts with '{line}'")
             return
 
-    is_flop = lambda inst: inst in flops
+    is_flop = lambda inst: inst in scan_flops
     clock_of = {}
-    for name in flops:
+    for name in scan_flops:
         net = netlist.pin_net.get((name, "CLK"))
         source = netlist.source(net, is_flop) if net else None
         clock_of[name] = source[1] if source and source[0] == "PIN" else None
@@ -579,6 +648,8 @@ def check_chains(results, chains_file, layout, masters, settings):
     seen = {}
     for chain in chains:
         for name in chain["flops"]:
+            if is_spare(name):
+                faults.append(f"chain {chain['index']} holds the spare flop {name}")
             if name in seen:
                 faults.append(f"{name} is in chains {seen[name]} and {chain['index']}")
             seen[name] = chain["index"]
@@ -630,6 +701,176 @@ def check_chains(results, chains_file, layout, masters, settings):
                           f"{100 * float(settings['scan_balance']):.0f}%")
     lengths = ", ".join(f"{c['index']}:{c['clock']}:{len(c['flops'])}" for c in chains)
     results.rule("scan_chains", not faults, "; ".join(faults[:5]) if faults else f"chains {lengths}")
+
+
+def macro_boxes(components, masters):
+    return {name: placed_box(c, masters) for name, c in components.items()
+            if masters[c["master"]]["class"] == "BLOCK" and c["status"] is not None}
+
+
+def unit_macros(boxes, prefix):
+    return sorted((name for name in boxes if name.startswith(prefix + ".")), key=index_of)
+
+
+def spare_grid(settings, core, boxes):
+    """Dense regions and the grid points of the spare groups, each with its region."""
+    pitch = float(settings["spare_pitch"])
+    halo = float(settings["macro_halo"])
+    codebook = sorted(unit_macros(boxes, settings["codebook_unit"]), key=lambda name: boxes[name][1])
+    coefficient = unit_macros(boxes, settings["coefficient_unit"])
+    frame = unit_macros(boxes, settings["frame_buffer_unit"])
+    if len(codebook) != 4 or not coefficient or not frame:
+        raise ValueError("the codebook column, coefficient memory or frame buffer is missing")
+    dense = {
+        "centre_channel": (max(boxes[name][2] for name in codebook + coefficient) + halo, core[1],
+                           boxes[frame[0]][0] - halo, core[3]),
+        "central_band": (core[0], boxes[codebook[1]][3] + halo, max(boxes[name][2] for name in codebook),
+                         boxes[codebook[2]][1] - halo),
+    }
+    inside = lambda x, y, box: box[0] <= x < box[2] and box[1] <= y < box[3]
+    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
+
+    points = []
+    for j in range(math.ceil((core[3] - core[1]) / pitch)):
+        for i in range(math.ceil((core[2] - core[0]) / pitch)):
+            x, y = core[0] + (i + 0.5) * pitch, core[1] + (j + 0.5) * pitch
+            if x < core[2] and y < core[3] and not any(inside(x, y, box)
+                                                         for box in keepouts + list(dense.values())):
+                points.append((x, y, "base"))
+
+    # The dense regions take a grid of their own at pitch / sqrt(2), spread evenly over each box, which
+    # doubles the density whatever the box's size.
+    dense_pitch = pitch / math.sqrt(2.0)
+    for region, (lx, ly, ux, uy) in dense.items():
+        columns = max(1, math.floor((ux - lx) / dense_pitch + 0.5))
+        rows = max(1, math.floor((uy - ly) / dense_pitch + 0.5))
+        points += [(lx + (i + 0.5) * (ux - lx) / columns, ly + (j + 0.5) * (uy - ly) / rows, region)
+                   for j in range(rows) for i in range(columns)]
+    return dense, points
+
+
+def spare_groups(components, settings):
+    """Spare instances by group name, each group's members by their suffix."""
+    groups = {}
+    for name in components:
+        if name.startswith(settings["spare_prefix"]):
+            group, _, member = name.rpartition("_")
+            groups.setdefault(group, {})[member] = name
+    return groups
+
+
+def group_places(groups, components, masters, points, pitch):
+    """Centre of each group's cells and the grid point nearest to it, None when none is within pitch / 4."""
+    places = {}
+    for group, cells in groups.items():
+        found = [placed_box(components[name], masters) for name in cells.values()
+                 if components[name]["status"] is not None]
+        if not found:
+            places[group] = (None, None)
+            continue
+        centre = ((min(b[0] for b in found) + max(b[2] for b in found)) / 2,
+                  (min(b[1] for b in found) + max(b[3] for b in found)) / 2)
+        nearest = min(range(len(points)), key=lambda k: math.dist(centre, points[k][:2]), default=None)
+        if nearest is not None and max(abs(centre[0] - points[nearest][0]),
+                                       abs(centre[1] - points[nearest][1])) > pitch / 4:
+            nearest = None
+        places[group] = (centre, nearest)
+    return places
+
+
+def check_spares(results, layout, masters, settings, netlist, core, boxes):
+    components = layout["components"]
+    prefix = settings["spare_prefix"]
+    group_list = tcl_list(settings["spare_group"])
+    members = dict(zip(group_list[0::2], group_list[1::2]))
+    tied_high = set(tcl_list(settings["spare_tied_high"]))
+    clock_pin = settings["spare_clock_pin"]
+    fanout = int(settings["tie_fanout"])
+    groups = spare_groups(components, settings)
+    if not groups:
+        results.rule("spares", False, f"no instance named {prefix}*")
+        return
+    sequential = lambda inst: "Q" in masters[components[inst]["master"]]["pins"]
+    faults = []
+    flops = 0
+
+    # members, masters and placement status
+    for group, cells in sorted(groups.items()):
+        if not group.startswith(prefix) or len(group) == len(prefix):
+            faults.extend(f"{name} is named outside {prefix}K_MEMBER" for name in cells.values())
+            continue
+        missing = [member for member in members if member not in cells]
+        if missing:
+            faults.append(f"{group} lacks {', '.join(missing)}")
+        for member, name in sorted(cells.items()):
+            component = components[name]
+            tie = re.fullmatch(r"(lo|hi)\d+", member)
+            wanted = TIE_CELLS[tie.group(1)][0] if tie else members.get(member)
+            if wanted is None:
+                faults.append(f"{name} is no member of the spare group")
+                continue
+            if component["master"] != wanted:
+                faults.append(f"{name} is {component['master']}, not {wanted}")
+                continue
+            if component["status"] != "FIXED":
+                faults.append(f"{name} is {component['status'] or 'unplaced'}, not FIXED")
+
+            # inputs tied or clocked, outputs open
+            for pin, info in masters[wanted]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = netlist.pin_net.get((name, pin))
+                if info["direction"] == "OUTPUT":
+                    others = [f"{inst} {load}" for inst, load in layout["nets"].get(net, [])
+                              if (inst, load) != (name, pin)]
+                    if tie and len(others) > fanout:
+                        faults.append(f"{name} drives {len(others)} pins, over {fanout}")
+                    elif not tie and others:
+                        faults.append(f"{name} {pin} is not open but drives {others[0]}")
+                    continue
+                if net is None:
+                    faults.append(f"{name} {pin} is unconnected")
+                elif pin == clock_pin:
+                    if netlist.source(net, sequential) != ("PIN", "core_clk"):
+                        faults.append(f"{name} {pin} is not clocked from core_clk")
+                    else:
+                        flops += 1
+                else:
+                    wanted_tie = TIE_CELLS["hi" if pin in tied_high else "lo"]
+                    driver = netlist.driver.get(net)
+                    if not driver or driver[0] not in components or \
+                            (components[driver[0]]["master"], driver[1]) != wanted_tie:
+                        faults.append(f"{name} {pin} is not on a {wanted_tie[0]} net")
+
+    # one group at each grid point
+    pitch = float(settings["spare_pitch"])
+    count = {}
+    try:
+        _, points = spare_grid(settings, core, boxes)
+    except (KeyError, ValueError) as error:
+        faults.append(f"no spare grid: {error}")
+        points = []
+    at_point = {}
+    for group, (centre, point) in sorted(group_places(groups, components, masters, points, pitch).items()):
+        if centre is not None and point is None:
+            faults.append(f"{group} at ({centre[0]:.2f}, {centre[1]:.2f}) is on no grid point")
+        elif point is not None:
+            at_point.setdefault(point, []).append(group)
+    for k, (x, y, region) in enumerate(points):
+        found = at_point.get(k, [])
+        count[region] = count.get(region, 0) + len(found)
+        if not found:
+            faults.append(f"no group at the {region.replace('_', ' ')} grid point ({x:.0f}, {y:.0f})")
+        elif len(found) > 1:
+            faults.append(f"{' and '.join(found)} share the grid point ({x:.0f}, {y:.0f})")
+
+    regions = ", ".join(f"{count.get(region, 0)} {region.replace('_', ' ')}"
+                        for region in ("base", "centre_channel", "central_band"))
+    found = faults[0] if len(faults) == 1 else f"{len(faults)} faults, such as {'; '.join(faults[:5])}"
+    results.rule("spares", not faults, found if faults else
+                 f"{len(groups)} groups of {len(members)} cells and their ties, one at each grid point ({regions}), "
+                 f"all fixed, {flops} flop clocks on core_clk, every other input tied, at most {fanout} loads a tie, "
+                 f"every output open")
 
 
 def is_first_stage(name, netlist, clock_of, is_flop):

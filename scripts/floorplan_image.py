@@ -29,9 +29,12 @@ CORE_COLOUR = "#ececec"
 DIE_COLOUR = "#ffffff"
 MACRO_COLOUR = "#fafafa"
 MACRO_FRAME_COLOUR = "#707070"
+SPARE_COLOUR = "#ffffff"
+SPARE_FRAME_COLOUR = "#000000"
 
 PHYSICAL_CELLS = re.compile(r"_(fill|decap|antenna|tap)\w*$")
 CLOCK_CELLS = re.compile(r"_(buf|inv|dlygate\w*|s?lgcp)_\d+$")
+SPARE_CELLS = re.compile(r"(spare_\d+)_[a-z]+\d*$")
 
 # pin groups by port name, in legend order
 INTERFACES = [
@@ -208,6 +211,8 @@ def classify(design, masters):
     for name, (master, *_) in design["cells"].items():
         if masters[master]["block"]:
             groups[name] = "macro"
+        elif SPARE_CELLS.match(name):
+            groups[name] = "spare"
         elif PHYSICAL_CELLS.search(master):
             groups[name] = "fill"
         elif name in core_depth:
@@ -401,10 +406,14 @@ def draw(design, masters, path, width, title):
     colours.update(fill=FILL_COLOUR, core_clock=CORE_CLOCK_COLOUR, ring_clock=RING_CLOCK_COLOUR)
     layers = {key: canvas.layer(colours[key]) for key in ["fill"] + GROUP_KEYS + ["ring_clock", "core_clock"]}
     macros = []
+    spares = defaultdict(list)
     for name, group in groups.items():
         lx, ly, ux, uy = cell_box(design, masters, name)
         if group == "macro":
             macros.append((name, (lx, ly, ux, uy)))
+            continue
+        if group == "spare":
+            spares[SPARE_CELLS.match(name).group(1)].append((lx, ly, ux, uy))
             continue
         if group in ("core_clock", "ring_clock"):
             grow = max(0, 2.5 * px - (ux - lx), 2.5 * px - (uy - ly)) / 2
@@ -438,6 +447,13 @@ def draw(design, masters, path, width, title):
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         canvas.glyph_text(function.upper(), x, y + 8 * px, 15 * px)
         canvas.label(f"SRAM {size}", x, y - 6 * px, "centre", "top")
+
+    # spare groups, one mark at the centre of each group's cells
+    spare_layer = canvas.layer(SPARE_COLOUR, SPARE_FRAME_COLOUR, 2)
+    for boxes in spares.values():
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        spare_layer.insert(kdb.Box(round(x - 4 * px), round(y - 4 * px), round(x + 4 * px), round(y + 4 * px)))
 
     # pins, with their labels outside the marks
     pin_layers = {label: canvas.layer(colour) for label, colour, _ in INTERFACES}
@@ -491,6 +507,8 @@ def draw(design, masters, path, width, title):
                 (CORE_CLOCK_COLOUR, "core_clk tree buffers and clock gates", "box"),
                 (RING_CLOCK_COLOUR, "ring_clk tree buffers and route", "box"),
                 (FILL_COLOUR, "filler and antenna cells", "box")]
+    if spares:
+        entries.append((SPARE_COLOUR, f"spare cell groups ({len(spares)})", "spare"))
     columns = 3
     legend_rows = -(-len(entries) // columns)
     legend_top = die_ly - gap - rows_used["S"] * LINE_HEIGHT * px - 14 * px
@@ -503,6 +521,11 @@ def draw(design, masters, path, width, title):
         column, row = divmod(index, legend_rows)
         x = left + (12 + sum(widths[:column]) + column * spacing) * px
         y = legend_top - row * 20 * px - 7 * px
+        if kind == "spare":
+            canvas.layer(SPARE_COLOUR, SPARE_FRAME_COLOUR, 2).insert(
+                kdb.Box(round(x + 8 * px), round(y - 4 * px), round(x + 16 * px), round(y + 4 * px)))
+            canvas.label(label, x + 32 * px, y, "left", "centre")
+            continue
         swatch = canvas.layer(colour, "#808080" if colour == FILL_COLOUR else colour)
         thickness = {"trunk": 2, "line": 0.75, "box": 6}[kind]
         swatch.insert(kdb.Box(round(x), round(y - thickness * px), round(x + 24 * px), round(y + thickness * px)))
@@ -537,7 +560,7 @@ def main():
     title = f"{design['name']} {args.stage} layout, routing hidden; drawn by scripts/floorplan_image.py"
     groups = draw(design, masters, args.output, args.width, title)
     counts = Counter(groups.values())
-    keys = ["macro", "core_clock", "ring_clock"] + GROUP_KEYS + ["fill"]
+    keys = ["macro", "core_clock", "ring_clock"] + GROUP_KEYS + ["spare", "fill"]
     print("floorplan_image: " + ", ".join(f"{key} {counts[key]}" for key in keys))
 
 
