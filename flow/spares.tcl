@@ -283,4 +283,26 @@ if {$placed == 0} {
   error "spares: no group placed"
 }
 
+# utilization with the spares, flops at their scan twins' area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $scan_twins [$master getName]]} {
+    set master [$db findMaster [dict get $scan_twins [$master getName]]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
+puts [format "spares: cells %.0f um2 with the spares, utilization %.1f%%" $cell_area [expr {100.0 * $utilization}]]
+if {$utilization > $utilization_max} {
+  error [format "utilization of %.1f%% with the spares is over %.0f%%" [expr {100.0 * $utilization}] \
+    [expr {100.0 * $utilization_max}]]
+}
+
 stage_output $design
