@@ -181,53 +181,6 @@ paths:
 	    -log $(BUILD)/paths/paths.log scripts/report_paths.tcl > /dev/null || { tail -n 20 $(BUILD)/paths/paths.log; exit 1; }
 	grep '^paths:' $(BUILD)/paths/paths.log
 
-# views for the chip: layout, netlist, abstract, constraints and clock arrivals of each mode, and parasitics
-# and a timing model of each corner, each corner in a session of its own. Every session runs at THREADS.
-HANDOFF := $(BUILD)/handoff
-handoff_session = VIEW=$(1) IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) THREADS=$(THREADS) \
-	$(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF)/$(2).log flow/handoff.tcl > /dev/null \
-	|| { tail -n 20 $(HANDOFF)/$(2).log; exit 1; }
-handoff: $(FINAL_STAMP)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
-	$(call handoff_session,abstract,abstract)
-	grep '^handoff:' $(HANDOFF)/abstract.log
-	for mode in func shift; do MODE=$$mode $(call handoff_session,constraints,$$mode); done
-	for corner in slow typ fast; do CORNER=$$corner $(call handoff_session,timing,$$corner); done
-	! grep -L 'Using $(THREADS) thread' $(HANDOFF)/*.log | grep .
-	ls $(HANDOFF)
-
-# the views read back as the chip reads them: pins of every view against the netlist, then each corner's
-# model with the abstract in the timer under the port budgets. A copy with a pin flipped and a pin taken
-# out, and a database with a signal wire on the supply pin layer, must fail.
-HANDOFF_CHECK := $(BUILD)/handoff-check
-TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-handoff_timing = HANDOFF_VIEWS=$(1) HANDOFF_CHECK=$(2) CORNER=$(3) THREADS=$(THREADS) \
-	$(ROUTER) -exit -no_splash -threads $(THREADS) -log $(2)/timing_$(3).log scripts/handoff_timing.tcl > /dev/null
-.PHONY: handoff-check
-handoff-check:
-	rm -rf $(HANDOFF_CHECK)
-	mkdir -p $(HANDOFF_CHECK)
-	python3 scripts/check_handoff.py --views $(HANDOFF) --tech-lef $(TECH_LEF) --out $(HANDOFF_CHECK)
-	for corner in slow typ fast; do \
-	    $(call handoff_timing,$(HANDOFF),$(HANDOFF_CHECK),$$corner); status=$$?; \
-	    grep '^handoff timing' $(HANDOFF_CHECK)/timing_$$corner.log; \
-	    test $$status = 0 || exit 1; \
-	done
-	python3 scripts/interface_timing.py --views $(HANDOFF) --timer $(HANDOFF_CHECK) > $(HANDOFF_CHECK)/interface_timing.rst
-	bash tests/cases/handoff_bad/run.sh $(HANDOFF) $(HANDOFF_CHECK)/bad $(TECH_LEF)
-	! $(call handoff_timing,$(HANDOFF_CHECK)/bad/views,$(HANDOFF_CHECK)/bad/check,slow)
-	grep 'FAIL slow host_req_valid is output in the abstract' $(HANDOFF_CHECK)/bad/check/timing_slow.log
-	grep 'FAIL slow abstract pin m_axis_tvalid is not in the timing model' $(HANDOFF_CHECK)/bad/check/timing_slow.log
-	IN_DB=$(BUILD)/final/$(TOP).odb OUT_DB=$(HANDOFF_CHECK)/bad/stray.odb \
-	    $(ROUTER) -exit -no_splash -threads $(THREADS) tests/cases/handoff_bad/stray_top_metal.tcl > /dev/null
-	! VIEW=abstract IN_DB=$(HANDOFF_CHECK)/bad/stray.odb OUT_DIR=$(HANDOFF_CHECK)/bad/abstract THREADS=$(THREADS) \
-	    $(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF_CHECK)/bad/abstract.log flow/handoff.tcl > /dev/null
-	grep 'TopMetal1 holds more than the supply pins: host_req_valid' $(HANDOFF_CHECK)/bad/abstract.log
-	rm $(HANDOFF_CHECK)/bad/stray.odb
-	@echo "handoff check: PASS"
-
 # idle power: the netlist in the simulator with both clocks running, the tables loaded and one PCM sample
 # every 2,396 cycles, then power of the measured window at the typical corner with the layout's parasitics.
 # The window is analysed twice on the same activity: by the router, and by OpenROAD, the engine of sign-off's

@@ -1,0 +1,68 @@
+# views for the chip: layout, netlist, abstract, constraints and clock arrivals of each mode, and parasitics
+# and a timing model of each corner in each mode. Every session runs at THREADS. Each model has a session
+# that loads its corner alone, because with three corners loaded the router gave the fast shift model the
+# slow corner's least clock periods. The shift session of a corner reads the parasitics that the functional
+# session wrote.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typ fast
+handoff_session = VIEW=$(1) IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) THREADS=$(THREADS) \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF)/$(2).log flow/handoff.tcl > /dev/null \
+	|| { tail -n 20 $(HANDOFF)/$(2).log; exit 1; }
+handoff: $(FINAL_STAMP)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	$(call handoff_session,abstract,abstract)
+	grep '^handoff:' $(HANDOFF)/abstract.log
+	for mode in $(HANDOFF_MODES); do MODE=$$mode $(call handoff_session,constraints,$$mode); done
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        MODE=$$mode CORNER=$$corner $(call handoff_session,timing,$${mode}_$${corner}); \
+	    done; \
+	done
+	grep -h '^handoff:' $(HANDOFF)/shift_*.log
+	! grep -L 'Using $(THREADS) thread' $(HANDOFF)/*.log | grep .
+	ls $(HANDOFF)
+
+# the views read back as the chip reads them: pins of every view against the netlist and the abstract
+# against the frozen pin table, then each corner's model of each mode with the abstract in the timer under
+# that mode's port budgets. A copy with a pin flipped and a pin taken out, a copy without a shift model,
+# a pin table with a pin moved by one track, and a database with a signal wire on the supply pin layer
+# must fail.
+HANDOFF_CHECK := $(BUILD)/handoff-check
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+PIN_TABLE := flow/pins.tsv
+handoff_timing = HANDOFF_VIEWS=$(1) HANDOFF_CHECK=$(2) MODE=$(3) CORNER=$(4) THREADS=$(THREADS) \
+	$(ROUTER) -exit -no_splash -threads $(THREADS) -log $(2)/timing_$(3)_$(4).log scripts/handoff_timing.tcl \
+	> /dev/null
+.PHONY: handoff-check
+handoff-check:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	python3 scripts/check_handoff.py --views $(HANDOFF) --tech-lef $(TECH_LEF) --pins $(PIN_TABLE) \
+	    --out $(HANDOFF_CHECK)
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        $(call handoff_timing,$(HANDOFF),$(HANDOFF_CHECK),$${mode},$${corner}); status=$$?; \
+	        grep '^handoff timing' $(HANDOFF_CHECK)/timing_$${mode}_$${corner}.log || exit 1; \
+	        test $$status = 0 || exit 1; \
+	    done; \
+	done
+	python3 scripts/interface_timing.py --views $(HANDOFF) --timer $(HANDOFF_CHECK) \
+	    > $(HANDOFF_CHECK)/interface_timing.rst
+	python3 scripts/interface_timing.py --views $(HANDOFF) --timer $(HANDOFF_CHECK) --mode shift \
+	    --corners $(HANDOFF_CORNERS) > $(HANDOFF_CHECK)/interface_timing_shift.rst
+	bash tests/cases/handoff_bad/run.sh $(HANDOFF) $(HANDOFF_CHECK)/bad $(TECH_LEF)
+	! $(call handoff_timing,$(HANDOFF_CHECK)/bad/views,$(HANDOFF_CHECK)/bad/check,func,slow)
+	grep 'FAIL func slow host_req_valid is output in the abstract' $(HANDOFF_CHECK)/bad/check/timing_func_slow.log
+	grep 'FAIL func slow abstract pin m_axis_tvalid is not in the timing model' \
+	    $(HANDOFF_CHECK)/bad/check/timing_func_slow.log
+	bash tests/cases/pin_moved/run.sh $(HANDOFF) $(HANDOFF_CHECK)/pin_moved $(TECH_LEF) $(PIN_TABLE)
+	IN_DB=$(BUILD)/final/$(TOP).odb OUT_DB=$(HANDOFF_CHECK)/bad/stray.odb \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) tests/cases/handoff_bad/stray_top_metal.tcl > /dev/null
+	! VIEW=abstract IN_DB=$(HANDOFF_CHECK)/bad/stray.odb OUT_DIR=$(HANDOFF_CHECK)/bad/abstract THREADS=$(THREADS) \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF_CHECK)/bad/abstract.log flow/handoff.tcl > /dev/null
+	grep 'TopMetal1 holds more than the supply pins: host_req_valid' $(HANDOFF_CHECK)/bad/abstract.log
+	rm $(HANDOFF_CHECK)/bad/stray.odb
+	@echo "handoff check: PASS"
