@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] .. flow kit.tcl]
 set views $::env(HANDOFF_VIEWS)
 set work $::env(HANDOFF_CHECK)
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
@@ -10,10 +12,10 @@ if {[info exists ::env(THREADS)]} {
 # the block as the chip sees it: abstract, timing model, a wrapper that wires every port straight through
 read_lef $tech_lef
 read_lef $views/$design.lef
-read_liberty $views/${design}_$corner.lib
+read_liberty $views/$model.lib
 read_verilog $work/chip.v
 link_design chip
-read_sdc $work/chip_$corner.sdc
+read_sdc $work/chip_${mode}_$corner.sdc
 
 set failures {}
 set master [[ord::get_db] findMaster $design]
@@ -24,7 +26,7 @@ foreach mterm [$master getMTerms] {
   }
 }
 set lib_pins {}
-foreach pin [get_lib_pins ${design}_$corner/$design/*] {
+foreach pin [get_lib_pins $model/$design/*] {
   dict set lib_pins [get_property $pin name] [get_property $pin direction]
 }
 foreach name [lsort [dict keys $lef_pins]] {
@@ -45,8 +47,8 @@ if {$connected != [llength [get_ports *]]} {
 }
 
 # setup and hold through every port that the model times
-set timed [split [string trim [read [open $work/timed_ports.txt]]] "\n"]
-set slacks [open $work/slack_$corner.txt w]
+set timed [split [string trim [read [open $work/timed_ports_$mode.txt]]] "\n"]
+set slacks [open $work/slack_${mode}_$corner.txt w]
 set worst [dict create max {1e9 ""} min {1e9 ""}]
 foreach name $timed {
   set line $name
@@ -70,16 +72,16 @@ foreach name $timed {
 }
 close $slacks
 
-puts [format "handoff timing: %s, %d ports timed, worst setup slack %.3f ns at %s, worst hold slack %.3f ns at %s" \
-  $corner [llength $timed] {*}[dict get $worst max] {*}[dict get $worst min]]
+puts [format "handoff timing: %s %s, %d ports timed, worst setup slack %.3f ns at %s, worst hold slack %.3f ns at %s" \
+  $mode $corner [llength $timed] {*}[dict get $worst max] {*}[dict get $worst min]]
 report_clock_latency -include_internal_latency -digits 3
 report_checks -path_delay max -group_path_count 2
 report_checks -path_delay min -group_path_count 2
 
 if {[llength $failures] > 0} {
   foreach failure [lrange $failures 0 19] {
-    puts "handoff timing: FAIL $corner $failure"
+    puts "handoff timing: FAIL $mode $corner $failure"
   }
-  error "handoff timing: [llength $failures] findings at $corner"
+  error "handoff timing: [llength $failures] findings in $mode at $corner"
 }
-puts "handoff timing: PASS $corner"
+puts "handoff timing: PASS $mode $corner"
