@@ -210,11 +210,11 @@ foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
 
   set low_nets {}
   for {set i 0} {$i < $low_ties} {incr i} {
-    lappend low_nets [odb::dbNet_create $block ${group}_lo$i]
+    lappend low_nets [odb::dbNet_create $block ${group}_low$i]
   }
   set high_nets {}
   for {set i 0} {$i < $high_ties} {incr i} {
-    lappend high_nets [odb::dbNet_create $block ${group}_hi$i]
+    lappend high_nets [odb::dbNet_create $block ${group}_high$i]
   }
   set low_loads 0
   set high_loads 0
