@@ -186,14 +186,24 @@ estimate_parasitics -placement
 # apart, because the routes of longer upper nets left 0.16 ns of slew at the typical corner. Each gate
 # drives a small buffer beside it, which drives the root of its tree, since repair sized the roots up
 # to sg13g2_buf_16 and a gate that drove one directly had up to 0.18 ns of slew at the slow corner.
+# The trees are built without sg13g2_buf_2. The builder used it above the leaves on nets of up to
+# 450 um, one of which reached 0.24 ns at the slow corner on extracted wires, and its slow stages
+# added 0.1 ns of insertion.
 set tree_options [list -sink_clustering_size 8 -sink_clustering_max_diameter $cluster_span \
   -distance_between_buffers $tree_buffer_distance -root_buf $trunk_cell \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
 set gate_buffer_cell sg13g2_buf_4
 set hook tools/hooks/cts.tcl
 if {[file exists $hook]} {
   source $hook
 }
+
+# The builder aims the leaves at about three quarters of the clock-path transition limit. Under the
+# 0.2 ns of the constraints they came out weak enough to add about 0.2 ns of insertion at the slow
+# corner, so the trees are built under tree_build_transition, and the constraints are read again
+# after the padding.
+set_max_transition $tree_build_transition -clock_path [all_clocks]
+
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
   set gate_buffers {}
