@@ -1,8 +1,8 @@
 set step $::env(LAYOUT_STEP)
 
 # end checks of each step, where standard cells are placed only from the place step on
-# Setup, hold and the electrical limits on the extracted wires of the route are the eco step's to repair,
-# so the route step leaves them to the eco step's end checks.
+# Setup, hold and the electrical limits on the extracted wires of the route are the eco steps' to repair,
+# so the route and first eco steps leave them to the second eco step's end checks.
 set checks {
     floorplan    {}
     pins         {}
@@ -12,7 +12,8 @@ set checks {
     place        {placement power_grid timed}
     cts          {placement power_grid timed setup hold limits}
     route        {placement power_grid timed routed route_violations antennas}
-    eco          {placement power_grid timed setup hold limits routed route_violations antennas}
+    eco          {placement power_grid timed routed route_violations antennas}
+    eco2         {placement power_grid timed setup hold limits routed route_violations antennas}
     finish       {placement power_grid timed setup hold limits routed route_violations antennas}
 }
 if {![dict exists $checks $step]} {
@@ -26,7 +27,7 @@ set allowed STA-1556
 # The router holds none of the technology LEF's preferred enclosures and density and current-density
 # rules, and says so with DRT-9890 wherever it routes or checks. Metal density is left to the fill and
 # DRC of sign-off, and current density is not checked by this flow.
-if {$step in {route eco finish}} {
+if {$step in {route eco eco2 finish}} {
     lappend allowed DRT-9890
 }
 check_run -allow $allowed [dict get $checks $step]
