@@ -32,11 +32,12 @@ report_slacks "routed" "extracted wires"
 
 # anything to fix
 # Hold with less than eco_hold_margin in hand is repaired too, as a margin against sign-off's own
-# extraction.
+# extraction, and setup with less than eco_setup_margin, which holds the margin of earlier releases
+# where placement alone no longer gives it.
 set setup_worst 0.0
 set hold_worst 0.0
 foreach scene [sta::scenes] {
-  set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene $scene max])}]
+  set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene $scene max] - $eco_setup_margin * 1e-9)}]
   set hold_worst [expr {min($hold_worst, [sta::worst_slack_scene $scene min] - $eco_hold_margin * 1e-9)}]
 }
 set limit_violations [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] +
@@ -75,7 +76,7 @@ if {$setup_worst >= 0.0 && $hold_worst >= 0.0 && $limit_violations == 0} {
 
   # The new cells' wires are estimated during the repair and come out about 0.03 ns faster once
   # extracted, so the repair aims that much above the margin that is wanted on the extracted wires.
-  repair_timing -setup_margin 0.0 -hold_margin [expr {$eco_hold_margin + 0.03}]
+  repair_timing -setup_margin $eco_setup_margin -hold_margin [expr {$eco_hold_margin + 0.03}]
 
   # Cells that the repair left alone are locked while the new and resized ones are legalized, so
   # that only their nets need new wires.
