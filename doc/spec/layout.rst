@@ -72,7 +72,8 @@ to the nearest side of that macro, 5 um clear of it, and detailed placement
 then legalizes the cell.
 
 Every register and macro clock pin (``A_CLK``, ``A_BIST_CLK``) on
-``core_clk`` joins the tap of its quadrant. Each clock gate is first moved to
+``core_clk`` joins the tap of its quadrant, the 76 spare flops included,
+whose clock pins the spares step put on ``core_clk`` before placement. Each clock gate is first moved to
 the centre of the registers that it drives and then joins the tap of the
 quadrant where it stands. The tree builder runs twice with the nets given
 explicitly. The first run builds one tree below each gate, and an
@@ -93,6 +94,14 @@ distance between buffers  250 um       longer upper nets left 0.16 ns of slew at
                                        of insertion (``tree_buffer_distance``)
 skew of each tree         0.2 ns       set in ``tools/hooks/cts.tcl``, since the limit is
                                        an option that OpenROAD's tree builder lacks
+tree buffers              ``sg13g2_buf_4``, ``sg13g2_buf_2`` was used above the leaves on nets of
+                          ``_8``,      up to 450 um, one of which reached 0.24 ns at the
+                          ``_16``      slow corner, and its stages added insertion
+clock-path transition     0.11 ns      the builder aims its leaves at about three quarters
+while building                         of the limit, and under the constraints' 0.2 ns
+                                       the leaves came out weak enough to add three levels
+                                       and about 0.2 ns of slow insertion
+                                       (``tree_build_transition``)
 clock routing layers      Metal4,      nets above the leaves, the trunk included, on the
                           Metal5       layers with a quarter of Metal2's resistance
 ========================= ============ ===================================================
@@ -121,7 +130,9 @@ each round of padding is routed incrementally:
   arrival of all registers at the slow corner gets one more delay buffer
   beside it in each round, for at most six rounds.
 
-The trunk, the gate buffers and the padding are kept under ``dont_touch``, so
+The constraints are read again after the padding, so the repairs and end
+checks run under the 0.2 ns clock-path limit. The trunk, the gate buffers and
+the padding are kept under ``dont_touch``, so
 no later repair resizes or removes them. A clock port that still drives a
 register directly after the builder gets one ``sg13g2_buf_8``, since the
 builder can leave a clock of ten registers or fewer without a tree.
@@ -151,9 +162,11 @@ typical corner's SPEF, whose name gives the other corners' files, or
 ``core_clk`` from the port through buffers, inverters and clock gates and
 takes every register and macro clock pin at its ends, counting those behind
 clock gates. Any register that the timer clocks by ``core_clk`` besides is
-added to them. Insertion is the latest late arrival of the rising edge at
-these pins, and skew is the difference between the latest and the earliest.
-Slew is read at every pin of the trees of both clocks.
+added to them, and the macro clock pins belong to the clock whose tree reaches
+them. ``CLOCK_CHECK_CLOCK`` names the clock (``ring_clk`` the same way).
+Insertion is the latest late arrival of the rising edge at these pins, and
+skew is the difference between the latest and the earliest. Slew is read at
+every pin of the trees of both clocks.
 
 ========= ==================================================================
 Rule      Fails when
@@ -170,11 +183,15 @@ slew      a tree pin exceeds 0.15 ns at the typical corner
           ``set_max_transition -clock_path`` of the constraints at any corner
 ========= ==================================================================
 
-The slew limit is the 150 ps that sign-off allows at the clock pins at the
-typical corner, held at every pin of the trees. The block's constraints set
-no clock-path limit. The check prints the insertion, skew and worst slew of
-every corner with the pin where each is found. ``make clock-tree`` runs it on
-the final layout in both modes. ``make check-tests`` shows it failing with a
+The slew limits are the 150 ps that sign-off allows at the clock pins at the
+typical corner, held at every pin of the trees, and the 0.2 ns of
+``set_max_transition -clock_path`` that the constraints of both modes set on
+``core_clk`` and ``ring_clk`` at every corner. The check prints the
+insertion, skew and worst slew of every corner with the pin where each is
+found. ``make clock-tree`` runs it on the final layout in both modes for both
+clocks. On the release 1.1 layout it fails, with three tree pins over 0.2 ns
+at the slow corner (0.239 ns at the input of a tree buffer below the
+north-east tap). ``make check-tests`` shows it failing with a
 skew limit of 0.01 ns and with constraints that set a clock-path slew limit
 of 0.01 ns (``tests/cases/clock_slew_limit.sdc``).
 
@@ -266,7 +283,11 @@ On the global routes, slew and capacitance are repaired with 10% of every
 capacitance limit in hand, because the extracted wires of the first gated
 netlist loaded four nets up to 7% past their limit at the slow corner where
 the global routes had met it. Setup and hold follow, with 0.05 ns of hold in
-hand, since extracted wires read up to that much faster at the fast corner.
+hand, since extracted wires read up to that much faster at the fast corner,
+and 0.3 ns of setup in hand (``route_setup_margin``). Without the setup
+margin the placement of release 1.2 routed to +0.29 ns of setup on extracted
+wires, against +0.50 ns in release 1.1, on a path from a lane-3 result
+register through the running best's comparator chain.
 Antennas are repaired next, with ``sg13g2_antennanp`` diodes at a ratio
 margin of 30%. The gaps in the rows are then filled with ``sg13g2_fill_8``
 down to ``sg13g2_fill_1``. Decap cells are left out, because next to some
@@ -284,10 +305,10 @@ ECO stage
 The ECO stage extracts the routed database at every corner and reads the
 port budgets again from the extracted clock arrivals, as sign-off takes them.
 It then reads setup and hold at every corner and counts the pins over a
-capacitance, slew or fanout limit. When setup is met, hold has 0.05 ns in
-hand (``eco_hold_margin``) and no pin is over a limit, the routed database is
-copied unchanged, because extraction drops the router's patches from the
-session.
+capacitance, slew or fanout limit. When setup has 0.5 ns in hand
+(``eco_setup_margin``), hold has 0.05 ns in hand (``eco_hold_margin``) and no
+pin is over a limit, the routed database is copied unchanged, because
+extraction drops the router's patches from the session.
 
 Otherwise the fill is removed and an incremental global route is opened.
 The limits are repaired first, with the 10% capacitance margin of the route
@@ -299,6 +320,13 @@ cells are legalized with all other cells locked. Every net whose pins changed
 or moved loses its wires and is routed again. Fill and supply connections are
 then restored, the router's check and the antenna check are run, and the
 result is extracted again at every corner.
+
+The step runs twice, the second time (``flow/eco2.tcl``) on the first one's
+result in a session of its own, and only the second judges setup, hold and
+the limits in its end checks. A round's new routes can load a net that they
+did not touch before: on the release 1.2 layout the first round left five
+pins over a limit, among them an inverter's net at 0.40 pF against 0.30 pF,
+and the second round repaired them.
 
 Final layout
 ------------
