@@ -1,0 +1,1 @@
+/^input op_a op_valid$/d
