@@ -94,13 +94,13 @@ distance between buffers  250 um       longer upper nets left 0.16 ns of slew at
                                        of insertion (``tree_buffer_distance``)
 skew of each tree         0.2 ns       set in ``tools/hooks/cts.tcl``, since the limit is
                                        an option that OpenROAD's tree builder lacks
-tree buffers              ``sg13g2_buf_4``, ``sg13g2_buf_2`` was used above the leaves on nets of
-                          ``_8``,      up to 450 um, one of which reached 0.24 ns at the
-                          ``_16``      slow corner, and its stages added insertion
-clock-path transition     0.11 ns      the builder aims its leaves at about three quarters
-while building                         of the limit, and under the constraints' 0.2 ns
-                                       the leaves came out weak enough to add three levels
-                                       and about 0.2 ns of slow insertion
+tree buffers              size 4 to 16 ``sg13g2_buf_2`` was used above the leaves on nets of
+                                       up to 450 um, one of which reached 0.24 ns at the
+                                       slow corner, and its stages added insertion
+transition aim of trees   0.11 ns      the builder aims its leaves at about three quarters
+                                       of the clock-path limit, and under the constraints'
+                                       0.2 ns the leaves came out weak enough to add three
+                                       levels and about 0.2 ns of slow insertion
                                        (``tree_build_transition``)
 clock routing layers      Metal4,      nets above the leaves, the trunk included, on the
                           Metal5       layers with a quarter of Metal2's resistance
