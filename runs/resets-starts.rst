@@ -96,9 +96,6 @@ mutants at 27 of 30 and 17 of 20 with the same six survivors as release 1.1.
 The lock check passes, and the locked files do not include the bench
 sources.
 
-Not run
--------
-
 The third command ran the fixed bench on the 1.0 release netlist from 20
 random starts, to show that the fix does not rest on the clock gates. Every
 start passed, on the RTL in 21 s and on the netlist in 9,797 s, whose runs
@@ -106,6 +103,9 @@ take about 450 s each against about 90 s for the gated netlists::
 
     resets-starts: rtl 20 of 20 starts pass in 21 s
     resets-starts: netlist 20 of 20 starts pass in 9797 s
+
+Not run
+-------
 
 The starts are the simulator's own, so their numbers do not match those of
 sign-off's gate runs, and the six failing starts of that record were not
