@@ -312,3 +312,160 @@ Q1 to Q5.
        band of the host interface
      - spare report by type and location (``runs/spares-1.2.rst``) beside
        the floorplan picture
+
+Functional review of release 1.2 against the interface
+------------------------------------------------------
+
+Release 1.2 is the tape-out database. Each row below is a case in which its
+RTL, and so its silicon, departs from the interface, with the fix taken into
+release 1.3 and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - BIST entry cuts a request in progress, where the interface and the
+       integration notes have it finish first. Every memory grant stops as
+       soon as ``mem_hold`` rises, and the sequencer's ``mem_idle`` counts
+       only reads already granted, so ``bist_ready`` rises inside a started
+       request, which resumes after BIST on the BIST patterns. A ``SEND_FB``
+       of 128 words with ``bist_en`` raised at its tenth grant sends words 10
+       to 127 from the patterns, with ``tlast`` on word 127 and nothing
+       flagged. A ``VLOAD``, a read waiting for its grant (``FB_READ``,
+       ``CM_READ``, ``CB_READ``, returning data from after BIST) and a write
+       waiting for its grant (``FB_WRITE``, ``VSTORE``, ``CM_WRITE``,
+       ``CB_WRITE``, landing on the pattern) fail the same way.
+     - serious
+     - release 1.3, a metal-only ECO made by the ECO's RTL patch. A started
+       request with a memory access keeps its grants, the PCM input's
+       request is masked by ``mem_hold``, every arbiter select follows the
+       grant, and ``mem_idle`` stays low until the started request has no
+       access left. The integration notes ask a chip with 1.2 silicon to let
+       the block go idle before it raises ``bist_en``.
+     - ``bist_busy`` run of the top testbench in the ECO's test patch, which
+       must fail on the 1.2 RTL and netlist and pass on the patched RTL and
+       the ECO netlist (``runs/eco-1.3.rst``)
+   * - F2
+     - A host ``FB_WRITE`` or ``FB_READ`` of a word that the PCM input is
+       staging or folding (``0x000`` to ``0x27F``), or a ``CM_WRITE`` of the
+       window word that the input is reading, can land before or after the
+       input's access. The interface stated neither the outcome nor that the
+       order is free, so a host could not tell, for example, which word a
+       staging word written during a block is folded from.
+     - moderate
+     - The frame-buffer and coefficient-memory maps of the interface state
+       the order as free and what holds either way. A read returns the word
+       from before or after the input's write, the word ends as the later of
+       the two writes, a pair is folded from the word that the read-back
+       finds, and a window word written during its read folds the pair with
+       the old or the new word for both channels. The RTL is unchanged.
+     - ``tb/unit/pcm_host_tb.sv``, which sweeps each kind of request over the
+       input's access, accepts only those outcomes and requires both orders.
+       It fails on RTL copies that drop a host write meeting the input
+       (``tests/cases/stream_edges_bad``)
+   * - F3
+     - Three same-edge events of the stream control have an outcome in the
+       streams section of the specification and none in the interface:
+       ``FRAME_DONE`` on the edge that grants a block's last fold write, a
+       PCM word transferred on the edge that applies a restart, and a framing
+       error found on the edge of its clear. The specification gave the last
+       of these only by implication.
+     - low
+     - The interface gives the edge on which ``STREAM_CTRL`` and
+       ``FRAME_DONE`` act, which is the edge from which their result is
+       presented when no earlier result waits, and the three outcomes. The
+       new frame stays pending, the word is discarded with the queue, and the
+       flag is cleared with the word's error lost. The streams section now
+       states the last outcome. The RTL is unchanged.
+     - ``tb/unit/stream_edges_tb.sv`` drives each case on its exact edge and
+       the edges on either side, and fails on an RTL copy edited to give the
+       other outcome (``tests/cases/stream_edges_bad/run.sh``).
+       ``pcm_host_tb`` checks the restart's edge at the ports
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 is a metal-only ECO of the BIST entry on the routed 1.2 database.
+The RTL stays that of 1.2, and the ECO's RTL and test changes are kept as
+patches. The review of its plan gave cases E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The idle flag can be stale on the edge where a request starts.
+       ``start`` is computed with ``mem_hold`` still low, so when that edge
+       also samples ``bist_en`` the controller reads ``mem_idle`` in the next
+       cycle, which still shows the cycle before the start. ``VSTORE`` raises
+       its request a cycle after ``start``, which widens the window to two
+       edges.
+     - serious
+     - ``mem_idle`` is cleared on the edge that starts a request with a
+       memory access and in the cycle in which ``VSTORE`` reads its
+       register, and stays low while an access is left or a read is
+       outstanding
+     - ``bist_busy`` run steps the rise of ``bist_en`` one cycle at a time
+       from acceptance to the last access, for every request kind
+       (``runs/eco-1.3.rst``)
+   * - E2
+     - Arbiter selects that follow the PCM input's request instead of the
+       grant misroute a started request once the input is held. A
+       ``SEND_FB`` granted while a PCM read is held returns its word as PCM
+       data, and a held PCM write turns a granted read into a write.
+     - serious
+     - every select of the frame-buffer and coefficient-memory arbiters
+       (write enable, address, data, read-return tag) follows the PCM
+       request masked by ``mem_hold``, which also gates the grant, and
+       ``mem_hold`` leaves the grant condition. The codebook port's host
+       grant loses its ``mem_hold`` term.
+     - ``bist_busy`` run with PCM arriving so that a read and a write of the
+       input are both held at entry
+   * - E3
+     - The plan does not say exactly what runs under the hold and what
+       waits. A ``VQ_SEARCH`` that the sequencer holds but the search unit
+       has not taken cannot count as work to finish, because the unit takes
+       no search under ``mem_hold`` and the entry would never end. The
+       transform cannot wait, because its ports bypass the arbiter and its
+       coefficient reads always win.
+     - serious
+     - a started request with a memory access, the transform and a search
+       already taken run to completion. The PCM input, a ``VQ_SEARCH`` not
+       yet taken and every request not started wait through BIST, and new
+       requests are queued up to the queue's depth. The interface states
+       both groups.
+     - ``bist_busy`` run: entry during an ``MDCT``, with a search waiting to
+       be taken, and with three back-to-back searches
+   * - E4
+     - Two searches in flight take about
+       ``2 * 2 * ceil(1024 / VQ_LANES) + 19`` cycles to finish (about 1,040
+       at four lanes), more than the 1,000 cycles that the interface gave as
+       the longest entry.
+     - moderate
+     - the interface gives the bound of each case: 20 cycles for an idle
+       block, 1,000 during an ``MDCT``, 280 for any other request with
+       ``m_axis_tready`` high, and 1,420, 1,076 and 872 cycles with two
+       searches in flight at three, four and five lanes
+     - ``bist_busy`` run measures every entry against its stated bound
+   * - E5
+     - A lockstep of the patched RTL against 1.2's cannot be equal over the
+       ``bist`` run. Where 1.2 entered with a codebook write held, the
+       patched design writes first and raises ``bist_ready`` later, and a
+       bus read returns the new codeword.
+     - moderate
+     - none in the design, because the difference is the fix. The lockstep
+       runs over the runs that raise ``bist_en`` only on an idle block, and
+       over the ``bist`` run up to its first rise of ``bist_en``, with the
+       expected difference recorded.
+     - lockstep of the patched RTL against 1.2's (``runs/lockstep-1.3.rst``)

@@ -260,16 +260,42 @@ Memory BIST
 The chip's memory BIST controller reaches all nine macros through one muxed
 bus on the north edge. To enter BIST it raises ``bist_en`` and waits for
 ``bist_ready``. The block stops accepting PCM (``s_axis_tready`` low) and
-starting requests, completes the request in progress and any search, and then
-raises ``bist_ready``, within 20 cycles when it is idle and within 1,000
-cycles while an ``MDCT`` runs. Host requests that arrive meanwhile are
-accepted up to the depth of the request queue and wait. While ``bist_ready``
-is high the bus is sampled on every edge. To leave, the controller lowers
-``bist_en``, and ``bist_ready`` falls on the next edge. The macros return to
-their functional port with an idle cycle on each side of the change, and the
-waiting requests run. A BIST run that writes leaves its patterns in the
-macros, so the host reloads the tables and the codebook afterwards, as after a
-core reset.
+starting requests. A started request with a memory access, an ``MDCT`` and
+any search already in the search unit run to completion. The PCM input, a
+``VQ_SEARCH`` that the search unit has not yet taken and every request not
+yet started wait through BIST, and host requests that arrive meanwhile are
+accepted up to the depth of the request queue and wait with them. No request
+is split across BIST. ``bist_ready`` rises within the following number of
+cycles of the edge that samples ``bist_en``:
+
+============================================================ ==========
+Work in progress                                             Cycles
+============================================================ ==========
+none                                                         20
+an ``MDCT``                                                  1,000
+any other request, with ``m_axis_tready`` high               280
+two searches in flight, three lanes                          1,420
+two searches in flight, four lanes                           1,076
+two searches in flight, five lanes                           872
+============================================================ ==========
+
+A ``SEND_FB`` whose words are held up by ``m_axis_tready`` delays the entry
+until no more than 17 words remain to be sent, so a time-out in the chip's
+BIST controller must allow for the receiver of the output stream. While
+``bist_ready`` is high the bus is sampled on every edge. To leave, the
+controller lowers ``bist_en``, and ``bist_ready`` falls on the next edge. The
+macros return to their functional port with an idle cycle on each side of the
+change, and the waiting work resumes. A BIST run that writes leaves its
+patterns in the macros, so the host reloads the tables and the codebook
+afterwards, as after a core reset.
+
+Release 1.2 does not finish a started request. Once it has sampled
+``bist_en`` it stops granting the memories to requests, so a request in
+progress is cut and resumes after BIST on the BIST patterns. A chip that holds
+1.2 silicon must therefore let the block go idle before it raises
+``bist_en``, with no request outstanding and the PCM input stopped (no sample
+offered and the input queue empty). Release 1.3, the metal-only ECO of 1.2,
+behaves as described above.
 
 A read presented at an edge returns on ``bist_dout`` after the third edge
 that follows. This is one cycle more than a bus registered only at the pins,

@@ -252,6 +252,27 @@ the frame-pending flags and the block count, and empties the input queue. It
 returns the status from before the request. ``FRAME_DONE`` clears the
 frame-pending flags of both channels.
 
+Either request acts on the PCM input on a single edge. That edge is the one
+from which its result is presented when no earlier result is waiting, and
+never a later one. An event of the PCM input on the same edge has this
+outcome:
+
+======================= ================================== =======================
+Request                 Event on the same edge             Outcome
+======================= ================================== =======================
+``FRAME_DONE``          a block completes                  the new frame is
+                                                           pending
+restart                 a word is transferred              the word is discarded
+                                                           with the queue
+``clear framing error`` a misframed word leaves the input  the flag is clear and
+                        queue                              the word's error is
+                                                           lost
+======================= ================================== =======================
+
+A ``FRAME_DONE`` thus releases only frames completed before the edge on which
+it acts, and the first word transferred after a restart's edge is sample 0 of
+block 0.
+
 PCM input stream
 ----------------
 
@@ -267,14 +288,15 @@ after it has loaded the window table.
 
 ``s_axis_tlast`` is expected on sample 255 of each block. It does not move
 the block boundary: a word whose ``tlast`` does not match its position sets
-the framing-error flag.
+the framing-error flag on the edge on which it leaves the input queue.
 
 Samples 0 to 127 of a block are stored in the raw staging area. When sample
 ``q`` (128 to 255) arrives, sample ``p = 255 - q`` is read back and the two
 fold terms of pair ``p`` are computed for each channel. They are written as
 one fold word per channel, so both fold areas hold 128 words per channel once
-the block is complete. The completed block makes a frame pending for both
-channels.
+the block is complete. A block completes on the edge that writes its last
+fold word, and that edge makes a frame pending for both channels and advances
+the block count of the stream status.
 
 The first fold write of a block waits while the frame made by the block
 before is pending on either channel. Samples then collect in the input queue,
@@ -306,6 +328,25 @@ hold the term for the frame in which its block is the current block and bits
 ``[31:16]`` the term for the next frame, both at half scale. The transform
 section of the specification gives the fold terms.
 
+The PCM input writes its staging and fold words, and reads each staging word
+back once, whatever the host does. A host request and an access of the input
+to the same word take effect one at a time, each on the whole word, and their
+order is free. The input's own accesses keep their order, so a sample is
+stored before it is read back. While the input works on a word, a host
+request has one of these outcomes:
+
+============== ============================== ===============================================
+Request        Word                           Outcome
+============== ============================== ===============================================
+``FB_READ``    a staging or fold word that    the word as it was before or after the input's
+               the input writes               write
+``FB_WRITE``   a staging or fold word that    the host's word or the input's, whichever was
+               the input writes               written last
+``FB_WRITE``   a staging word that the input  both fold words of the pair computed from the
+               reads back                     word that the read-back finds, the sample or
+                                              the host's word
+============== ============================== ===============================================
+
 Coefficient-memory map
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -320,6 +361,11 @@ Addresses           Contents
 ``w[n] = sin(pi (n + 1/2) / 512)``, in Q15 rounded to nearest and limited to
 32,767. The host loads both tables after each core reset. The reference model
 writes them.
+
+The PCM input reads window word ``p`` once per block, when sample ``255 - p``
+arrives. A ``CM_WRITE`` of that word takes effect before or after the read, so
+the fold words of pair ``p`` in that block are computed with either the old or
+the new word, the same word for both channels.
 
 Coefficient output stream
 -------------------------
@@ -387,15 +433,69 @@ writes, with status bit 0 set.
 Memory BIST
 -----------
 
-The chip's BIST controller raises ``bist_en`` to take the memories. The block
-lets the request in progress and any search finish, starts no new request and
-accepts no PCM, then stops every macro access, switches the macros to their
-BIST port with an idle cycle on each side of the change, and raises
-``bist_ready``. Requests that arrive meanwhile are accepted up to the queue's
-depth and wait. When ``bist_en`` falls, ``bist_ready`` falls on the next edge,
-the macros return to their functional port with the same idle cycles, and
-work resumes. ``bist_ready`` rises at most 1,000 cycles after ``bist_en``
-while an ``MDCT`` runs, and within 20 cycles when the block is idle.
+The chip's BIST controller raises ``bist_en`` to take the memories. From the
+edge that samples ``bist_en`` high the block starts no request. One more PCM
+word can be transferred on the next edge, because ``s_axis_tready`` is
+registered, and from the edge after that ``s_axis_tready`` stays low until
+BIST ends. Work already under way runs to completion, and the rest waits:
+
+============================================================= ==================
+Work when ``bist_en`` is sampled                              During entry
+============================================================= ==================
+a started request with a memory access (``FB_*``, ``CM_*``,   runs to completion
+``CB_*``, ``VLOAD``, ``VSTORE``, ``SEND_FB``)
+a started ``MDCT``                                            runs to completion
+a search that the search unit has taken                       runs to completion
+the PCM input, including the samples in its queue             waits
+a ``VQ_SEARCH`` that the search unit has not taken            waits
+a request that has not started                                waits
+============================================================= ==================
+
+Once that work is done, the block stops every macro access, switches the
+macros to their BIST port with an idle cycle on each side of the change, and
+raises ``bist_ready``. Requests that arrive meanwhile are accepted up to the
+queue's depth and wait. A started request without a memory access completes
+without delaying the entry, and the words and the result of a request whose
+accesses are done can still leave during BIST. When ``bist_en`` falls,
+``bist_ready`` falls on the next edge, the macros return to their functional
+port with the same idle cycles, and the waiting work resumes.
+
+Each request is therefore carried out whole on one side of BIST. Either every
+memory access of the request takes place before ``bist_ready`` rises, or every
+one takes place after it falls. A request with nothing ahead of it starts on
+the second edge after the edge that accepts it. If ``bist_en`` is first
+sampled high on that edge or later, the request runs before BIST, and if it is
+sampled high earlier, the request waits.
+
+The entry takes at most the cycles below, counted from the edge that samples
+``bist_en`` high to the edge on which ``bist_ready`` rises.
+
+================================================================ ==========
+Work when ``bist_en`` is sampled                                 Cycles
+================================================================ ==========
+none                                                             20
+an ``MDCT``                                                      1,000
+any other request, with ``m_axis_tready`` high                   280
+two searches in flight, ``VQ_LANES`` = 3                         1,420
+two searches in flight, ``VQ_LANES`` = 4                         1,076
+two searches in flight, ``VQ_LANES`` = 5                         872
+================================================================ ==========
+
+The longest request other than an ``MDCT`` is a ``SEND_FB`` of 256 words that
+starts on the sampling edge. It reads one word per cycle, so its last word is
+read 256 cycles later and is queued for output four cycles after that. The
+idle flags take one more cycle and the entry sequence three, so ``bist_ready``
+rises 264 cycles after the sampling edge, and the bound of 280 leaves 16
+cycles of margin. The search unit takes a search while the lanes finish the
+rows of the one before, so it can hold two. Two searches in flight take about
+two full search times (`Searches`_), and a third waits.
+
+A ``SEND_FB`` whose words are held up by ``m_axis_tready`` delays the entry
+until it has read its last word from the frame buffer, so no bound applies.
+Up to 17 words can wait in the block for the output stream (the output
+register, the output queue of eight words and the request's own queue of
+eight). The entry therefore completes once no more than 17 words remain to be
+sent, even if ``m_axis_tready`` then stays low.
 
 While ``bist_ready`` is high the BIST bus is sampled on every edge. The macro
 that ``bist_sel`` names performs the operation that ``bist_men``, ``bist_wen``
@@ -426,6 +526,18 @@ Frame-buffer bank ``b`` row ``r`` holds the word whose address has bits
 ``[10:2]`` equal to ``r`` and whose bank, ``{parity of the address,
 address[0]}``, equals ``b``. Codebook bank ``l`` row ``r`` holds codeword
 ``r * VQ_LANES + l``, dimension ``i`` in bits ``[8i+7:8i]``.
+
+Releases
+~~~~~~~~
+
+Release 1.2 (the RTL of ``rtl/``, commit ``c747286``) does not finish a
+started request at BIST entry. It stops granting the memories to requests
+once it has sampled ``bist_en``, so a started request is cut and its remaining
+accesses run after BIST on the BIST patterns. For example, a ``SEND_FB`` of 128
+words whose first ten words have been read sends words 10 to 127 from the BIST
+patterns, with ``tlast`` on word 127 and nothing flagged (case F1 of the design
+review). Release 1.3, the metal-only ECO of the 1.2 database, behaves as this
+section states.
 
 Resets
 ------

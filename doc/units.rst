@@ -47,7 +47,10 @@ Port prefix      Owner         Requester
 ================ ============= ====================================================
 
 ``fb_in_`` is served ahead of ``fb_seq_``. Neither is granted while
-``xform_busy`` is high or ``mem_hold`` is high. The transform engine has its
+``xform_busy`` is high. While ``mem_hold`` is high ``fb_in_`` and ``cm_in_``
+are not granted and a started request keeps its grants on ``fb_seq_``,
+``cm_seq_`` and ``cb_seq_``. Release 1.2 (``rtl/``) withholds every grant under
+``mem_hold``, and the ECO's RTL patch makes the behaviour above. The transform engine has its
 own ports into ``acx_fbuf`` (``xf_`` prefix: two read and two write addresses
 per cycle) and ``acx_coefmem`` (``xf_cm_`` prefix: one read per cycle), which
 acx_xform and those units agree among themselves.
@@ -109,7 +112,7 @@ owns the macro:
 Signals                              Meaning
 ==================================== ===========================================
 ``mem_hold``                         units finish what they started and start
-                                     no new macro access, request or search
+                                     no new request, PCM access or search
 ``mem_idle_*``                       one per unit: nothing in flight
 ``bist_mode``                        to every wrapper's ``A_BIST_EN``
 ``bist_macro_men[4+VQ_LANES:0]``     one per macro, ``bist_sel`` decoded

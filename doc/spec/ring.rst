@@ -248,12 +248,20 @@ Memory BIST
 Entry and exit
 ~~~~~~~~~~~~~~
 
-The controller raises ``mem_hold`` to the units. A unit's ``mem_idle`` is high
-in a cycle when it has nothing in flight and drives no macro enable from the
-next cycle on while ``mem_hold`` stays high. The controller changes
-``bist_mode``, which drives every wrapper's ``A_BIST_EN``, only with a cycle
-without any macro enable before the change, in the cycle of the change and
-after it, as the macro datasheet requires.
+The controller raises ``mem_hold`` to the units, which finish the work that
+has started and hold back the rest. A started request with a memory access
+keeps its grants, the transform runs on (its ports bypass the arbiters and its
+coefficient reads always win), and the searches that the search unit has
+taken run to their end. The PCM input, a ``VQ_SEARCH`` that the search unit
+has not taken and the requests not yet started wait through BIST. A unit's
+``mem_idle`` is high in a cycle when the work that it must finish is done,
+nothing is in flight, and it drives no macro enable from the next cycle on
+while ``mem_hold`` stays high. Work that waits through BIST does not hold it
+low.
+
+The controller changes ``bist_mode``, which drives every wrapper's
+``A_BIST_EN``, only with a cycle without any macro enable before the change,
+in the cycle of the change and after it, as the macro datasheet requires.
 
 Edges are counted from ``a``, the edge that samples ``bist_en`` high, from
 ``h``, the first later edge that samples every ``mem_idle`` high, and from
@@ -277,6 +285,13 @@ waits for the units, ``mem_hold`` falls on the edge that samples it. If it
 falls while ``bist_mode`` is changing, the controller completes the entry
 without raising ``bist_ready`` and leaves by the exit sequence. While
 ``scan_en`` is high every macro wrapper holds its enables low.
+
+``rtl/`` holds the RTL of release 1.2, whose memory units withhold every grant
+while ``mem_hold`` is high and whose sequencer counts only granted reads and
+the transform in its ``mem_idle``. ``bist_ready`` can then rise in the middle
+of a started request, which resumes after BIST on the BIST patterns. The ECO's
+RTL patch (``eco/rtl.patch``) makes the behaviour described here, and
+:doc:`../interface` gives the entry bound of each case.
 
 Bus and read data
 ~~~~~~~~~~~~~~~~~

@@ -185,21 +185,28 @@ Host codebook access
 
 ``CB_WRITE`` and ``CB_READ`` reach the banks through the ``cb_seq_`` port.
 The port grants a request only while no search is in progress, no host
-access is in flight, ``mem_hold`` is low and ``vq_start`` is low. The
-request is registered, the bank and row are decoded from the codeword
-number, and the bank's address register is loaded in the next cycle. A write
-presents the data word in both halves and sets the macro's bit mask for the
-addressed half only. The read data of the addressed half is registered, and
-``cb_seq_rvalid`` is high ``READ_LATENCY`` = 5 cycles after the granting
-edge. A new request is granted after ``cb_seq_rvalid``, or after the same
-number of cycles for a write.
+access is in flight and ``vq_start`` is low. Only a started request raises
+``cb_seq_req``, so the grant ignores ``mem_hold`` and the access of a started
+``CB_WRITE`` or ``CB_READ`` takes place before BIST. The request is
+registered, the bank and row are decoded from the codeword number, and the
+bank's address register is loaded in the next cycle. A write presents the data
+word in both halves and sets the macro's bit mask for the addressed half only.
+The read data of the addressed half is registered, and ``cb_seq_rvalid`` is
+high ``READ_LATENCY`` = 5 cycles after the granting edge. A new request is
+granted after ``cb_seq_rvalid``, or after the same number of cycles for a
+write.
+
+Release 1.2 (``rtl/``) also withheld the grant while ``mem_hold`` was high.
+The ECO's RTL patch (``eco/rtl.patch``) removes that term.
 
 Hold and BIST
 -------------
 
-While ``mem_hold`` is high the unit accepts no search and grants no host
-access. Searches in progress run to their end. The BIST bus is common to all
-banks and each bank has its own enable.
+While ``mem_hold`` is high the unit accepts no search, so a ``VQ_SEARCH``
+that holds ``vq_start`` waits through BIST. Searches in progress run to their
+end, and a host access that the sequencer has started is granted and
+completes. The BIST bus is common to all banks and each bank has its own
+enable.
 
 ================================== =============================================
 Signal                             Use in the search unit

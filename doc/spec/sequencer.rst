@@ -21,7 +21,9 @@ Accept    ``op_valid`` and ``op_ready`` are high. The function code is decoded
           index of the last memory access or butterfly are registered.
 Start     the request waits until ``mem_hold`` is low and, unless it is a
           ``VQ_SEARCH``, until the search unit is idle. Memory requests, the
-          transform start and the stream control pulses are raised here.
+          transform start and the stream control pulses are raised here. A
+          started request other than a ``VQ_SEARCH`` runs to its finish even
+          if ``mem_hold`` rises.
 Finish    the last event of the request (a grant, a read return, the
           normalizer output, the last butterfly output, ``xform_done`` or the
           last output word taken) loads the result register.
@@ -148,15 +150,32 @@ shows them as they change.
 Memory BIST
 -----------
 
-While ``mem_hold`` is high no request starts, and a ``VQ_SEARCH`` that already
-holds ``vq_start`` is not taken by the search unit. A request that has
-started continues, and its memory requests wait for grants, which the memory
-units withhold while ``mem_hold`` is high. ``mem_idle`` is a register that
-is cleared on the edge that grants a read or starts an ``MDCT``, and set again
-once every granted read has returned and the transform is done. The BIST
-controller therefore never sees a stale idle flag in the cycle after it raises
-``mem_hold``. A ``VQ_SEARCH`` that is waiting for ``vq_start_ready`` counts as
-idle, because the search unit will not take it until ``mem_hold`` falls.
+While ``mem_hold`` is high no request starts. A request that has started
+runs to its finish, because the memory units keep granting the sequencer's
+ports under ``mem_hold`` and hold back only the PCM input. The exception is a
+``VQ_SEARCH`` that holds ``vq_start``. The search unit does not take it while
+``mem_hold`` is high, so it waits through BIST and counts as idle.
+
+``mem_idle`` is a register. It is cleared on the edge that starts a request
+with a memory access (``FB_*``, ``CM_*``, ``CB_*``, ``VLOAD``, ``VSTORE``,
+``SEND_FB``) or an ``MDCT``. It stays low while the request register of any
+memory port is set, while a granted read has not returned and while the
+transform runs. ``VSTORE`` sets its frame-buffer request in the cycle after
+its start, when it reads its source register, so that cycle keeps the flag low
+too. A ``SEND_FB`` whose reads wait for space in the word queue keeps its
+request register set, so the flag stays low until its last word has been read.
+Requests without a memory access leave the flag high.
+
+The flag is cleared on the start edge itself, and not on the first grant, to
+avoid a stale idle. ``start`` is computed while ``mem_hold`` is still low, so
+the edge that samples ``bist_en`` can also start a request, and the BIST
+controller then reads ``mem_idle`` in the next cycle, before any grant.
+
+``rtl/`` holds the RTL of release 1.2. There the memory units withhold every
+grant to the sequencer while ``mem_hold`` is high, and ``mem_idle`` counts only
+granted reads and the transform, so a started request is cut at BIST entry and
+resumes on the BIST patterns. The ECO's RTL patch (``eco/rtl.patch``) makes the
+behaviour described here.
 
 Vector register file
 --------------------

@@ -122,7 +122,9 @@ Framing, enable and restart
 
 A word whose ``tlast`` differs from ``s == 255`` sets the framing error (status
 bit 2) when it leaves the queue. The flag is cleared only by
-``stream_clear_error`` and a core reset. The block boundary is not moved.
+``stream_clear_error`` and a core reset. A clear on the edge at which such a
+word leaves the queue wins, so that word's error is lost. The block boundary
+is not moved.
 
 ``stream_enable`` is a level held by the sequencer and is status bit 0.
 ``stream_restart`` empties the queue, sets the sample count, the block count
@@ -137,9 +139,10 @@ Requests on ``fb_in_`` and ``cm_in_`` come from registers and are held until
 granted. The frame-buffer request is dropped for one cycle after every grant,
 so a host access waits at most one cycle for the PCM input. Read data are
 taken on ``*_rvalid``, so the input works with any read latency. Neither
-memory grants while a transform runs or while ``mem_hold`` is high, and the
-input then simply waits. ``mem_idle`` is low while a granted read has not
-returned.
+memory grants the input while a transform runs or while ``mem_hold`` is high,
+and the input then simply waits. Under ``mem_hold`` both memories mask its
+requests, so a held request never delays a started host access. ``mem_idle``
+is low while a granted read has not returned.
 
 Coefficient memory
 ------------------
@@ -156,9 +159,13 @@ Port        Requester    Access                                           Priori
 ``cm_seq_`` acx_seq      read and write of whole words                    3
 =========== ============ ================================================ =========
 
-``cm_in_`` and ``cm_seq_`` are not granted while ``xf_cm_req``,
-``xform_busy`` or ``mem_hold`` is high. A grant is combinational on the
-requests.
+``cm_in_`` and ``cm_seq_`` are not granted while ``xf_cm_req`` or
+``xform_busy`` is high. Under ``mem_hold`` the PCM input's request is masked
+before arbitration, so ``cm_in_`` waits through BIST while a started request
+keeps its grants on ``cm_seq_``. A grant is combinational on the masked
+requests, and the address, the write enable and the read-return tag all
+follow the grant. In release 1.2 (``rtl/``) ``mem_hold`` blocked both ports.
+The ECO's RTL patch (``eco/rtl.patch``) makes the arbitration described here.
 
 The granted address, enables and write data are registered, and these
 registers drive the macro directly. The macro output goes straight into the

@@ -246,11 +246,18 @@ Frame-buffer ports
 ------------------
 
 The request ports ``fb_in_`` and ``fb_seq_`` follow the memory port of the unit
-map. ``fb_in_`` is served first, and neither is granted while ``xform_busy`` or
-``mem_hold`` is high. A granted access is held in the frame buffer's own
-address register and steered like a transform access. Read data returns on
+map. ``fb_in_`` is served first, and neither is granted while ``xform_busy`` is
+high. Under ``mem_hold`` the PCM input's request is masked before
+arbitration, so ``fb_in_`` waits through BIST while a started request keeps
+its grants on ``fb_seq_``. The write enable, address, write data and
+read-return tag are selected by the masked request, so they always belong to
+the granted port. A granted access is held in the frame buffer's own address
+register and steered like a transform access. Read data returns on
 ``fb_in_rdata`` or ``fb_seq_rdata`` with ``rvalid`` three cycles after the edge
 that took the request (``READ_LATENCY`` = 3).
+
+In release 1.2 (``rtl/``) ``mem_hold`` blocked both ports. The ECO's RTL patch
+(``eco/rtl.patch``) makes the arbitration described here.
 
 The transform port has two read and two write addresses per cycle, each with
 its bank bits. ``mem_idle_fb`` is high when no access is in flight and no
@@ -318,8 +325,8 @@ Testbench          Checks
 ``fbuf_tb``        read path of 4 cycles for every ordered pair of banks on the two
                    transform reads, request reads of 3 cycles on both ports and every
                    bank, transform writes, port priority, grants held off by
-                   ``xform_busy`` and ``mem_hold``, the BIST pass-through and its
-                   bank and row map
+                   ``xform_busy`` and by ``mem_hold`` as in release 1.2 (the bench
+                   runs on ``rtl/``), the BIST pass-through and its bank and row map
 ``xform_agu_tb``   every frame-buffer access of a whole MDCT against the model's
                    schedule for both channels and parities, with the bank assertion
                    on; a request held off for the whole transform; the cycle count
