@@ -105,6 +105,7 @@ check: place
 	bash tests/cases/feed_points_bad/run.sh --def $(BUILD)/place/$(TOP).def || failed=1; \
 	bash tests/cases/pin_table_bad/run.sh || failed=1; \
 	bash tests/cases/gating_bad/run.sh $(BUILD)/gating_bad || failed=1; \
+	bash tests/cases/stream_edges_bad/run.sh $(BUILD)/stream_edges_bad || failed=1; \
 	test $$failed = 0
 
 # idle power reads the parasitics that the sign-off run extracts, so it follows that run
