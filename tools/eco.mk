@@ -6,7 +6,7 @@ ECO_BUILD := build/$(ECO)
 ECO_BENCH_FILES := $(wildcard tb/acx_tb*.sv) tb/acx_tb.f tb/acx_tb_runs.txt
 eco_stamp = $(ECO_BUILD)/$(1)/stamp.$(shell (echo '$(2)'; cat $(3) /dev/null) | sha256sum | cut -c1-16)
 
-ECO_COPY_STAMP := $(call eco_stamp,copy,copy,$(RTL_FILES) $(ECO_BENCH_FILES) eco/rtl.patch eco/tb.patch design.json \
+ECO_COPY_STAMP := $(call eco_stamp,copy,copy,$(RTL_FILES) $(ECO_BENCH_FILES) eco/rtl.patch eco/tb.patch design.json tools/eco.mk \
 	scripts/eco_design.py)
 ECO_SYNTH_STAMP := $(call eco_stamp,synth,$(ECO_COPY_STAMP) threads $(LAYOUT_THREADS),$(SDC_FILES) tools/synth.tcl)
 ECO_PATCH_STAMP := $(call eco_stamp,patch,$(ECO_SYNTH_STAMP) $(FINAL_STAMP),scripts/eco_patch.py scripts/eco_map.py)
@@ -26,6 +26,9 @@ $(ECO_COPY_STAMP):
 	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/rtl.patch
 	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/tb.patch
 	sed -i 's|^tb/|$(ECO_BUILD)/tb/|' $(ECO_BUILD)/tb/acx_tb.f
+	sed -i 's|^rtl/|$(ECO_BUILD)/rtl/|' $(ECO_BUILD)/rtl/acx.f
+	sed 's|^-f rtl/acx.f$$|-f $(ECO_BUILD)/rtl/acx.f|' scripts/x_after_reset.f > $(ECO_BUILD)/x_after_reset.f
+	grep -qx -- '-f $(ECO_BUILD)/rtl/acx.f' $(ECO_BUILD)/x_after_reset.f
 	python3 scripts/eco_design.py design.json $(ECO_BUILD) $(ECO_BUILD)/design.json
 	touch $@
 
@@ -48,4 +51,22 @@ $(ECO_PATCH_STAMP): $(ECO_SYNTH_STAMP) $(FINAL_STAMP)
 	    --map "python3 scripts/eco_map.py --lib $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib" \
 	    --out $(@D)/eco.json --report $(@D)/eco.rpt > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; false; }
 	tail -n 4 $(@D)/eco.rpt
+	touch $@
+
+# equivalence of the ECO's final netlist with the patched RTL, as the release's final netlist is proved
+ECO_EQUIV_STAMP = $(call eco_stamp,equiv-final,$(ECO_FINAL_STAMP),$(wildcard tools/*.tcl))
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV_STAMP)
+$(ECO_EQUIV_STAMP): $(ECO_FINAL_STAMP) $(ECO_SYNTH_STAMP)
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(ECO_RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    || { tail -20 $(@D)/ref.log; false; }
+	tclsh tools/strip_ports.tcl $(ECO_BUILD)/final/$(TOP).v $(@D)/in/net.v scan_out
+	cp -r $(ECO_BUILD)/synth/stages $(@D)/in/stages
+	tclsh tools/eqcheck_job.tcl $(TOP) $(@D)/in/findings.txt $(@D)/job.yaml "$(CLOCKS)" "scan_en 0" "$(SLOW_LIBS)" $(THREADS)
+	cd "$$(readlink -f $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -20 eqcheck.log; false; }
+	grep Verdict $(@D)/eqcheck.log
 	touch $@

@@ -3,16 +3,19 @@
 # that loads its corner alone, because with three corners loaded the router gave the fast shift model the
 # slow corner's least clock periods. The shift session of a corner reads the parasitics that the functional
 # session wrote.
-HANDOFF := $(BUILD)/handoff
+# From release 1.3 the views are those of the metal-only ECO's database.
+HANDOFF_SOURCE := $(ECO_BUILD)
+HANDOFF_STAMP := $(ECO_FINAL_STAMP)
+HANDOFF := $(HANDOFF_SOURCE)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast
-handoff_session = VIEW=$(1) IN_DB=$(BUILD)/final/$(TOP).odb OUT_DIR=$(HANDOFF) THREADS=$(THREADS) \
+handoff_session = VIEW=$(1) IN_DB=$(HANDOFF_SOURCE)/final/$(TOP).odb OUT_DIR=$(HANDOFF) THREADS=$(THREADS) \
 	$(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF)/$(2).log flow/handoff.tcl > /dev/null \
 	|| { tail -n 20 $(HANDOFF)/$(2).log; exit 1; }
-handoff: $(FINAL_STAMP)
+handoff: $(HANDOFF_STAMP)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(HANDOFF)/
+	cp $(HANDOFF_SOURCE)/final/$(TOP).gds $(HANDOFF_SOURCE)/final/$(TOP).v $(HANDOFF)/
 	$(call handoff_session,abstract,abstract)
 	grep '^handoff:' $(HANDOFF)/abstract.log
 	for mode in $(HANDOFF_MODES); do MODE=$$mode $(call handoff_session,constraints,$$mode); done
@@ -30,7 +33,7 @@ handoff: $(FINAL_STAMP)
 # that mode's port budgets. A copy with a pin flipped and a pin taken out, a copy without a shift model,
 # a pin table with a pin moved by one track, and a database with a signal wire on the supply pin layer
 # must fail.
-HANDOFF_CHECK := $(BUILD)/handoff-check
+HANDOFF_CHECK := $(HANDOFF_SOURCE)/handoff-check
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 PIN_TABLE := flow/pins.tsv
 handoff_timing = HANDOFF_VIEWS=$(1) HANDOFF_CHECK=$(2) MODE=$(3) CORNER=$(4) THREADS=$(THREADS) \
@@ -59,7 +62,7 @@ handoff-check:
 	grep 'FAIL func slow abstract pin m_axis_tvalid is not in the timing model' \
 	    $(HANDOFF_CHECK)/bad/check/timing_func_slow.log
 	bash tests/cases/pin_moved/run.sh $(HANDOFF) $(HANDOFF_CHECK)/pin_moved $(TECH_LEF) $(PIN_TABLE)
-	IN_DB=$(BUILD)/final/$(TOP).odb OUT_DB=$(HANDOFF_CHECK)/bad/stray.odb \
+	IN_DB=$(HANDOFF_SOURCE)/final/$(TOP).odb OUT_DB=$(HANDOFF_CHECK)/bad/stray.odb \
 	    $(ROUTER) -exit -no_splash -threads $(THREADS) tests/cases/handoff_bad/stray_top_metal.tcl > /dev/null
 	! VIEW=abstract IN_DB=$(HANDOFF_CHECK)/bad/stray.odb OUT_DIR=$(HANDOFF_CHECK)/bad/abstract THREADS=$(THREADS) \
 	    $(ROUTER) -exit -no_splash -threads $(THREADS) -log $(HANDOFF_CHECK)/bad/abstract.log flow/handoff.tcl > /dev/null

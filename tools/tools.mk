@@ -100,46 +100,52 @@ lanes-check:
 	fi
 	@echo "lanes-check: PASS"
 
+# The checks below read the layout of CHECK_DIR (the 1.2 build, or the ECO's with CHECK_STAMP its final stamp),
+# the scan chains of the 1.2 placement, which the ECO keeps, and the RTL of RESET_X_FILES.
+CHECK_DIR ?= $(BUILD)
+CHECK_STAMP ?= $(FINAL_STAMP)
+RESET_X_FILES ?= scripts/x_after_reset.f
+
 # four-state run from power-up through each reset: no control output may be unknown and every operation must
 # complete. Then runs of the block in two states from random starts, in which a search of a register that
 # was never written must complete in the search time. These drop the block's assertions, because a random
 # start can enable them before the first reset.
 reset-x:
-	mkdir -p $(BUILD)/reset-x
-	timeout 900 $(SIMULATOR) sim -f scripts/x_after_reset.f --top x_after_reset > $(BUILD)/reset-x/run.log \
-	    2> $(BUILD)/reset-x/messages || { tail -n 20 $(BUILD)/reset-x/run.log $(BUILD)/reset-x/messages; false; }
-	tail -n 1 $(BUILD)/reset-x/run.log | grep '^X AFTER RESET PASS'
+	mkdir -p $(CHECK_DIR)/reset-x
+	timeout 900 $(SIMULATOR) sim -f $(RESET_X_FILES) --top x_after_reset > $(CHECK_DIR)/reset-x/run.log \
+	    2> $(CHECK_DIR)/reset-x/messages || { tail -n 20 $(CHECK_DIR)/reset-x/run.log $(CHECK_DIR)/reset-x/messages; false; }
+	tail -n 1 $(CHECK_DIR)/reset-x/run.log | grep '^X AFTER RESET PASS'
 	for seed in 1 2 3; do \
-	    log=$(BUILD)/reset-x/random_$$seed; \
+	    log=$(CHECK_DIR)/reset-x/random_$$seed; \
 	    timeout 900 $(SIMULATOR) sim --two-state=random:$$seed --two-state-module $(TOP) --two-state-no-assert \
-	        -f scripts/x_after_reset.f --top x_after_reset +unwritten_target > $$log.log 2> $$log.messages \
+	        -f $(RESET_X_FILES) --top x_after_reset +unwritten_target > $$log.log 2> $$log.messages \
 	        || { tail -n 20 $$log.log $$log.messages; exit 1; }; \
 	    grep 'search of' $$log.log; \
 	    tail -n 1 $$log.log | grep '^X AFTER RESET PASS' || exit 1; \
 	done
 
 # clock insertion, skew and clock-path slew of the final layout, in each mode
-clock-tree: $(FINAL_STAMP)
-	mkdir -p $(BUILD)/clock-tree
+clock-tree: $(CHECK_STAMP)
+	mkdir -p $(CHECK_DIR)/clock-tree
 	for mode in func shift; do for clock in $(CLOCKS); do \
-	    CLOCK_CHECK_DEF=$(BUILD)/final/$(TOP).def CLOCK_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
+	    CLOCK_CHECK_DEF=$(CHECK_DIR)/final/$(TOP).def CLOCK_CHECK_SPEF=$(CHECK_DIR)/final/$(TOP).spef \
 	    CLOCK_CHECK_SDC=constraints/$$mode.sdc CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CLOCK=$$clock THREADS=$(THREADS) \
 	        $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl \
-	        > $(BUILD)/clock-tree/$${mode}_$$clock.log 2>&1; status=$$?; \
-	    grep '^clock tree' $(BUILD)/clock-tree/$${mode}_$$clock.log; \
+	        > $(CHECK_DIR)/clock-tree/$${mode}_$$clock.log 2>&1; status=$$?; \
+	    grep '^clock tree' $(CHECK_DIR)/clock-tree/$${mode}_$$clock.log; \
 	    test $$status = 0 || exit 1; \
 	done; done
 
 # shift through every scan chain of the final netlist
-scan-shift: $(FINAL_STAMP)
-	mkdir -p $(BUILD)/scan-shift
-	python3 scripts/scan_shift_sim.py prepare --netlist $(BUILD)/final/$(TOP).v --chains $(BUILD)/place/chains.txt \
+scan-shift: $(CHECK_STAMP)
+	mkdir -p $(CHECK_DIR)/scan-shift
+	python3 scripts/scan_shift_sim.py prepare --netlist $(CHECK_DIR)/final/$(TOP).v --chains $(BUILD)/place/chains.txt \
 	    --liberty $(KIT_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --sram-verilog $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
-	    $(foreach macro,$(MACROS),--macro $(macro)) --out $(BUILD)/scan-shift
-	timeout 900 $(SIMULATOR) sim -f $(BUILD)/scan-shift/files.f --top scan_shift_tb \
-	    > $(BUILD)/scan-shift/run.log 2> $(BUILD)/scan-shift/messages; status=$$?; \
-	    python3 scripts/scan_shift_sim.py check --chains $(BUILD)/place/chains.txt --log $(BUILD)/scan-shift/run.log \
+	    $(foreach macro,$(MACROS),--macro $(macro)) --out $(CHECK_DIR)/scan-shift
+	timeout 900 $(SIMULATOR) sim -f $(CHECK_DIR)/scan-shift/files.f --top scan_shift_tb \
+	    > $(CHECK_DIR)/scan-shift/run.log 2> $(CHECK_DIR)/scan-shift/messages; status=$$?; \
+	    python3 scripts/scan_shift_sim.py check --chains $(BUILD)/place/chains.txt --log $(CHECK_DIR)/scan-shift/run.log \
 	    && test $$status = 0
 
 # each layout check must fail on a bad input
@@ -176,10 +182,11 @@ check-tests: $(FINAL_STAMP)
 SIGNOFF_DIR ?= build/signoff/$(TOP)
 .PHONY: paths
 paths:
-	mkdir -p $(BUILD)/paths
+	mkdir -p $(CHECK_DIR)/paths
 	PATHS_SIGNOFF=$(SIGNOFF_DIR) THREADS=$(THREADS) $(ROUTER) -exit -no_splash -threads $(THREADS) \
-	    -log $(BUILD)/paths/paths.log scripts/report_paths.tcl > /dev/null || { tail -n 20 $(BUILD)/paths/paths.log; exit 1; }
-	grep '^paths:' $(BUILD)/paths/paths.log
+	    -log $(CHECK_DIR)/paths/paths.log scripts/report_paths.tcl > /dev/null \
+	    || { tail -n 20 $(CHECK_DIR)/paths/paths.log; exit 1; }
+	grep '^paths:' $(CHECK_DIR)/paths/paths.log
 
 # idle power: the netlist in the simulator with both clocks running, the tables loaded and one PCM sample
 # every 2,396 cycles, then power of the measured window at the typical corner with the layout's parasitics.
