@@ -50,7 +50,7 @@ EQUIV_NETLIST_STAMP := $($(shell echo $(EQUIV_STAGE) | tr a-z A-Z)_STAMP)
 EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FILES) $(wildcard tools/*.tcl))
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-CI_STEPS := bench unit lockstep synth place equiv early check
+CI_STEPS := bench unit lockstep eco-bench lockstep-eco synth place equiv early check
 
 .PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
@@ -108,8 +108,16 @@ check: place
 	bash tests/cases/stream_edges_bad/run.sh $(BUILD)/stream_edges_bad || failed=1; \
 	test $$failed = 0
 
-# idle power reads the parasitics that the sign-off run extracts, so it follows that run
-signoff: gds
+# both levels: release 1.2's database and the metal-only ECO made on it. Idle power reads the parasitics that
+# the sign-off run extracts, so it follows that run.
+signoff: gds eco-gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+.PHONY: signoff-base signoff-eco eco-bench
+signoff-base: gds
 	$(MAKE) equiv EQUIV_STAGE=final
 	python3 scripts/check_sram_release.py $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 	python3 scripts/check_floorplan.py $(BUILD)/place/$(TOP).def --netlist $(NETLIST)
@@ -117,6 +125,32 @@ signoff: gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x paths idle-power || status=1; \
 	exit $$status
+
+# the ECO's layout: its netlist proved against the patched RTL, the SRAM release and floorplan rules (the
+# spares that the ECO uses excepted, and the check must fail without that list), sign-off, and the clock,
+# scan, reset, path and idle-power checks on the ECO's files
+ECO_CHECKS := CHECK_DIR=$(ECO_BUILD) CHECK_STAMP=$(ECO_FINAL_STAMP) RESET_X_FILES=$(ECO_BUILD)/x_after_reset.f \
+	SIGNOFF_DIR=build/signoff/$(ECO) IDLE_NETLIST=$(ECO_BUILD)/final/$(TOP).v IDLE_DEF=$(ECO_BUILD)/final/$(TOP).def \
+	IDLE_SPEF=build/signoff/$(ECO)/parasitics/typ_1p20V_25C.spef OUT=$(ECO_BUILD)/idle-power
+signoff-eco: eco-gds
+	$(MAKE) eco-equiv
+	python3 scripts/check_sram_release.py $(ECO_BUILD)/final/$(TOP).v $(ECO_BUILD)/final/$(TOP).def \
+	    $(ECO_BUILD)/final/$(TOP).gds
+	awk '$$1 ~ /^eco_[0-9]+$$/ && $$2 ~ /^spare_/ {print $$2}' $(ECO_BUILD)/eco/eco.rpt > $(ECO_BUILD)/eco/spares_used.txt
+	test -s $(ECO_BUILD)/eco/spares_used.txt
+	python3 scripts/check_floorplan.py $(ECO_BUILD)/final/$(TOP).def --netlist $(NETLIST) --routed \
+	    --chains $(BUILD)/place/chains.txt --used-spares $(ECO_BUILD)/eco/spares_used.txt
+	! python3 scripts/check_floorplan.py $(ECO_BUILD)/final/$(TOP).def --netlist $(NETLIST) --routed \
+	    --chains $(BUILD)/place/chains.txt > $(ECO_BUILD)/floorplan_unlisted.log
+	grep '^FAIL spares: .* is not on a sg13g2_tie' $(ECO_BUILD)/floorplan_unlisted.log
+	status=0; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k clock-tree scan-shift reset-x paths idle-power $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# the ECO level's lock, design description and bench on the patched copies, the bist_busy run included
+eco-bench: eco-copy
+	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO).bench
 
 # the kit's full DRC deck on the final GDS, its extra rules included, from a copy of the configuration
 # without the line that leaves them out
@@ -130,7 +164,7 @@ drc-full: gds
 # pin table of the integration notes, from the abstract of make handoff
 .PHONY: pin-map
 pin-map:
-	python3 scripts/pin_table.py $(BUILD)/handoff/$(TOP).lef doc/pin_map.rst
+	python3 scripts/pin_table.py $(HANDOFF)/$(TOP).lef doc/pin_map.rst
 
 # floorplan picture of the final layout, routing hidden
 .PHONY: floorplan-image

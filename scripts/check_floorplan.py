@@ -339,6 +339,10 @@ def main():
     parser.add_argument("--chains", help="chain order; default chains.txt beside the placed DEF")
     parser.add_argument("--settings", action="append", help="flow settings, later files override; "
                         "default flow/settings.tcl")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout: the placed utilization and the unit regions, which fill cells and "
+                        "repair buffers change, are left to the check of the placed DEF")
+    parser.add_argument("--used-spares", help="file of the spare instances that an ECO has used, one a line")
     args = parser.parse_args()
 
     results = Results()
@@ -412,8 +416,11 @@ def main():
     macro_area = sum(master_area(c["master"]) for c in macros.values())
     cell_area = sum(master_area(c["master"]) for c in cells.values())
     placed_util = (cell_area + macro_area) / core_area
-    results.rule("utilization_placed", placed_util <= number("placed_utilization_max"),
-                 f"{100 * placed_util:.1f}% placed, at most {100 * number('placed_utilization_max'):.0f}%")
+    if args.routed:
+        print("SKIP utilization_placed: a rule of the placed DEF, and a routed layout holds fill cells")
+    else:
+        results.rule("utilization_placed", placed_util <= number("placed_utilization_max"),
+                     f"{100 * placed_util:.1f}% placed, at most {100 * number('placed_utilization_max'):.0f}%")
 
     # macros
     boxes = {}
@@ -535,15 +542,19 @@ def main():
         matches = lambda name, patterns: any(fnmatch.fnmatchcase(name, p) for p in patterns)
         band_cells = [name for name, c in cells.items() if c["x"] is not None and in_band(c)]
         strangers = sorted(name for name in band_cells if "." in name and not matches(name, band_patterns))
-        results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
-                     f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
-                     + (f", first {strangers[0]}" if strangers else ""))
         shared = [c for name, c in cells.items() if c["x"] is not None and matches(name, shared_patterns)
                   and not matches(name, band_patterns) and not fnmatch.fnmatchcase(name, lane_pattern)]
         west = [c for c in shared if c["x"] < column_east]
-        results.rule("search_shared", shared and len(west) <= 0.02 * len(shared),
-                     f"{len(west)} of {len(shared)} shared search cells west of the column's east end, "
-                     f"at most 2%")
+        if args.routed:
+            print("SKIP central_band, search_shared: rules of the placed DEF, and repair buffers after placement "
+                  "take their unit's name")
+        else:
+            results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
+                         f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
+                         + (f", first {strangers[0]}" if strangers else ""))
+            results.rule("search_shared", shared and len(west) <= 0.02 * len(shared),
+                         f"{len(west)} of {len(shared)} shared search cells west of the column's east end, "
+                         f"at most 2%")
 
     # pin sides
     side_of = {}
@@ -606,7 +617,13 @@ def main():
         check_chains(results, chains_file, layout, masters, settings, wiring)
 
     # spare cells
-    check_spares(results, layout, masters, settings, wiring, core, boxes)
+    used = set()
+    if args.used_spares:
+        used = {line.split()[0] for line in Path(args.used_spares).read_text().splitlines() if line.strip()}
+        unknown = sorted(name for name in used if name not in layout["components"])
+        if unknown:
+            results.rule("spares", False, f"used spares not in the layout: {', '.join(unknown[:5])}")
+    check_spares(results, layout, masters, settings, wiring, core, boxes, used)
 
     print(f"{len(results.failed)} rules failed" if results.failed else "all floorplan rules pass")
     return 1 if results.failed else 0
@@ -778,7 +795,7 @@ def group_places(groups, components, masters, points, pitch):
     return places
 
 
-def check_spares(results, layout, masters, settings, netlist, core, boxes):
+def check_spares(results, layout, masters, settings, netlist, core, boxes, used=frozenset()):
     components = layout["components"]
     prefix = settings["spare_prefix"]
     group_list = tcl_list(settings["spare_group"])
@@ -815,7 +832,11 @@ def check_spares(results, layout, masters, settings, netlist, core, boxes):
             if component["status"] != "FIXED":
                 faults.append(f"{name} is {component['status'] or 'unplaced'}, not FIXED")
 
-            # inputs tied or clocked, outputs open
+            # inputs tied or clocked, outputs open, but for the spares that an ECO has used
+            if name in used:
+                if tie:
+                    faults.append(f"{name} is a tie cell and cannot be a used spare")
+                continue
             for pin, info in masters[wanted]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
@@ -870,7 +891,7 @@ def check_spares(results, layout, masters, settings, netlist, core, boxes):
     results.rule("spares", not faults, found if faults else
                  f"{len(groups)} groups of {len(members)} cells and their ties, one at each grid point ({regions}), "
                  f"all fixed, {flops} flop clocks on core_clk, every other input tied, at most {fanout} loads a tie, "
-                 f"every output open")
+                 f"every output open" + (f", but for {len(used)} spares that the ECO uses" if used else ""))
 
 
 def is_first_stage(name, netlist, clock_of, is_flop):

@@ -423,6 +423,8 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True, help='routed DEF that holds the spare cells')
     parser.add_argument('--spare-prefix', default='spare_')
     parser.add_argument('--width', type=int, default=4096)
+    parser.add_argument('--max-fanout', type=int, default=8, help="Liberty's fanout limit")
+    parser.add_argument('--spare-buffer', default='sg13g2_buf_4')
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -649,6 +651,11 @@ def signal_substitution(old, new, old_values, new_values, by_signature, support,
     cut as near their root as the loads allow, so the new function drives the existing trees.
     """
     best = None
+    old_signals = {}
+    for name in support:
+        value = old_values.get(name)
+        if value is not None and constant(name) is None:
+            old_signals.setdefault(min(value, mask & ~value), name)
     for candidate in new_support:
         value = new_values.get(candidate)
         if value is None or by_signature.get(value):
@@ -656,17 +663,25 @@ def signal_substitution(old, new, old_values, new_values, by_signature, support,
         driver = new.driver.get(candidate)
         if driver is None or driver[0] not in new.gates:
             continue
+        cost = cone_cost(candidate, set())
+        if cost is None or cost > 4:
+            continue
         master, pins, functions = new.gates[driver[0]]
         inputs = [net for pin, net in pins.items() if pin not in functions and constant(net) is None]
-        if not inputs or any(not by_signature.get(new_values.get(net)) for net in inputs):
-            continue
-        for net in inputs:
-            signal = new_values[net]
-            if by_signature[signal][1]:
+        signals = [new_values[net] for net in inputs if by_signature.get(new_values.get(net))]
+
+        # the old signals nearest to the new function, either polarity
+        nearest = sorted(old_signals, key=lambda signal: min((signal ^ value).bit_count(),
+                                                              (signal ^ (mask & ~value)).bit_count()))[:2]
+        for signal in signals + nearest:
+            if by_signature.get(signal) and by_signature[signal][1]:
                 signal = mask & ~signal
             true_nets = {name for name in support if old_values.get(name) == signal}
             inverted_nets = {name for name in support if old_values.get(name) == (mask & ~signal)}
             members = true_nets | inverted_nets
+            if not members:
+                continue
+            net = min(true_nets or inverted_nets)
             loads = []
             for name in members:
                 for load in old.loads.get(name, []):
@@ -686,10 +701,10 @@ def signal_substitution(old, new, old_values, new_values, by_signature, support,
                 fixed, pins_used = result
                 pins_used = collapse_trees(old, pins_used, members, inverted_nets)
                 pins_used = {pin: invert != flip for pin, invert in pins_used.items()}
-                cost = cone_cost(candidate, set()) + (1 if any(pins_used.values()) else 0)
-                rank = (len(fixed), -cost, -len(pins_used))
+                total = cost + (1 if any(pins_used.values()) else 0)
+                rank = (len(fixed), -total, -len(pins_used))
                 if best is None or rank > best[1]:
-                    best = (len(fixed), rank, net, tuple(pins_used), candidate, 'new', cost, fixed,
+                    best = (len(fixed), rank, net, tuple(pins_used), candidate, 'new', total, fixed,
                             tuple(pin for pin, invert in pins_used.items() if invert))
     return best
 
@@ -851,7 +866,106 @@ def build_cones(points, old, new, old_values, new_values, by_signature, mask, ar
             else:
                 new_net = point['function']
             patch['rewire'].append({'instance': instance, 'pin': pin, 'old': net, 'new': new_net})
+    limit_fanout(patch, old, old_values, args, log)
     return patch
+
+
+def net_count(patch):
+    names = {net for cell in patch['cells'] for net in cell['pins'].values() if net.startswith('eco_net_')}
+    return max([int(re.match(r'eco_net_(\d+)', name).group(1)) for name in names] + [-1]) + 1
+
+
+def limit_fanout(patch, old, old_values, args, log):
+    """Hold every net that the patch loads to the fanout limit.
+
+    An existing net that patch cells read past the limit hands those pins to an equal net with room, such as
+    another output of its buffer tree. A patch net with more loads than the limit drives spare buffers, each
+    of which takes the rewired pins of one old net or a share of them.
+    """
+    limit = args.max_fanout
+    loads = {net: len([load for load in old.loads.get(net, []) if load[0] != 'port']) for net in old.loads}
+    for item in patch['rewire']:
+        loads[item['old']] = loads.get(item['old'], 0) - 1
+        loads[item['new']] = loads.get(item['new'], 0) + 1
+    readers = defaultdict(list)
+    for cell in patch['cells']:
+        for pin, net in cell['pins'].items():
+            if pin not in ('X', 'Y') and not net.startswith('const'):
+                readers[net].append((cell, pin))
+                loads[net] = loads.get(net, 0) + 1
+
+    # existing nets: move readers to an equal net with room
+    by_value = defaultdict(list)
+    for net, value in old_values.items():
+        by_value[value].append(net)
+    buffer = args.spare_buffer
+    count = 0
+    for net, pins in sorted(readers.items()):
+        if net.startswith('eco_net_'):
+            continue
+        while loads.get(net, 0) > limit and pins:
+            others = [other for other in by_value.get(old_values.get(net), []) if other != net
+                      and loads.get(other, 0) < limit and old.driver.get(other, ('port',))[0] != 'port']
+            if not others:
+                break
+            other = min(others, key=lambda name: (loads.get(name, 0), name))
+            cell, pin = pins.pop()
+            cell['pins'][pin] = other
+            loads[net] -= 1
+            loads[other] = loads.get(other, 0) + 1
+            log.append(f'fanout: {cell["name"]} {pin} reads {other} in place of {net}')
+
+        # no equal net has room: a spare buffer takes the patch's readers and enough of the net's own loads
+        if loads.get(net, 0) > limit:
+            count += 1
+            buffered = f'eco_net_{net_count(patch)}'
+            patch['cells'].append({'name': f'eco_{len(patch["cells"])}', 'master': buffer,
+                                   'pins': {'A': net, 'X': buffered}})
+            for cell, pin in pins:
+                cell['pins'][pin] = buffered
+            moved = len(pins)
+            rewired = {(item['instance'], item['pin']) for item in patch['rewire']}
+            own = [load for load in old.loads.get(net, []) if old.rewirable(load) and load not in rewired]
+            while loads[net] - moved + 1 > limit and own:
+                instance, pin = own.pop()
+                patch['rewire'].append({'instance': instance, 'pin': pin, 'old': net, 'new': buffered})
+                moved += 1
+            loads[net] = loads[net] - moved + 1
+            loads[buffered] = moved
+            log.append(f'fanout: a spare buffer on {net} takes {moved} of its pins')
+            if loads[net] > limit or moved > limit:
+                raise SystemExit(f'eco_patch: {net} would drive {loads[net]} pins')
+
+    # patch nets: buffers from the spares
+    for net in sorted({item['new'] for item in patch['rewire'] if item['new'].startswith('eco_net_')}):
+        if loads.get(net, 0) <= limit:
+            continue
+        rewired = [item for item in patch['rewire'] if item['new'] == net]
+        rewired.sort(key=lambda item: (item['old'], item['instance'], item['pin']))
+        groups = []
+        for item in rewired:
+            if not groups or len(groups[-1]) == limit or groups[-1][-1]['old'] != item['old'] and \
+                    len(groups[-1]) + sum(1 for other in rewired if other['old'] == item['old']) > limit:
+                groups.append([])
+            groups[-1].append(item)
+        for group in groups:
+            count += 1
+            buffered = f'{net}_buffer{count}'
+            patch['cells'].append({'name': f'eco_{len(patch["cells"])}', 'master': buffer,
+                                   'pins': {'A': net, 'X': buffered}})
+            for item in group:
+                item['new'] = buffered
+        loads[net] = loads[net] - len(rewired) + len(groups)
+        log.append(f'fanout: {net} drives {len(groups)} spare buffers for its {len(rewired)} rewired pins')
+        if loads[net] > limit:
+            raise SystemExit(f'eco_patch: {net} still drives {loads[net]} pins')
+    used = defaultdict(int)
+    for cell in patch['cells']:
+        used[cell['master']] += 1
+    for master, number in used.items():
+        if number > args.spare_counts.get(master, 0):
+            raise SystemExit(f'eco_patch: {number} {master} needed, {args.spare_counts.get(master, 0)} spares')
+    patch['cells'] = order_cells(patch['cells'])
 
 
 def order_cells(cells):
