@@ -1,0 +1,69 @@
+# checks of the ECO's layout and bench that need its final stamp, so this file follows tools/eco_layout.mk
+
+# equivalence of the ECO's final netlist with the patched RTL, as the release's final netlist is proved
+ECO_EQUIV_STAMP := $(call eco_stamp,equiv-final,$(ECO_FINAL_STAMP),$(wildcard tools/*.tcl))
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV_STAMP)
+$(ECO_EQUIV_STAMP): $(ECO_FINAL_STAMP) $(ECO_SYNTH_STAMP)
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(ECO_RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    || { tail -20 $(@D)/ref.log; false; }
+	tclsh tools/strip_ports.tcl $(ECO_BUILD)/final/$(TOP).v $(@D)/in/net.v scan_out
+	cp -r $(ECO_BUILD)/synth/stages $(@D)/in/stages
+	tclsh tools/eqcheck_job.tcl $(TOP) $(@D)/in/findings.txt $(@D)/job.yaml "$(CLOCKS)" "scan_en 0" "$(SLOW_LIBS)" $(THREADS)
+	cd "$$(readlink -f $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -20 eqcheck.log; false; }
+	grep Verdict $(@D)/eqcheck.log
+	touch $@
+
+# the bist_busy run of the patched bench on the RTL and on the final netlist of both releases: it must end
+# BENCH FAIL with a request cut by BIST entry on release 1.2, and BENCH PASS on release 1.3
+ECO_BUSY := $(ECO_BUILD)/bist-busy
+ECO_BUSY_TIMEOUT := 1800
+ECO_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+ECO_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+eco_busy_run = began=$$SECONDS; \
+	timeout $(ECO_BUSY_TIMEOUT) $(SIMULATOR) sim --threads 1 --build-threads 1 -f $(ECO_BUSY)/$(1).f --top acx_tb \
+	    $$arguments +period_ns=$$period < /dev/null > $(ECO_BUSY)/$(1).log 2> $(ECO_BUSY)/$(1).messages; \
+	echo "$$? $$((SECONDS - began))" > $(ECO_BUSY)/$(1).status
+.PHONY: eco-busy
+eco-busy: $(ECO_COPY_STAMP) $(ECO_FINAL_STAMP)
+	rm -rf $(ECO_BUSY)
+	mkdir -p $(ECO_BUSY)
+	grep -E '(^|\s)\+test=bist_busy(\s|$$)' $(ECO_BUILD)/tb/acx_tb_runs.txt > $(ECO_BUSY)/arguments
+	test $$(wc -l < $(ECO_BUSY)/arguments) = 1
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(ECO_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(MACROS:%=$(ECO_SRAM_MODELS)/%.v) > $(ECO_BUSY)/models.f
+	{ cat $(ECO_BUSY)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v -f rtl/acx.f \
+	    -f $(ECO_BUILD)/tb/acx_tb.f; } > $(ECO_BUSY)/rtl12.f
+	{ cat $(ECO_BUSY)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v \
+	    -f $(ECO_BUILD)/rtl/acx.f -f $(ECO_BUILD)/tb/acx_tb.f; } > $(ECO_BUSY)/rtl13.f
+	for level in 12:$(BUILD) 13:$(ECO_BUILD); do \
+	    { cat $(ECO_BUSY)/models.f; printf '%s\n' -nospecify $(ECO_CELL_MODELS)/sg13g2_udp.v \
+	        $(ECO_CELL_MODELS)/sg13g2_stdcell.v $${level#*:}/final/$(TOP).v -f $(ECO_BUILD)/tb/acx_tb.f; } \
+	        > $(ECO_BUSY)/netlist$${level%%:*}.f; \
+	done
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	arguments=$$(cat $(ECO_BUSY)/arguments); \
+	for design in rtl12 rtl13 netlist12 netlist13; do \
+	    ( $(call eco_busy_run,$$design) ) & \
+	done; \
+	wait
+	@failed=0; \
+	for design in rtl12 rtl13 netlist12 netlist13; do \
+	    read status seconds < $(ECO_BUSY)/$$design.status; \
+	    last=$$(tail -n 1 $(ECO_BUSY)/$$design.log); \
+	    errors=$$(grep -c '^BENCH FAIL [0-9.]* ns:' $(ECO_BUSY)/$$design.log); \
+	    cut=$$(grep -c 'did not complete before BIST' $(ECO_BUSY)/$$design.log); \
+	    case $$design in \
+	    *12) if [ "$$status" != 0 ] && [[ "$$last" == "BENCH FAIL"* ]] && [ "$$cut" -gt 0 ]; then \
+	             echo "eco-busy $$design: fails as release 1.2 must, $$errors error lines, $$cut requests cut, $$seconds s"; \
+	         else echo "eco-busy $$design: FAIL, release 1.2 did not fail on a cut request (exit $$status, $$last)"; failed=1; fi ;; \
+	    *13) if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	             echo "eco-busy $$design: PASS, $$seconds s"; \
+	         else echo "eco-busy $$design: FAIL (exit $$status, $$last)"; failed=1; fi ;; \
+	    esac; \
+	done; \
+	test $$failed = 0
