@@ -152,14 +152,15 @@ signoff-eco: eco-gds
 eco-bench: eco-copy
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO).bench
 
-# the kit's full DRC deck on the final GDS, its extra rules included, from a copy of the configuration
-# without the line that leaves them out
-drc-full: gds
+# the kit's full DRC deck on the final GDS of a level (the ECO's by default, DRC_LEVEL=$(TOP) for the 1.2
+# database), its extra rules included, from a copy of the configuration without the line that leaves them out
+DRC_LEVEL ?= $(ECO)
+drc-full: $(if $(filter $(TOP),$(DRC_LEVEL)),gds,eco-gds)
 	mkdir -p build/signoff
-	{ echo 'name = "$(TOP)"'; echo 'patience = 4'; sed '/^extra_rules = false$$/d' signoff/$(TOP).toml; } \
-	    > build/signoff/$(TOP).drc-full.toml
-	! grep -q '^extra_rules' build/signoff/$(TOP).drc-full.toml
-	signoff run build/signoff/$(TOP).drc-full.toml -j $(THREADS) --only drc --out build/signoff/$(TOP).drc-full
+	{ echo 'name = "$(DRC_LEVEL)"'; echo 'patience = 4'; sed '/^extra_rules = false$$/d' signoff/$(DRC_LEVEL).toml; } \
+	    > build/signoff/$(DRC_LEVEL).drc-full.toml
+	! grep -q '^extra_rules' build/signoff/$(DRC_LEVEL).drc-full.toml
+	signoff run build/signoff/$(DRC_LEVEL).drc-full.toml -j $(THREADS) --only drc --out build/signoff/$(DRC_LEVEL).drc-full
 
 # pin table of the integration notes, from the abstract of make handoff
 .PHONY: pin-map
