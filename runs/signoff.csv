@@ -18,3 +18,22 @@ acx,synth_cells,38907
 acx,timed_endpoints,30261
 acx,vq_cycles_per_lane_codeword,2
 acx,wire_length_um,4.73949e+06
+acx_eco1,bench_mdct_cycles,740
+acx_eco1,bench_vq_abort_cycles,271
+acx_eco1,bench_vq_full_cycles,525
+acx_eco1,bench_vq_lane_codewords,256
+acx_eco1,bench_vq_search_cycles,512
+acx_eco1,cell_area_um2,908601
+acx_eco1,core_area_um2,2.91841e+06
+acx_eco1,die_area_um2,2.99444e+06
+acx_eco1,excepted_endpoints,1834
+acx_eco1,exceptions,12
+acx_eco1,hold_slack_ns,0.128578
+acx_eco1,max_delays_ns,28.695
+acx_eco1,period_ns,8.695
+acx_eco1,power_mw,30.6386
+acx_eco1,setup_slack_ns,0.658869
+acx_eco1,synth_cells,38967
+acx_eco1,timed_endpoints,30261
+acx_eco1,vq_cycles_per_lane_codeword,2
+acx_eco1,wire_length_um,4.75989e+06
