@@ -520,7 +520,7 @@ def main():
 
         # candidate points: each load pin of a supporting net, and each net with several loads as a whole
         candidates = []
-        for net in support:
+        for net in sorted(support):
             loads = [load for load in old.loads.get(net, []) if old.rewirable(load)]
             for load in loads:
                 candidates.append((net, (load,)))
@@ -569,7 +569,7 @@ def main():
                 options.append((0, 'const1', None))
             if not options:
                 for source, pool, values in (('old', support, old_values), ('new', new_support, new_values)):
-                    for candidate_net in pool:
+                    for candidate_net in sorted(pool):
                         value = values.get(candidate_net)
                         if value is None or (value & must_zero) or (~value & must_one):
                             continue
@@ -652,11 +652,11 @@ def signal_substitution(old, new, old_values, new_values, by_signature, support,
     """
     best = None
     old_signals = {}
-    for name in support:
+    for name in sorted(support):
         value = old_values.get(name)
         if value is not None and constant(name) is None:
             old_signals.setdefault(min(value, mask & ~value), name)
-    for candidate in new_support:
+    for candidate in sorted(new_support):
         value = new_values.get(candidate)
         if value is None or by_signature.get(value):
             continue
@@ -683,7 +683,7 @@ def signal_substitution(old, new, old_values, new_values, by_signature, support,
                 continue
             net = min(true_nets or inverted_nets)
             loads = []
-            for name in members:
+            for name in sorted(members):
                 for load in old.loads.get(name, []):
                     if not old.rewirable(load):
                         continue
@@ -738,7 +738,7 @@ def collapse_trees(model, pins, members, inverted_nets):
     changed = True
     while changed:
         changed = False
-        for net in members:
+        for net in sorted(members):
             driver = model.driver.get(net)
             if driver is None or driver[0] not in model.gates:
                 continue
