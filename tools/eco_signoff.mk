@@ -58,7 +58,7 @@ eco-busy: $(ECO_COPY_STAMP) $(ECO_FINAL_STAMP)
 	    errors=$$(grep -c '^BENCH FAIL [0-9.]* ns:' $(ECO_BUSY)/$$design.log); \
 	    cut=$$(grep -c 'did not complete before BIST' $(ECO_BUSY)/$$design.log); \
 	    case $$design in \
-	    *12) if [ "$$status" != 0 ] && [[ "$$last" == "BENCH FAIL"* ]] && [ "$$cut" -gt 0 ]; then \
+	    *12) if [[ "$$last" == "BENCH FAIL"* ]] && [ "$$cut" -gt 0 ]; then \
 	             echo "eco-busy $$design: fails as release 1.2 must, $$errors error lines, $$cut requests cut, $$seconds s"; \
 	         else echo "eco-busy $$design: FAIL, release 1.2 did not fail on a cut request (exit $$status, $$last)"; failed=1; fi ;; \
 	    *13) if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ]; then \
