@@ -146,6 +146,7 @@ signoff-eco: eco-gds
 	status=0; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-tree scan-shift reset-x paths idle-power $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-busy lockstep-eco || status=1; \
 	exit $$status
 
 # the ECO level's lock, design description and bench on the patched copies, the bist_busy run included

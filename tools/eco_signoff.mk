@@ -21,6 +21,8 @@ $(ECO_EQUIV_STAMP): $(ECO_FINAL_STAMP) $(ECO_SYNTH_STAMP)
 # the bist_busy run of the patched bench on the RTL and on the final netlist of both releases: it must end
 # BENCH FAIL with a request cut by BIST entry on release 1.2, and BENCH PASS on release 1.3
 ECO_BUSY := $(ECO_BUILD)/bist-busy
+# the RTL file list of release 1.2; naming the patched copy's here must make the rule fail
+ECO_BUSY_OLD_RTL ?= rtl/acx.f
 ECO_BUSY_TIMEOUT := 1800
 ECO_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ECO_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -36,7 +38,7 @@ eco-busy: $(ECO_COPY_STAMP) $(ECO_FINAL_STAMP)
 	test $$(wc -l < $(ECO_BUSY)/arguments) = 1
 	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(ECO_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(MACROS:%=$(ECO_SRAM_MODELS)/%.v) > $(ECO_BUSY)/models.f
-	{ cat $(ECO_BUSY)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v -f rtl/acx.f \
+	{ cat $(ECO_BUSY)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v -f $(ECO_BUSY_OLD_RTL) \
 	    -f $(ECO_BUILD)/tb/acx_tb.f; } > $(ECO_BUSY)/rtl12.f
 	{ cat $(ECO_BUSY)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v \
 	    -f $(ECO_BUILD)/rtl/acx.f -f $(ECO_BUILD)/tb/acx_tb.f; } > $(ECO_BUSY)/rtl13.f
@@ -55,11 +57,11 @@ eco-busy: $(ECO_COPY_STAMP) $(ECO_FINAL_STAMP)
 	for design in rtl12 rtl13 netlist12 netlist13; do \
 	    read status seconds < $(ECO_BUSY)/$$design.status; \
 	    last=$$(tail -n 1 $(ECO_BUSY)/$$design.log); \
-	    errors=$$(grep -c '^BENCH FAIL [0-9.]* ns:' $(ECO_BUSY)/$$design.log); \
+	    errors=$$(echo "$$last" | sed -n 's/^BENCH FAIL (\([0-9]*\) errors.*/\1/p'); \
 	    cut=$$(grep -c 'did not complete before BIST' $(ECO_BUSY)/$$design.log); \
 	    case $$design in \
 	    *12) if [[ "$$last" == "BENCH FAIL"* ]] && [ "$$cut" -gt 0 ]; then \
-	             echo "eco-busy $$design: fails as release 1.2 must, $$errors error lines, $$cut requests cut, $$seconds s"; \
+	             echo "eco-busy $$design: fails as release 1.2 must, $$errors errors, $$cut cut requests printed, $$seconds s"; \
 	         else echo "eco-busy $$design: FAIL, release 1.2 did not fail on a cut request (exit $$status, $$last)"; failed=1; fi ;; \
 	    *13) if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ]; then \
 	             echo "eco-busy $$design: PASS, $$seconds s"; \
