@@ -28,12 +28,12 @@ acx_eco1,core_area_um2,2.91841e+06
 acx_eco1,die_area_um2,2.99444e+06
 acx_eco1,excepted_endpoints,1834
 acx_eco1,exceptions,12
-acx_eco1,hold_slack_ns,0.128578
+acx_eco1,hold_slack_ns,0.128575
 acx_eco1,max_delays_ns,28.695
 acx_eco1,period_ns,8.695
-acx_eco1,power_mw,30.6386
-acx_eco1,setup_slack_ns,0.658869
+acx_eco1,power_mw,30.6384
+acx_eco1,setup_slack_ns,0.660028
 acx_eco1,synth_cells,38967
 acx_eco1,timed_endpoints,30261
 acx_eco1,vq_cycles_per_lane_codeword,2
-acx_eco1,wire_length_um,4.75989e+06
+acx_eco1,wire_length_um,4.7602e+06
