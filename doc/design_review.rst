@@ -349,8 +349,8 @@ release 1.3 and the test or run that covers it.
        access left. The integration notes ask a chip with 1.2 silicon to let
        the block go idle before it raises ``bist_en``.
      - ``bist_busy`` run of the top testbench in the ECO's test patch, which
-       must fail on the 1.2 RTL and netlist and pass on the patched RTL and
-       the ECO netlist (``runs/eco-1.3.rst``)
+       fails on the 1.2 RTL and netlist and passes on the patched RTL and
+       the ECO netlist (``make eco-busy``, ``runs/eco-1.3.rst``)
    * - F2
      - A host ``FB_WRITE`` or ``FB_READ`` of a word that the PCM input is
        staging or folding (``0x000`` to ``0x27F``), or a ``CM_WRITE`` of the
