@@ -222,3 +222,33 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 908,601
      - ``release-1.2.rst``
+   * - 1.3 first ECO
+     - ``7e60f14``
+     - ECO to GDS on the rebuilt 1.2 database, sign-off: all passed but ``record``, which had no rows yet
+     - +0.659
+     - 0
+     - +0.129
+     - 0 (ECO step)
+     - 0
+     - 908,601
+     - ``eco-1.3.rst``
+   * - 1.3 ECO, deterministic patch
+     - ``1253f4f``
+     - ECO rebuilt with the sorted derivation, ``--record``: ``SIGNOFF PASS``; ``make drc-full``
+     - +0.660
+     - 0
+     - +0.129
+     - 0 (ECO step)
+     - 0
+     - 908,601
+     - ``eco-1.3.rst``
+   * - release 1.3
+     - ``638b004``
+     - both levels, ``make signoff``: ``SIGNOFF PASS`` at ``acx`` and ``acx_eco1``; ``--release`` on the ECO; ``make drc-full`` 0 markers on an equal GDS
+     - +0.660
+     - 0
+     - +0.129
+     - 0 (ECO step)
+     - 0 (deck)
+     - 908,601
+     - ``release-1.3.rst``

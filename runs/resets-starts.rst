@@ -122,3 +122,17 @@ in sign-off's Verilator build of the same bench. The bench seeds ``$urandom``
 in one initial block, and in the simulator the other processes keep
 generators of their own that this seed does not reach. This was not changed
 here.
+
+Release 1.3
+-----------
+
+``make resets-starts RESETS_NETLIST=build/acx_eco1/final/acx.v THREADS=4`` on
+the ECO netlist of release 1.3 (layout of ``1253f4f``'s derivation, equal to
+the release's) passed::
+
+    resets-starts: rtl 40 of 40 starts pass in 30 s
+    resets-starts: netlist 40 of 40 starts pass in 1148 s
+
+The RTL of that rule is ``rtl/``, release 1.2's; the ``resets`` run does not
+raise ``bist_en``, which is all that the ECO changes.
+
