@@ -176,39 +176,39 @@ beside the pin's own capacitance. The scan budget is 40% of the period
 ================== ======== =========== ====== ========== ========= ================= ================
 Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ========== ========= ================= ================
-Host port          core_clk 3.5         slow   0.941      1.729     1.680             0.535
-PCM stream in      core_clk 4.7         slow   0.383      1.686     1.038             0.578
-Stream out         core_clk 4.7         slow   0.196      1.617     1.225             0.647
+Host port          core_clk 3.5         slow   0.940      1.730     1.681             0.534
+PCM stream in      core_clk 4.7         slow   0.389      1.687     1.032             0.577
+Stream out         core_clk 4.7         slow   0.195      1.619     1.226             0.645
 Register ring      ring_clk 16          slow   2.521      -0.109    20.759            0.519
-Memory BIST        core_clk 3.5         slow   1.876      1.660     0.745             0.604
+Memory BIST        core_clk 3.5         slow   1.880      1.661     0.741             0.603
 Scan chains 0 to 6 core_clk 3.478       slow   -0.657     1.534     3.300             0.730
 Scan chain 7       ring_clk 16          slow   0.846      -0.537    22.434            0.947
-Core reset         core_clk none        slow   -0.689
+Core reset         core_clk none        slow   -0.691
 Ring reset         ring_clk none        slow   0.018
 Host port          core_clk 3.5         fast   0.265      0.811     3.618             0.191
-PCM stream in      core_clk 4.7         fast   0.028      0.820     2.655             0.182
+PCM stream in      core_clk 4.7         fast   0.029      0.821     2.654             0.181
 Stream out         core_clk 4.7         fast   -0.002     0.738     2.685             0.264
 Register ring      ring_clk 16          fast   0.947      -0.019    22.595            0.167
-Memory BIST        core_clk 3.5         fast   0.604      0.807     3.279             0.195
-Scan chains 0 to 6 core_clk 3.478       fast   -0.450     0.759     4.355             0.243
+Memory BIST        core_clk 3.5         fast   0.606      0.807     3.277             0.195
+Scan chains 0 to 6 core_clk 3.478       fast   -0.451     0.759     4.356             0.243
 Scan chain 7       ring_clk 16          fast   0.251      -0.131    23.291            0.279
-Core reset         core_clk none        fast   -0.381
+Core reset         core_clk none        fast   -0.382
 Ring reset         ring_clk none        fast   -0.011
 ================== ======== =========== ====== ========== ========= ================= ================
 
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 3.9         slow   3.025 to 3.565       3.284             0.661
-PCM stream in      core_clk 4.7         slow   3.336 to 3.428       2.621             0.972
-Stream out         core_clk 4.7         slow   3.247 to 3.469       2.580             0.883
+Host port          core_clk 3.9         slow   3.026 to 3.566       3.283             0.662
+PCM stream in      core_clk 4.7         slow   3.352 to 3.446       2.603             0.988
+Stream out         core_clk 4.7         slow   3.247 to 3.471       2.578             0.883
 Register ring      ring_clk 16          slow   1.016 to 1.095       23.105            0.506
-Memory BIST        core_clk 3.9         slow   3.411 to 4.294       2.555             1.047
-Scan chains 0 to 6 core_clk 3.478       slow   3.135 to 4.632       2.639             0.771
+Memory BIST        core_clk 3.9         slow   3.412 to 4.295       2.554             1.048
+Scan chains 0 to 6 core_clk 3.478       slow   3.135 to 4.633       2.638             0.771
 Scan chain 7       ring_clk 16          slow   1.605 to 1.697       22.503            1.095
 Host port          core_clk 3.9         fast   1.322 to 1.508       4.079             0.220
-PCM stream in      core_clk 4.7         fast   1.431 to 1.466       3.321             0.329
-Stream out         core_clk 4.7         fast   1.423 to 1.502       3.285             0.321
+PCM stream in      core_clk 4.7         fast   1.436 to 1.471       3.316             0.334
+Stream out         core_clk 4.7         fast   1.424 to 1.502       3.285             0.322
 Register ring      ring_clk 16          fast   0.434 to 0.466       23.472            0.186
 Memory BIST        core_clk 3.9         fast   1.482 to 1.779       3.808             0.380
 Scan chains 0 to 6 core_clk 3.478       fast   1.422 to 1.892       4.117             0.320
@@ -232,9 +232,9 @@ timer adds at the clock pin when it reports the latency into the block.
 ======== =========== ====== ============= ========= =========== ===================== =================
 Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
 ======== =========== ====== ============= ========= =========== ===================== =================
-core_clk func, shift slow   2.116         2.313     2.575       2.314                 2.177 to 2.456
-core_clk func, shift typ    1.363         1.502     1.684       1.503                 1.446 to 1.621
-core_clk func, shift fast   0.954         1.053     1.189       1.052                 1.005 to 1.151
+core_clk func, shift slow   2.116         2.314     2.576       2.314                 2.177 to 2.457
+core_clk func, shift typ    1.363         1.503     1.685       1.503                 1.446 to 1.622
+core_clk func, shift fast   0.955         1.053     1.190       1.052                 1.006 to 1.152
 ring_clk func, shift slow   0.431         0.460     0.488       0.460                 0.416 to 0.441
 ring_clk func, shift typ    0.272         0.290     0.308       0.290                 0.285 to 0.296
 ring_clk func, shift fast   0.185         0.198     0.210       0.198                 0.202 to 0.212
@@ -247,7 +247,8 @@ parasitics and models carry those wires.
 
 The tables are written by ``scripts/interface_timing.py`` from the hand-off
 views. These figures come from views that ``flow/handoff.tcl`` wrote from the
-final database of the release 1.2 layout (commit ``565a3db``).
+final database of the release 1.3 ECO (commit ``638b004``). Against release
+1.2's views no margin moved by more than 18 ps.
 ``make handoff-check`` writes these tables again, and those of the shift
 models under Scan port timing, and fails unless every margin agrees within
 2 ps with the slack that the router's timer finds for the same models under
@@ -259,8 +260,8 @@ Memory BIST
 
 The chip's memory BIST controller reaches all nine macros through one muxed
 bus on the north edge. To enter BIST it raises ``bist_en`` and waits for
-``bist_ready``. The block stops accepting PCM (``s_axis_tready`` low) and
-starting requests. A started request with a memory access, an ``MDCT`` and
+``bist_ready``. The block starts no request from the edge that samples
+``bist_en``, and stops accepting PCM one edge later (``s_axis_tready`` low). A started request with a memory access, an ``MDCT`` and
 any search already in the search unit run to completion. The PCM input, a
 ``VQ_SEARCH`` that the search unit has not yet taken and every request not
 yet started wait through BIST, and host requests that arrive meanwhile are
@@ -367,7 +368,7 @@ Inputs                              Clock        Corner Setup (ns) Hold (ns) Set
 =================================== ============ ====== ========== ========= ================= ================
 ``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` slow   -0.657     1.534     22.083            0.730
 ``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` typ    -0.520     1.035     22.757            0.418
-``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` fast   -0.450     0.759     23.138            0.243
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` fast   -0.451     0.759     23.139            0.243
 ``scan_in[7]``                      ``ring_clk`` slow   0.846      -0.537    22.434            0.947
 ``scan_in[7]``                      ``ring_clk`` typ    0.472      -0.271    22.978            0.511
 ``scan_in[7]``                      ``ring_clk`` fast   0.251      -0.131    23.291            0.279
@@ -377,8 +378,8 @@ Inputs                              Clock        Corner Setup (ns) Hold (ns) Set
 Outputs                             Clock        Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 =================================== ============ ====== ==================== ================= ================
 ``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.135 to 4.632       21.422            0.771
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.037 to 2.881       22.362            0.484
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.422 to 1.892       22.900            0.320
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.037 to 2.882       22.361            0.484
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.422 to 1.893       22.899            0.320
 ``scan_out[7]``                     ``ring_clk`` slow   1.605 to 1.697       22.503            1.095
 ``scan_out[7]``                     ``ring_clk`` typ    0.975 to 1.036       22.994            0.635
 ``scan_out[7]``                     ``ring_clk`` fast   0.635 to 0.665       23.273            0.387
@@ -397,9 +398,9 @@ the enables of the clock gates, which open during reset. The latest
 Pin           Clock        Setup slow Setup typ  Setup fast Hold slow Hold typ  Hold fast
                            (ns)       (ns)       (ns)       (ns)      (ns)      (ns)
 ============= ============ ========== ========== ========== ========= ========= =========
-``scan_en``   ``core_clk`` 4.837      2.594      1.581      1.715     1.148     0.831
+``scan_en``   ``core_clk`` 4.850      2.594      1.581      1.715     1.148     0.831
 ``scan_en``   ``ring_clk`` 1.372      0.866      0.571      -0.381    -0.240    -0.154
-``test_mode`` ``core_clk`` 4.177      2.385      1.413      0.907     0.648     0.506
+``test_mode`` ``core_clk`` 4.181      2.387      1.414      0.905     0.648     0.506
 ``test_mode`` ``ring_clk`` 1.431      0.880      0.568      -0.931    -0.561    -0.365
 ============= ============ ========== ========== ========== ========= ========= =========
 
@@ -408,7 +409,7 @@ the block's pin and settle at least 4.9 ns before the next edge of either
 clock, which leaves most of the 40 ns shift period to the chip's own paths.
 
 The figures come from ``make handoff handoff-check`` on the final database of
-the release 1.2 layout (commit ``565a3db``).
+the release 1.3 ECO (commit ``638b004``).
 ``scripts/interface_timing.py --mode shift`` wrote the tables, and every
 margin agreed within 2 ps with the slack of the router's timer on the shift
 models under the shift budgets.
