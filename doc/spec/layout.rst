@@ -329,6 +329,22 @@ did not touch before: on the release 1.2 layout the first round left five
 pins over a limit, among them an inverter's net at 0.40 pF against 0.30 pF,
 and the second round repaired them.
 
+Metal-only ECO
+--------------
+
+From release 1.2 the base layers are frozen, so a later change of function is
+made in metal on the routed database. The ECO of release 1.3 reads the final
+1.2 database and a patch derived from the netlists: ``scripts/eco_patch.py``
+simulates the 1.2 final netlist and the synthesis of the patched RTL on the
+same random values at their registers, macros and ports, rectifies the
+endpoints that differ with as few new cones as it finds, maps those onto the
+spare gates of the DEF and holds every net to the fanout limit.
+``flow/eco_bist.tcl`` puts each patch cell into the nearest free spare of its
+master, takes a constant from a spare tie cell with room, rewires, destroys
+the wires of every touched net and routes them again incrementally, and
+stops if any cell was added, removed, moved or changed. The finish step then
+runs unchanged on the result. ``runs/eco-1.3.rst`` records the patch.
+
 Final layout
 ------------
 
