@@ -37,7 +37,8 @@ FINAL_STEPS := finish
 # stamp and of the files that it reads.
 stamp = $(BUILD)/$(1)/stamp.$(shell (echo '$(2)'; cat $(3) /dev/null) | sha256sum | cut -c1-16)
 SYNTH_STAMP := $(call stamp,synth,threads $(LAYOUT_THREADS),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/unit_cells.tcl)
-FLOORPLAN_STAMP := $(call stamp,floorplan,$(SYNTH_STAMP),$(LAYOUT_FILES) $(call stage_files,$(FLOORPLAN_STEPS)))
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(SYNTH_STAMP),$(LAYOUT_FILES) $(call stage_files,$(FLOORPLAN_STEPS)) \
+	flow/floorplan_acx.tcl)
 PLACE_STAMP := $(call stamp,place,$(FLOORPLAN_STAMP),$(call stage_files,$(PLACE_STEPS)) flow/scan_stitch.tcl)
 CTS_STAMP := $(call stamp,cts,$(PLACE_STAMP),$(call stage_files,$(CTS_STEPS)))
 ROUTE_STAMP := $(call stamp,route,$(CTS_STAMP),$(call stage_files,$(ROUTE_STEPS)))

@@ -115,47 +115,17 @@ foreach {first second} {0 1 2 3} {
   puts [format "floorplan: lanes %d and %d, %.0f um2, need a gap of %.2f um" $first $second $pair_area $needed]
 }
 
-# west column: two facing pairs, pins toward their lane gap
-set column_lx [on_grid [expr {$core_lx + $edge_standoff}] $site_width $core_lx up]
-set column_ux [expr {$column_lx + $codebook_width}]
-set coefficient_y [on_grid [expr {$core_uy - $edge_standoff - $coefficient_height}] $row_height $core_ly]
-set coefficient_x [on_grid [expr {$column_ux + $coefficient_overhang - $coefficient_width}] $site_width $core_lx]
-set bank0_y [on_grid [expr {$core_ly + $edge_standoff}] $row_height $core_ly up]
-set bank1_y [on_grid [expr {$bank0_y + $codebook_height + [lindex $lane_gaps 0]}] $row_height $core_ly up]
-set bank3_y [on_grid [expr {$coefficient_y - $coefficient_channel - $codebook_height}] $row_height $core_ly]
-set bank2_y [on_grid [expr {$bank3_y - [lindex $lane_gaps 1] - $codebook_height}] $row_height $core_ly]
-set central_band [expr {$bank2_y - $bank1_y - $codebook_height}]
+# macro placement of the level (floorplan_arrangement in the settings): the codebook column's west edge and
+# bank rows, and the places of the other macros. It may also give regions of its own.
+source [file join [file dirname [info script]] $floorplan_arrangement]
 
-# east: frame-buffer banks north and south of the datapath
-set frame1_x [on_grid [expr {$core_ux - $frame_width}] $site_width $core_lx]
-set frame0_x [on_grid [expr {$frame1_x - $frame_buffer_channel - $frame_width}] $site_width $core_lx]
-set frame_north_y [on_grid [expr {$core_uy - $edge_standoff - $frame_height}] $row_height $core_ly]
-set frame_south_y [on_grid [expr {$core_ly + $south_strip}] $row_height $core_ly up]
-set centre_width [expr {$frame0_x - max($column_ux, $coefficient_x + $coefficient_width)}]
-set datapath_height [expr {$frame_north_y - $frame_south_y - $frame_height}]
-
-puts [format "floorplan: lane gaps %.2f and %.2f um, central band %.2f um, centre %.2f um, datapath %.2f um" \
-  [expr {$bank1_y - $bank0_y - $codebook_height}] [expr {$bank3_y - $bank2_y - $codebook_height}] \
-  $central_band $centre_width $datapath_height]
-if {$central_band < $central_band_min} {
-  error "central band of [format %.2f $central_band] um is under $central_band_min um"
-}
-foreach {name value} [list centre $centre_width datapath $datapath_height] {
-  if {$value < $macro_channel} {
-    error "$name channel of [format %.2f $value] um is under $macro_channel um"
-  }
-}
-
-set placements [list \
+# codebook column of two facing pairs, pins toward their lane gap
+set placements [concat [list \
   [lindex $codebook 0] $column_lx $bank0_y MX \
   [lindex $codebook 1] $column_lx $bank1_y R0 \
   [lindex $codebook 2] $column_lx $bank2_y MX \
-  [lindex $codebook 3] $column_lx $bank3_y R0 \
-  [lindex $coefficient 0] $coefficient_x $coefficient_y R0 \
-  [lindex $frame_buffer 0] $frame0_x $frame_north_y R0 \
-  [lindex $frame_buffer 1] $frame1_x $frame_north_y R0 \
-  [lindex $frame_buffer 2] $frame0_x $frame_south_y MX \
-  [lindex $frame_buffer 3] $frame1_x $frame_south_y MX]
+  [lindex $codebook 3] $column_lx $bank3_y R0] $placements]
+
 foreach {inst x y orient} $placements {
   set lx [expr {round($x * $dbu)}]
   set ly [expr {round($y * $dbu)}]
@@ -199,7 +169,7 @@ foreach {first second} {0 1 2 3} {
 # generator, so the running best and the rest of the search unit's shared logic sit at the east end
 # of the column, where the lane results come round the banks.
 set band_region [odb::dbRegion_create $block central_band]
-$band_region setRegionType EXCLUSIVE
+$band_region setRegionType $band_region_type
 odb::dbBox_create $band_region [expr {round($core_lx * $dbu)}] \
   [expr {round(($bank1_y + $codebook_height + $macro_halo) * $dbu)}] [expr {round($column_ux * $dbu)}] \
   [expr {round(($bank2_y - $macro_halo) * $dbu)}]
@@ -253,6 +223,11 @@ foreach inst $shared_cells {
 }
 puts [format "floorplan: region search_shared holds %d cells, %.0f um2, %.2f um wide" [llength $shared_cells] \
   $shared_area [expr {$shared_ux - $shared_lx}]]
+
+# regions of the level's own
+if {[info procs level_regions] ne ""} {
+  level_regions
+}
 
 # keep-outs
 # Row pieces shorter than row_min_width beside a macro are removed, since the placer strands cells there.

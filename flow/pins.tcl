@@ -4,25 +4,40 @@ read_stage_input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# frozen pin table
-# The pins stay where the chip's copy of the abstract has them, so each signal pin is placed from the
-# table and nothing is left to the pin placer. Supply pins come from the power grid.
-set table [open $pin_table]
-set frozen [dict create]
-set outline {}
-foreach line [split [read $table] "\n"] {
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    outline { set outline [lrange $words 1 4] }
-    pin {
-      lassign $words - name direction layer x1 y1 x2 y2
-      if {$direction ne "INOUT"} {
-        dict lappend frozen $name [list $layer $x1 $y1 $x2 $y2]
+# outline and signal pins of a pin table, each pin as name, direction, layer and rectangle
+proc read_pin_table {path} {
+  set table [open $path]
+  set outline {}
+  set pins {}
+  foreach line [split [read $table] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      outline { set outline [lrange $words 1 4] }
+      pin {
+        if {[lindex $words 2] ne "INOUT"} {
+          lappend pins [lrange $words 1 7]
+        }
       }
     }
   }
+  close $table
+  return [list $outline $pins]
 }
-close $table
+
+# a level without a frozen table of its own derives one from the released block's
+if {$pin_table eq ""} {
+  source [file join [file dirname [info script]] pins_derive.tcl]
+}
+
+# frozen pin table
+# The pins stay where the chip's copy of the abstract has them, so each signal pin is placed from the
+# table and nothing is left to the pin placer. Supply pins come from the power grid.
+lassign [read_pin_table $pin_table] outline pins
+set frozen [dict create]
+foreach pin $pins {
+  lassign $pin name direction layer x1 y1 x2 y2
+  dict lappend frozen $name [list $layer $x1 $y1 $x2 $y2]
+}
 
 set die [$block getDieArea]
 set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]

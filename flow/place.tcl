@@ -3,9 +3,18 @@ read_stage_input
 set_routing_layers -signal $route_layers
 
 # first placement, then scan chains by location
-global_placement -timing_driven -density $place_density
+# A level with place_routability places for the routing capacity of the route stage.
+set place_options {}
+if {$place_routability} {
+  set_routing_capacity
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven {*}$place_options -density $place_density
+# the global placement before any repair, which the floorplan check reads for the densities
+file mkdir $::env(OUT_DIR)
+write_def $::env(OUT_DIR)/global.def
 
 # port buffers
 buffer_ports -inputs -outputs

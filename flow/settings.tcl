@@ -34,9 +34,12 @@ set coefficient_overhang 150.0
 set coefficient_channel 100.0
 set central_band_min 150.0
 set band_cells {u_host_if.* u_vq.u_agu.*}
+set band_region_type EXCLUSIVE
 set search_shared_cells {u_vq.*}
 set frame_buffer_channel 60.0
 set south_strip 150.0
+# macro placement of the level, a script beside flow/floorplan.tcl
+set floorplan_arrangement floorplan_acx.tcl
 
 # pins
 set pin_table flow/pins.tsv
@@ -75,10 +78,12 @@ set spare_group {
 set spare_tied_high {RESET_B}
 set spare_clock_pin CLK
 set spare_pitch 270.0
+set spare_dense_regions {centre_channel central_band}
 set tie_fanout 8
 
 # placement
 set place_density 0.70
+set place_routability 0
 set macro_clearance 5.0
 set route_layers Metal2-Metal5
 
@@ -105,3 +110,10 @@ set eco_setup_margin 0.5
 # Sign-off extracts the wires once and scales their capacitance by corner, its resistance not, so
 # the estimates and the extraction of every step take the same factors.
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# level
+# The settings above are those of the released block (levels acx and acx_eco1). A derivative on another
+# outline names a file of its own settings in LEVEL_SETTINGS, which overrides them.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

@@ -9,13 +9,20 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
 lassign $core_box core_lx core_ly core_ux core_uy
 
 # dense regions
-# The centre channel runs the core's height between the codebook column and frame-buffer bank 0, and
-# the central band holds the host interface. Both are found from the floorplan, not from the placement.
+# The centre channel runs the core's height between the codebook column, with any macro that starts
+# west of its east end, and the westernmost frame-buffer bank, and the central band holds the host
+# interface. Both are found from the floorplan, not from the placement.
 set column_ux 0.0
-foreach inst [concat [unit_macros $codebook_unit] [unit_macros $coefficient_unit]] {
+foreach inst [unit_macros $codebook_unit] {
   set column_ux [expr {max($column_ux, [lindex [macro_box $inst] 2])}]
 }
-set frame0_lx [lindex [macro_box [lindex [unit_macros $frame_buffer_unit] 0]] 0]
+set codebook_ux $column_ux
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lindex [macro_box $inst] 0] < $codebook_ux} {
+    set column_ux [expr {max($column_ux, [lindex [macro_box $inst] 2])}]
+  }
+}
+set frame0_lx [tcl::mathfunc::min {*}[lmap inst [unit_macros $frame_buffer_unit] {lindex [macro_box $inst] 0}]]
 set dense [dict create centre_channel [list [expr {$column_ux + $macro_halo}] $core_ly \
   [expr {$frame0_lx - $macro_halo}] $core_uy]]
 set band [$block findRegion central_band]
@@ -25,6 +32,8 @@ if {$band eq "NULL" || [llength [$band getBoundaries]] != 1} {
 set band_box [lindex [$band getBoundaries] 0]
 dict set dense central_band [lmap value [list [$band_box xMin] [$band_box yMin] [$band_box xMax] [$band_box yMax]] \
   {expr {double($value) / $dbu}}]
+# Each level names the regions that get the dense grid.
+set dense [dict filter $dense script {name box} {expr {$name in $spare_dense_regions}}]
 
 proc inside {x y box} {
   lassign $box lx ly ux uy
@@ -74,8 +83,13 @@ dict for {name box} $dense {
   set rows [expr {max(1, round(($uy - $ly) / $dense_pitch))}]
   for {set j 0} {$j < $rows} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
-      lappend points [list [expr {$lx + ($i + 0.5) * ($ux - $lx) / $columns}] \
-        [expr {$ly + ($j + 0.5) * ($uy - $ly) / $rows}] $name]
+      set x [expr {$lx + ($i + 0.5) * ($ux - $lx) / $columns}]
+      set y [expr {$ly + ($j + 0.5) * ($uy - $ly) / $rows}]
+      if {[lsearch -exact [lmap box $macro_boxes {inside $x $y $box}] 1] >= 0} {
+        incr on_macros
+        continue
+      }
+      lappend points [list $x $y $name]
     }
   }
 }
