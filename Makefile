@@ -109,13 +109,22 @@ check: place
 	bash tests/cases/stream_edges_bad/run.sh $(BUILD)/stream_edges_bad || failed=1; \
 	test $$failed = 0
 
-# both levels: release 1.2's database and the metal-only ECO made on it. Idle power reads the parasitics that
-# the sign-off run extracts, so it follows that run.
+# both levels: release 1.2's database and the metal-only ECO made on it, after they are compared with release
+# 1.3's files. Idle power reads the parasitics that the sign-off run extracts, so it follows that run.
 signoff: gds eco-gds
 	status=0; \
+	$(MAKE) --no-print-directory released-compare || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
+
+# the released levels' final DEF and netlist by md5, and their GDS by strmcmp, against release 1.3's; the
+# comparison must fail on a changed DEF and on a GDS with a shape moved
+RELEASED := tests/fixtures/release-1.3
+.PHONY: released-compare
+released-compare: gds eco-gds
+	bash scripts/released_compare.sh $(RELEASED) . build/released-compare.txt
+	bash tests/cases/released_bad/run.sh $(RELEASED) . build/released-bad
 
 .PHONY: signoff-base signoff-eco eco-bench
 signoff-base: gds
