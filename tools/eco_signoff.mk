@@ -5,18 +5,7 @@ ECO_EQUIV_STAMP := $(call eco_stamp,equiv-final,$(ECO_FINAL_STAMP),$(wildcard to
 .PHONY: eco-equiv
 eco-equiv: $(ECO_EQUIV_STAMP)
 $(ECO_EQUIV_STAMP): $(ECO_FINAL_STAMP) $(ECO_SYNTH_STAMP)
-	rm -rf $(@D)
-	mkdir -p $(@D)/in
-	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(ECO_RTL_FILES) > $(@D)/ref.log 2>&1 \
-	    || { tail -20 $(@D)/ref.log; false; }
-	tclsh tools/strip_ports.tcl $(ECO_BUILD)/final/$(TOP).v $(@D)/in/net.v scan_out
-	cp -r $(ECO_BUILD)/synth/stages $(@D)/in/stages
-	tclsh tools/eqcheck_job.tcl $(TOP) $(@D)/in/findings.txt $(@D)/job.yaml "$(CLOCKS)" "scan_en 0" "$(SLOW_LIBS)" $(THREADS)
-	cd "$$(readlink -f $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
-	    || { tail -20 eqcheck.log; false; }
-	grep Verdict $(@D)/eqcheck.log
-	touch $@
+	$(call equiv_run,$(ECO_BUILD)/final/$(TOP).v,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
 
 # the bist_busy run of the patched bench on the RTL and on the final netlist of both releases: it must end
 # BENCH FAIL with a request cut by BIST entry on release 1.2, and BENCH PASS on release 1.3

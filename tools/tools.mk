@@ -34,22 +34,27 @@ $(SYNTH_STAMP):
 # layout stages, whose rules are an input of every stage
 include tools/layout.mk
 
-# equivalence of a stage's netlist with the RTL, with scan_en held low and the scan outputs left out
-# the checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
-# its inputs in in/
-$(EQUIV_STAMP): $(EQUIV_NETLIST_STAMP)
+# equivalence of a netlist ($(1)) with the RTL ($(2)) synthesized in the stages of $(3), with scan_en held low and
+# the scan outputs left out. The checker refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs in in/
+define equiv_run
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(2) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; false; }
-	tclsh tools/strip_ports.tcl $(EQUIV_NETLIST) $(@D)/in/net.v scan_out
-	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	tclsh tools/strip_ports.tcl $(1) $(@D)/in/net.v scan_out
+	cp -r $(3) $(@D)/in/stages
 	tclsh tools/eqcheck_job.tcl $(TOP) $(@D)/in/findings.txt $(@D)/job.yaml "$(CLOCKS)" "scan_en 0" "$(SLOW_LIBS)" $(THREADS)
 	cd "$$(readlink -f $(@D))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1 \
 	    || { tail -20 eqcheck.log; false; }
 	grep Verdict $(@D)/eqcheck.log
 	touch $@
+endef
+
+# equivalence of a stage's netlist with the RTL
+$(EQUIV_STAMP): $(EQUIV_NETLIST_STAMP)
+	$(call equiv_run,$(EQUIV_NETLIST),$(RTL_FILES),$(BUILD)/synth/stages)
 
 # unit testbenches: tb/unit/NAME.f lists the files of top module NAME, whose own lines go to NAME.log and
 # the simulator's messages to NAME.messages
@@ -100,11 +105,13 @@ lanes-check:
 	fi
 	@echo "lanes-check: PASS"
 
-# The checks below read the layout of CHECK_DIR (the 1.2 build, or the ECO's with CHECK_STAMP its final stamp),
-# the scan chains of the 1.2 placement, which the ECO keeps, and the RTL of RESET_X_FILES.
+# The checks below read the layout of CHECK_DIR (the 1.2 build, or the ECO's or the derivative's with CHECK_STAMP
+# its final stamp), the scan chains of CHECK_CHAINS (the 1.2 placement's, which the ECO keeps, or the
+# derivative's own), and the RTL of RESET_X_FILES.
 CHECK_DIR ?= $(BUILD)
 CHECK_STAMP ?= $(FINAL_STAMP)
 RESET_X_FILES ?= scripts/x_after_reset.f
+CHECK_CHAINS ?= $(BUILD)/place/chains.txt
 
 # four-state run from power-up through each reset: no control output may be unknown and every operation must
 # complete. Then runs of the block in two states from random starts, in which a search of a register that
@@ -139,13 +146,13 @@ clock-tree: $(CHECK_STAMP)
 # shift through every scan chain of the final netlist
 scan-shift: $(CHECK_STAMP)
 	mkdir -p $(CHECK_DIR)/scan-shift
-	python3 scripts/scan_shift_sim.py prepare --netlist $(CHECK_DIR)/final/$(TOP).v --chains $(BUILD)/place/chains.txt \
+	python3 scripts/scan_shift_sim.py prepare --netlist $(CHECK_DIR)/final/$(TOP).v --chains $(CHECK_CHAINS) \
 	    --liberty $(KIT_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --sram-verilog $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
 	    $(foreach macro,$(MACROS),--macro $(macro)) --out $(CHECK_DIR)/scan-shift
 	timeout 900 $(SIMULATOR) sim -f $(CHECK_DIR)/scan-shift/files.f --top scan_shift_tb \
 	    > $(CHECK_DIR)/scan-shift/run.log 2> $(CHECK_DIR)/scan-shift/messages; status=$$?; \
-	    python3 scripts/scan_shift_sim.py check --chains $(BUILD)/place/chains.txt --log $(CHECK_DIR)/scan-shift/run.log \
+	    python3 scripts/scan_shift_sim.py check --chains $(CHECK_CHAINS) --log $(CHECK_DIR)/scan-shift/run.log \
 	    && test $$status = 0
 
 # each layout check must fail on a bad input
