@@ -103,6 +103,9 @@ set tree_build_transition 0.11
 # The repair on the global routes keeps route_setup_margin in hand. Without it the 1.2 placement ended at
 # +0.29 ns of setup on extracted wires, where release 1.1 had +0.50 ns.
 set route_setup_margin 0.3
+# Global routing leaves most of Metal2 and Metal3 to pin access, because crowding them slows detailed
+# routing most.
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set eco_hold_margin 0.05
 set eco_setup_margin 0.5
 

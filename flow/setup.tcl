@@ -240,13 +240,11 @@ proc join_fences {} {
   puts "fences: $joined added cells joined their fence"
 }
 
-# routing capacity
-# Crowding Metal2 slows detailed routing most, so global routing leaves most of it to pin access.
+# routing capacity of the level's settings
 proc set_routing_capacity {} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.15
+  foreach {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # a point moved out of every macro, with clearance, to its nearest side

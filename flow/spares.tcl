@@ -42,8 +42,8 @@ proc inside {x y box} {
 
 # grid points
 # The base grid has spare_pitch; each dense region gets a grid of its own at pitch / sqrt(2), spread
-# evenly over its box, in place of the base points that fall inside it. Points on a macro or its halo
-# are dropped.
+# evenly over its box, in place of the base points that fall inside it. Points on a macro or its halo,
+# or in a placement blockage, are dropped.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -51,6 +51,12 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {$lx - $macro_halo}] [expr {$ly - $macro_halo}] [expr {$ux + $macro_halo}] \
       [expr {$uy + $macro_halo}]]
   }
+}
+set blockage_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockage_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
 }
 set points {}
 set on_macros 0
@@ -156,7 +162,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$row getSite]]
 }
-set taken {}
+set taken $blockage_boxes
 proc row_span {y x width} {
   foreach row $::rows {
     lassign $row row_y row_lx row_ux orient site
