@@ -51,7 +51,7 @@ EQUIV_NETLIST_STAMP := $($(shell echo $(EQUIV_STAGE) | tr a-z A-Z)_STAMP)
 EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FILES) $(wildcard tools/*.tcl))
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-CI_STEPS := bench unit lockstep eco-bench lockstep-eco synth place equiv early check
+CI_STEPS := bench unit lockstep eco-bench lockstep-eco synth place equiv early check compact
 
 .PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
@@ -109,13 +109,15 @@ check: place
 	bash tests/cases/stream_edges_bad/run.sh $(BUILD)/stream_edges_bad || failed=1; \
 	test $$failed = 0
 
-# both levels: release 1.2's database and the metal-only ECO made on it, after they are compared with release
-# 1.3's files. Idle power reads the parasitics that the sign-off run extracts, so it follows that run.
-signoff: gds eco-gds
+# all three levels: release 1.2's database, the metal-only ECO made on it and the compact derivative, after the
+# released levels are compared with release 1.3's files. Idle power reads the parasitics that the sign-off run
+# extracts, so it follows that run.
+signoff: gds eco-gds compact-gds
 	status=0; \
 	$(MAKE) --no-print-directory released-compare || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
 # the released levels' final DEF and netlist by md5, and their GDS by strmcmp, against release 1.3's; the
@@ -164,9 +166,10 @@ eco-bench: eco-copy
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO).bench
 
 # the kit's full DRC deck on the final GDS of a level (the ECO's by default, DRC_LEVEL=$(TOP) for the 1.2
-# database), its extra rules included, from a copy of the configuration without the line that leaves them out
+# database, DRC_LEVEL=$(TOP)_compact for the derivative), its extra rules included, from a copy of the
+# configuration without the line that leaves them out
 DRC_LEVEL ?= $(ECO)
-drc-full: $(if $(filter $(TOP),$(DRC_LEVEL)),gds,eco-gds)
+drc-full: $(if $(filter $(TOP),$(DRC_LEVEL)),gds,$(if $(filter $(TOP)_compact,$(DRC_LEVEL)),compact-gds,eco-gds))
 	mkdir -p build/signoff
 	{ echo 'name = "$(DRC_LEVEL)"'; echo 'patience = 4'; sed '/^extra_rules = false$$/d' signoff/$(DRC_LEVEL).toml; } \
 	    > build/signoff/$(DRC_LEVEL).drc-full.toml

@@ -131,11 +131,16 @@ def statements(tokens, start, end_word):
 
 def read_def(path):
     tokens = Path(path).read_text().split()
-    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "signal_layers": set(), "rows": []}
+    layout = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "signal_layers": set(), "rows": [],
+              "blockages": []}
     index = {}
     for i, token in enumerate(tokens):
         if token == "ROW" and tokens[i + 6] == "DO":
             layout["rows"].append(tuple(float(tokens[i + k]) for k in (3, 4, 7, 11)))
+        if token == "PLACEMENT" and tokens[i - 1] == "-":
+            if tokens[i + 1:i + 3] != ["RECT", "("] or tokens[i + 10] != ";":
+                raise ValueError(f"unparsed placement blockage: {' '.join(tokens[i - 1:i + 11])}")
+            layout["blockages"].append(tuple(float(tokens[i + k]) for k in (3, 4, 7, 8)))
         if token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and tokens[i - 1] != "END" and token not in index:
             index[token] = i + 3
         if token == "UNITS" and "units" not in layout:
@@ -145,6 +150,7 @@ def read_def(path):
     units = layout["units"]
     layout["die"] = tuple(value / units for value in layout["die"])
     layout["rows"] = [(x / units, y / units, count, step / units) for x, y, count, step in layout["rows"]]
+    layout["blockages"] = [tuple(value / units for value in box) for box in layout["blockages"]]
 
     for statement in statements(tokens, index["COMPONENTS"], "COMPONENTS"):
         name, master = statement[1], statement[2]
@@ -343,6 +349,11 @@ def main():
                         help="a routed layout: the placed utilization and the unit regions, which fill cells and "
                         "repair buffers change, are left to the check of the placed DEF")
     parser.add_argument("--used-spares", help="file of the spare instances that an ECO has used, one a line")
+    parser.add_argument("--global", dest="global_def", help="global placement before repair, for the whole-core "
+                        "utilization and the region densities of the compact floorplan; default global.def beside "
+                        "the placed DEF")
+    parser.add_argument("--pin-table", help="pin table to hold the pins to while the settings name no frozen one; "
+                        "default pins/pins.tsv in the floorplan stage beside the placed stage")
     args = parser.parse_args()
 
     results = Results()
@@ -373,6 +384,7 @@ def main():
     macros = {name: c for name, c in components.items() if is_macro(c)}
     cells = {name: c for name, c in components.items() if not is_macro(c)}
     master_area = lambda master: masters[master]["size"][0] * masters[master]["size"][1]
+    compact = settings.get("floorplan_arrangement") == "floorplan_compact.tcl"
 
     # outline
     die = layout["die"]
@@ -407,17 +419,27 @@ def main():
                           if masters[master]["class"] != "BLOCK")
     start_util = (start_cell_area + start_macro_area) / core_area
     low, high = number("utilization_min"), number("utilization_max")
-    results.rule("utilization_start", start_util <= high,
-                 f"{100 * start_util:.1f}% of the core, {start_cell_area:.0f} um2 of cells after scan replacement "
-                 f"and {start_macro_area:.0f} um2 of macros, at most {100 * high:.0f}%")
-    if start_util < low:
+    start_found = (f"{100 * start_util:.1f}% of the core, {start_cell_area:.0f} um2 of cells after scan replacement "
+                   f"and {start_macro_area:.0f} um2 of macros")
+    if compact:
+        # the compact outline was sized for this netlist, so a smaller one is a fault and not a note
+        results.rule("utilization_start", low <= start_util <= high,
+                     f"{start_found}, between {100 * low:.0f}% and {100 * high:.0f}%")
+    else:
+        results.rule("utilization_start", start_util <= high, f"{start_found}, at most {100 * high:.0f}%")
+    if start_util < low and not compact:
         print(f"note: the netlist is smaller than the one the outline was derived from, {100 * start_util:.1f}% "
               f"of the core against {100 * outline_area / core_area:.1f}%")
     macro_area = sum(master_area(c["master"]) for c in macros.values())
     cell_area = sum(master_area(c["master"]) for c in cells.values())
     placed_util = (cell_area + macro_area) / core_area
-    if args.routed:
+    if args.routed and compact:
+        print("SKIP utilization_global, region_density: rules of the global placement")
+    elif args.routed:
         print("SKIP utilization_placed: a rule of the placed DEF, and a routed layout holds fill cells")
+    elif compact:
+        global_file = Path(args.global_def) if args.global_def else Path(args.def_file).resolve().parent / "global.def"
+        check_global(results, global_file, masters, settings, core)
     else:
         results.rule("utilization_placed", placed_util <= number("placed_utilization_max"),
                      f"{100 * placed_util:.1f}% placed, at most {100 * number('placed_utilization_max'):.0f}%")
@@ -496,17 +518,26 @@ def main():
                      f"{len(coefficient)} coefficient macros, not 4, 4 and 1")
     else:
         column = sorted(codebook, key=lambda name: boxes[name][1])
-        north = sorted(frame, key=lambda name: boxes[name][1])[2:]
-        south = sorted(frame, key=lambda name: boxes[name][1])[:2]
+        stack = sorted(frame, key=lambda name: boxes[name][1])
         wanted = {column[0]: "north", column[1]: "south", column[2]: "north", column[3]: "south",
                   coefficient[0]: "south"}
-        wanted.update({name: "south" for name in north})
-        wanted.update({name: "north" for name in south})
+        if compact:
+            wanted.update({stack[0]: "north", stack[1]: "south", stack[2]: "north", stack[3]: "south"})
+        else:
+            wanted.update({name: "south" for name in stack[2:]})
+            wanted.update({name: "north" for name in stack[:2]})
         wrong = [f"{name} pins {pin_edge(macros[name], masters)}, not {edge}" for name, edge in wanted.items()
                  if pin_edge(macros[name], masters) != edge]
-        results.rule("orientation", not wrong, "; ".join(wrong) if wrong else
-                     "codebook pairs face their lane gaps, frame-buffer banks face the datapath, "
-                     "coefficient memory faces south")
+        if compact:
+            wrong += [f"{name} placed {macros[name]['orient']}, not N (R0) or FS (MX)" for name in names
+                      if macros[name]["orient"] not in ("N", "FS")]
+            results.rule("orientation", not wrong, "; ".join(wrong) if wrong else
+                         "every macro N (R0) or FS (MX), codebook pairs face their lane gaps, frame-buffer pairs "
+                         "face their pin channels, coefficient memory faces south")
+        else:
+            results.rule("orientation", not wrong, "; ".join(wrong) if wrong else
+                         "codebook pairs face their lane gaps, frame-buffer banks face the datapath, "
+                         "coefficient memory faces south")
 
         lane_pattern = settings["lane_cells"]
         lane_area = {}
@@ -531,9 +562,27 @@ def main():
 
         column_east = max(boxes[name][2] for name in codebook)
         cbox = boxes[coefficient[0]]
-        above = cbox[0] < column_east < cbox[2] and cbox[1] > max(boxes[name][3] for name in codebook)
-        results.rule("coefficient_place", above, "coefficient memory " + ("is" if above else "is not") +
-                     " above the east end of the codebook column")
+        if compact:
+            # the floorplan rounds the memory down to a row and a site, so it may sit up to one of each off
+            frame_west = min(boxes[name][0] for name in frame)
+            north_gap = core[3] - cbox[3]
+            offset = (cbox[0] + cbox[2]) / 2 - (column_east + frame_west) / 2
+            misplaced = []
+            if not column_east < cbox[0] < cbox[2] < frame_west:
+                misplaced.append(f"spans x {cbox[0]:.2f} to {cbox[2]:.2f} um, not between the columns at "
+                                 f"{column_east:.2f} and {frame_west:.2f} um")
+            if not standoff - 1e-6 <= north_gap <= standoff + row_height + 1e-6:
+                misplaced.append(f"{north_gap:.2f} um from the north edge, not within a row of the {standoff} um "
+                                 f"standoff")
+            if abs(offset) > site_width + 1e-6:
+                misplaced.append(f"centre {offset:+.2f} um from the middle between the columns")
+            results.rule("coefficient_place", not misplaced, "coefficient memory " + "; ".join(misplaced)
+                         if misplaced else f"coefficient memory {north_gap:.2f} um from the north edge and "
+                         f"{offset:+.2f} um from the middle between the columns")
+        else:
+            above = cbox[0] < column_east < cbox[2] and cbox[1] > max(boxes[name][3] for name in codebook)
+            results.rule("coefficient_place", above, "coefficient memory " + ("is" if above else "is not") +
+                         " above the east end of the codebook column")
 
         band = (core[0], boxes[column[1]][3] + halo, column_east, boxes[column[2]][1] - halo)
         band_patterns = tcl_list(settings["band_cells"])
@@ -548,6 +597,12 @@ def main():
         if args.routed:
             print("SKIP central_band, search_shared: rules of the placed DEF, and repair buffers after placement "
                   "take their unit's name")
+        elif compact:
+            # a suggested region, so other units may use the band, but the band units must stay in it
+            members = [c for name, c in cells.items() if matches(name, band_patterns)]
+            inside = [c for c in members if c["x"] is not None and in_band(c)]
+            results.rule("central_band", members and len(inside) >= 0.99 * len(members),
+                         f"{len(inside)} of {len(members)} cells of the band units in the band, at least 99%")
         else:
             results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
                          f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
@@ -581,18 +636,30 @@ def main():
     results.rule("pin_sides", not wrong, f"{len(wrong)} faults, such as {'; '.join(wrong[:5])}" if wrong else
                  f"{len(side_of)} pins on their planned edges")
 
+    if compact:
+        check_pin_order(results, layout, die, settings)
+        check_host_pins(results, layout, die, boxes, settings)
+
     # frozen pins
-    table_file = ROOT / settings["pin_table"]
+    if settings["pin_table"]:
+        table_file = ROOT / settings["pin_table"]
+        table_name = settings["pin_table"]
+        if args.pin_table:
+            print(f"note: --pin-table is not read, since the settings name the frozen table {table_name}")
+    else:
+        table_file = Path(args.pin_table) if args.pin_table else \
+            Path(args.def_file).resolve().parent.parent / "floorplan" / "pins" / "pins.tsv"
+        table_name = f"the derived table {table_file}, as no table is frozen yet"
     try:
         outline, frozen = read_pin_table(table_file)
     except (OSError, ValueError) as error:
         results.rule("frozen_pins", False, str(error))
     else:
         moved = compare_pins(layout, die, outline, frozen)
-        found = f"{len(moved)} difference{'s' if len(moved) > 1 else ''} from {settings['pin_table']}: " \
+        found = f"{len(moved)} difference{'s' if len(moved) > 1 else ''} from {table_name}: " \
                 f"{'; '.join(moved[:5])}"
         results.rule("frozen_pins", not moved, found if moved else
-                     f"die and {len(layout['pins'])} signal pins as in {settings['pin_table']}")
+                     f"die and {len(layout['pins'])} signal pins as in {table_name}")
 
     # routing layers
     bad_layers = set()
@@ -627,6 +694,174 @@ def main():
 
     print(f"{len(results.failed)} rules failed" if results.failed else "all floorplan rules pass")
     return 1 if results.failed else 0
+
+
+def covered_area(box, rects):
+    """Area of the box that the union of the rectangles covers."""
+    clipped = [(max(r[0], box[0]), max(r[1], box[1]), min(r[2], box[2]), min(r[3], box[3])) for r in rects]
+    clipped = [r for r in clipped if r[0] < r[2] and r[1] < r[3]]
+    xs = sorted({x for r in clipped for x in (r[0], r[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        top = -math.inf
+        for low, high in sorted((r[1], r[3]) for r in clipped if r[0] <= left and r[2] >= right):
+            if high > top:
+                area += (high - max(low, top)) * (right - left)
+                top = high
+    return area
+
+
+def density_regions(settings, core, boxes):
+    """Regions of the compact floorplan, from its macros: box by name."""
+    halo = float(settings["macro_halo"])
+    by_height = lambda names: sorted(names, key=lambda name: boxes[name][1])
+    codebook = by_height(unit_macros(boxes, settings["codebook_unit"]))
+    frame = by_height(unit_macros(boxes, settings["frame_buffer_unit"]))
+    if len(codebook) != 4 or len(frame) != 4:
+        raise ValueError(f"found {len(codebook)} codebook and {len(frame)} frame-buffer macros, not 4 and 4")
+    pair_name = lambda prefix, low, high: f"{prefix}_{'_'.join(sorted(str(index_of(n)) for n in (low, high)))}"
+    column_west = min(boxes[name][0] for name in codebook)
+    column_east = max(boxes[name][2] for name in codebook)
+    frame_west = min(boxes[name][0] for name in frame)
+    frame_east = max(boxes[name][2] for name in frame)
+    regions = {}
+    for low, high in ((codebook[0], codebook[1]), (codebook[2], codebook[3])):
+        regions[pair_name("lane_gap", low, high)] = (column_west, boxes[low][3], column_east, boxes[high][1])
+    regions["central_band"] = (core[0], boxes[codebook[1]][3], column_east, boxes[codebook[2]][1])
+    regions["middle"] = (column_east + halo, core[1], frame_west - halo, core[3])
+    for low, high in ((frame[0], frame[1]), (frame[2], frame[3])):
+        regions[pair_name("pin_channel", low, high)] = (frame_west, boxes[low][3], core[2], boxes[high][1])
+    regions["south_strip"] = (frame_west, core[1], frame_east, boxes[frame[0]][1])
+    return regions
+
+
+def check_global(results, path, masters, settings, core):
+    """Whole-core utilization and the density of each region at global placement, before any repair."""
+    try:
+        layout = read_def(path)
+        components = layout["components"]
+        unknown = sorted({c["master"] for c in components.values()} - set(masters))
+        if unknown:
+            raise ValueError(f"no LEF for {', '.join(unknown[:5])}")
+        is_macro = lambda c: masters[c["master"]]["class"] == "BLOCK"
+        boxes = macro_boxes(components, masters)
+        regions = density_regions(settings, core, boxes)
+    except (OSError, KeyError, IndexError, ValueError) as error:
+        results.rule("utilization_global", False, f"global placement {path} cannot be read: {error}")
+        results.rule("region_density", False, "no global placement")
+        return
+    area = lambda c: masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+    cells = [c for c in components.values() if not is_macro(c)]
+    used = sum(area(c) for c in components.values())
+    limit = float(settings["placed_utilization_max"])
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    results.rule("utilization_global", used / core_area <= limit,
+                 f"{100 * used / core_area:.1f}% at global placement in {path}, {len(cells)} cells and "
+                 f"{len(boxes)} macros, at most {100 * limit:.0f}%")
+
+    # cells by their centre, over the free area of each region
+    halo = float(settings["macro_halo"])
+    keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+    centres = []
+    for c in cells:
+        if c["status"] is None:
+            continue
+        box = placed_box(c, masters)
+        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, area(c)))
+    limit = float(settings["region_density_max"])
+    dense = []
+    for name, box in regions.items():
+        free = (box[2] - box[0]) * (box[3] - box[1]) - covered_area(box, keepouts)
+        taken = sum(a for x, y, a in centres if box[0] <= x < box[2] and box[1] <= y < box[3])
+        density = taken / free if free > 0 else math.inf
+        print(f"region {name}: {taken:.0f} um2 of cells in {free:.0f} um2 free, {100 * density:.1f}%")
+        if density > limit:
+            dense.append(f"{name} {100 * density:.1f}%")
+    results.rule("region_density", not dense, f"{', '.join(dense)} at global placement, over {100 * limit:.0f}%"
+                 if dense else f"{len(regions)} regions at most {100 * limit:.0f}% at global placement")
+
+
+def pin_boxes(shapes):
+    return (min(s[1] for s in shapes), min(s[2] for s in shapes), max(s[3] for s in shapes),
+            max(s[4] for s in shapes))
+
+
+def edge_of(box, outline):
+    """Edge of the outline that a pin's box touches, or None."""
+    if box[0] <= outline[0] + 1e-6:
+        return "west"
+    if box[2] >= outline[2] - 1e-6:
+        return "east"
+    if box[1] <= outline[1] + 1e-6:
+        return "south"
+    if box[3] >= outline[3] - 1e-6:
+        return "north"
+    return None
+
+
+def check_pin_order(results, layout, die, settings):
+    """Each signal pin on its edge of the template table, and the pins of each edge in the template's order."""
+    template_file = settings.get("pin_template", "")
+    try:
+        if not template_file:
+            raise ValueError("the settings name no pin_template")
+        outline, template = read_pin_table(ROOT / template_file)
+    except (OSError, ValueError) as error:
+        results.rule("pin_order", False, str(error))
+        return
+    along = lambda edge, box: (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
+    wanted = {}
+    for name, pin in template.items():
+        box = pin_boxes(pin["shapes"])
+        wanted[name] = (edge_of(box, outline), along(edge_of(box, outline), box))
+    found = {}
+    for name, pin in layout["pins"].items():
+        if pin["shapes"]:
+            box = pin_boxes(pin["shapes"])
+            found[unescape(name)] = (edge_of(box, die), along(edge_of(box, die), box))
+    faults = [f"{name} is not in {template_file}" for name in sorted(set(found) - set(wanted))]
+    faults += [f"{name} is missing" for name in sorted(set(wanted) - set(found))]
+    faults += [f"{name} on the {found[name][0] or 'no'} edge, not {wanted[name][0]}" for name in sorted(wanted)
+               if name in found and found[name][0] != wanted[name][0]]
+    edges = {}
+    for name, (edge, position) in wanted.items():
+        if name in found and found[name][0] == edge:
+            edges.setdefault(edge, []).append((position, name))
+    for edge, pins in sorted(edges.items()):
+        pins.sort()
+        for (before, first), (after, second) in zip(pins, pins[1:]):
+            if after - before > 1e-6 and found[second][1] - found[first][1] <= 1e-6:
+                faults.append(f"{second} is not after {first} along the {edge} edge")
+            elif after - before <= 1e-6 and abs(found[second][1] - found[first][1]) > 1e-6:
+                faults.append(f"{first} and {second} are no longer level on the {edge} edge")
+    counts = ", ".join(f"{len(pins)} {edge}" for edge, pins in sorted(edges.items()))
+    results.rule("pin_order", not faults, f"{len(faults)} fault{'s' if len(faults) > 1 else ''}, such as "
+                 f"{'; '.join(faults[:5])}" if faults else
+                 f"{len(found)} signal pins on the edges of {template_file} and in its order ({counts})")
+
+
+def check_host_pins(results, layout, die, boxes, settings):
+    """Every host pin on the west edge, within the height of the central band."""
+    codebook = sorted(unit_macros(boxes, settings["codebook_unit"]), key=lambda name: boxes[name][1])
+    if len(codebook) != 4:
+        results.rule("host_pins", False, f"found {len(codebook)} codebook macros, not 4, so the band is unknown")
+        return
+    low, high = boxes[codebook[1]][3], boxes[codebook[2]][1]
+    hosts = {unescape(name): pin for name, pin in layout["pins"].items() if fnmatch.fnmatchcase(name, "host_*")}
+    faults = [] if hosts else ["no pin is named host_*"]
+    for name, pin in sorted(hosts.items()):
+        if not pin["shapes"]:
+            faults.append(f"{name} is unplaced")
+            continue
+        box = pin_boxes(pin["shapes"])
+        if edge_of(box, die) != "west":
+            faults.append(f"{name} is not on the west edge")
+        elif box[1] < low - 1e-6 or box[3] > high + 1e-6:
+            faults.append(f"{name} at y {box[1]:.2f} to {box[3]:.2f} um")
+    results.rule("host_pins", not faults,
+                 f"{len(faults)} fault{'s' if len(faults) > 1 else ''} against the band's height of {low:.2f} to "
+                 f"{high:.2f} um, such as {'; '.join(faults[:5])}" if faults else
+                 f"{len(hosts)} host pins on the west edge within the band's height, {low:.2f} to {high:.2f} um")
 
 
 def check_chains(results, chains_file, layout, masters, settings, netlist):
@@ -729,23 +964,31 @@ def unit_macros(boxes, prefix):
     return sorted((name for name in boxes if name.startswith(prefix + ".")), key=index_of)
 
 
-def spare_grid(settings, core, boxes):
-    """Dense regions and the grid points of the spare groups, each with its region."""
+def spare_grid(settings, core, boxes, blockages=()):
+    """Dense regions and the grid points of the spare groups, each with its region; points on a macro with its
+    halo or in a placement blockage are dropped."""
     pitch = float(settings["spare_pitch"])
     halo = float(settings["macro_halo"])
     codebook = sorted(unit_macros(boxes, settings["codebook_unit"]), key=lambda name: boxes[name][1])
-    coefficient = unit_macros(boxes, settings["coefficient_unit"])
     frame = unit_macros(boxes, settings["frame_buffer_unit"])
-    if len(codebook) != 4 or not coefficient or not frame:
-        raise ValueError("the codebook column, coefficient memory or frame buffer is missing")
-    dense = {
-        "centre_channel": (max(boxes[name][2] for name in codebook + coefficient) + halo, core[1],
-                           boxes[frame[0]][0] - halo, core[3]),
-        "central_band": (core[0], boxes[codebook[1]][3] + halo, max(boxes[name][2] for name in codebook),
-                         boxes[codebook[2]][1] - halo),
+    if len(codebook) != 4 or not frame:
+        raise ValueError("the codebook column or frame buffer is missing")
+
+    # the centre channel starts east of the column and of every macro that starts west of its east end
+    codebook_east = max(boxes[name][2] for name in codebook)
+    column_east = max([codebook_east] + [box[2] for box in boxes.values() if box[0] < codebook_east])
+    regions = {
+        "centre_channel": (column_east + halo, core[1], min(boxes[name][0] for name in frame) - halo, core[3]),
+        "central_band": (core[0], boxes[codebook[1]][3] + halo, codebook_east, boxes[codebook[2]][1] - halo),
     }
+    named = tcl_list(settings["spare_dense_regions"])
+    unknown = sorted(set(named) - set(regions))
+    if unknown:
+        raise ValueError(f"no dense region {', '.join(unknown)}")
+    dense = {name: box for name, box in regions.items() if name in named}
     inside = lambda x, y, box: box[0] <= x < box[2] and box[1] <= y < box[3]
     keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
+    keepouts += list(blockages)
 
     points = []
     for j in range(math.ceil((core[3] - core[1]) / pitch)):
@@ -761,8 +1004,11 @@ def spare_grid(settings, core, boxes):
     for region, (lx, ly, ux, uy) in dense.items():
         columns = max(1, math.floor((ux - lx) / dense_pitch + 0.5))
         rows = max(1, math.floor((uy - ly) / dense_pitch + 0.5))
-        points += [(lx + (i + 0.5) * (ux - lx) / columns, ly + (j + 0.5) * (uy - ly) / rows, region)
-                   for j in range(rows) for i in range(columns)]
+        for j in range(rows):
+            for i in range(columns):
+                x, y = lx + (i + 0.5) * (ux - lx) / columns, ly + (j + 0.5) * (uy - ly) / rows
+                if not any(inside(x, y, box) for box in keepouts):
+                    points.append((x, y, region))
     return dense, points
 
 
@@ -867,10 +1113,10 @@ def check_spares(results, layout, masters, settings, netlist, core, boxes, used=
     pitch = float(settings["spare_pitch"])
     count = {}
     try:
-        _, points = spare_grid(settings, core, boxes)
+        dense, points = spare_grid(settings, core, boxes, layout["blockages"])
     except (KeyError, ValueError) as error:
         faults.append(f"no spare grid: {error}")
-        points = []
+        dense, points = {}, []
     at_point = {}
     for group, (centre, point) in sorted(group_places(groups, components, masters, points, pitch).items()):
         if centre is not None and point is None:
@@ -885,8 +1131,7 @@ def check_spares(results, layout, masters, settings, netlist, core, boxes, used=
         elif len(found) > 1:
             faults.append(f"{' and '.join(found)} share the grid point ({x:.0f}, {y:.0f})")
 
-    regions = ", ".join(f"{count.get(region, 0)} {region.replace('_', ' ')}"
-                        for region in ("base", "centre_channel", "central_band"))
+    regions = ", ".join(f"{count.get(region, 0)} {region.replace('_', ' ')}" for region in ["base", *dense])
     found = faults[0] if len(faults) == 1 else f"{len(faults)} faults, such as {'; '.join(faults[:5])}"
     results.rule("spares", not faults, found if faults else
                  f"{len(groups)} groups of {len(members)} cells and their ties, one at each grid point ({regions}), "
