@@ -3,11 +3,9 @@ read_stage_input
 set_routing_layers -signal $route_layers
 
 # first placement, then scan chains by location
-# A level with place_routability places for the routing capacity of the route stage.
-set place_options {}
-if {$place_routability} {
+# A level that places for routability (place_options) does so at the routing capacity of the route stage.
+if {"-routability_driven" in $place_options} {
   set_routing_capacity
-  lappend place_options -routability_driven
 }
 global_placement -timing_driven {*}$place_options -density $place_density
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -83,7 +83,7 @@ set tie_fanout 8
 
 # placement
 set place_density 0.70
-set place_routability 0
+set place_options {}
 set macro_clearance 5.0
 set route_layers Metal2-Metal5
 

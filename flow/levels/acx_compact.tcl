@@ -45,17 +45,21 @@ set spare_dense_regions {centre_channel}
 
 # placement
 # The middle between the columns holds two thirds of the cells at two thirds of its area, and its global
-# routes overflowed at the route stage's capacities, so placement is routability-driven at them.
-set place_routability 1
+# routes overflowed at the route stage's capacities, so placement is routability-driven at them. Left
+# alone, the routability passes raised the target density to 0.71, and the south strip under the
+# frame-buffer column, which the streams fill, reached 70.3% at global placement, over the region ceiling.
+set place_density 0.66
+set place_options {-routability_driven -routability_max_density 0.67}
 
 # routing
 # The middle's routes need more of the tracks that the released block leaves to pin access.
 set routing_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
 # pins
-# Until the derivative's table is frozen from its first routed layout that closes, the pin step
-# derives the pins from the released block's table: each keeps its edge, layer, size, order and pitch,
-# the west pins are centred on the central band, the north pins on the middle and the south pins keep
-# their distance from the south-east corner.
-set pin_table ""
+# Before its first routed layout that closed, the derivative's pins were derived from the released block's
+# table by flow/pins_derive.tcl: each keeps its edge, layer, size, order and pitch, the west pins centred on
+# the central band, the north pins on the middle and the south pins at the released distance from the
+# south-east corner. They are frozen since in a table of their own; pin_template stays for the check of
+# edges and order.
+set pin_table flow/levels/acx_compact_pins.tsv
 set pin_template flow/pins.tsv

@@ -15,7 +15,7 @@ from check_floorplan import (covered_area, density_regions, macro_boxes, placed_
                              read_settings, tcl_list, unit_macros)
 
 CASES = ["flipped_macro", "pin_order", "host_pin", "dense_region", "small_core", "doubled_cells",
-         "coefficient_moved", "band_moved", "derived_pins"]
+         "coefficient_moved", "band_moved", "frozen_moved"]
 COMPONENT = re.compile(r"^(\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED|FIRM) \( )"
                        r"(-?\d+) (-?\d+)( \) (\S+) ;)$")
 
@@ -200,10 +200,12 @@ def break_files(case, args, settings, masters, out):
         layout.write(out / "acx.def")
         return
 
-    # the derived pin table, beside a copy of the placed DEF, with core_clk one track east
-    if case == "derived_pins":
-        table = Path(args.placed_def).resolve().parent.parent / "floorplan" / "pins" / "pins.tsv"
-        lines = table.read_text().splitlines(keepends=True)
+    # the level's frozen pin table with core_clk one track east, named by a copy of the level's settings
+    if case == "frozen_moved":
+        level = Path(args.settings[-1])
+        if not settings["pin_table"]:
+            raise ValueError(f"{level} names no frozen pin table")
+        lines = Path(settings["pin_table"]).read_text().splitlines(keepends=True)
         for k, line in enumerate(lines):
             words = line.split()
             if words[:2] == ["pin", "core_clk"]:
@@ -211,11 +213,13 @@ def break_files(case, args, settings, masters, out):
                 lines[k] = " ".join(words) + "\n"
                 break
         else:
-            raise ValueError(f"{table} has no core_clk")
-        (out / "floorplan" / "pins").mkdir(parents=True, exist_ok=True)
-        (out / "place").mkdir(parents=True, exist_ok=True)
-        (out / "floorplan" / "pins" / "pins.tsv").write_text("".join(lines))
-        shutil.copyfile(args.placed_def, out / "place" / "acx.def")
+            raise ValueError(f"{settings['pin_table']} has no core_clk")
+        (out / "pins.tsv").write_text("".join(lines))
+        text = level.read_text()
+        changed = re.sub(r"(?m)^set pin_table \S+$", f"set pin_table {out / 'pins.tsv'}", text)
+        if changed == text:
+            raise ValueError(f"{level} sets no pin_table")
+        (out / level.name).write_text(changed)
         return
     raise ValueError(f"unknown case {case}")
 

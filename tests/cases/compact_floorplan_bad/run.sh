@@ -12,7 +12,6 @@ global=$(realpath "$2")
 netlist=$(realpath "$3")
 out=$(realpath -m "$4")
 chains=$(dirname "$placed")/chains.txt
-table=$(dirname "$(dirname "$placed")")/floorplan/pins/pins.tsv
 level=(--settings flow/settings.tcl --settings flow/levels/acx_compact.tcl)
 mkdir -p "$out" || exit 1
 
@@ -45,24 +44,17 @@ check unchanged none "$placed" "${level[@]}" --global "$global"
 for entry in flipped_macro:orientation pin_order:pin_order host_pin:host_pins coefficient_moved:coefficient_place \
     band_moved:central_band; do
   case=${entry%%:*}
-  make_case "$case" && check "$case" "${entry#*:}" "$out/$case/acx.def" "${level[@]}" --global "$global" \
-    --pin-table "$table"
+  make_case "$case" && check "$case" "${entry#*:}" "$out/$case/acx.def" "${level[@]}" --global "$global"
 done
 
 make_case dense_region && check dense_region region_density "$placed" "${level[@]}" \
-  --global "$out/dense_region/global.def" --pin-table "$table"
+  --global "$out/dense_region/global.def"
 make_case doubled_cells && check doubled_cells utilization_global "$placed" "${level[@]}" \
-  --global "$out/doubled_cells/global.def" --pin-table "$table"
+  --global "$out/doubled_cells/global.def"
 make_case small_core && check small_core utilization_start "$placed" --settings flow/settings.tcl \
-  --settings "$out/small_core/acx_compact.tcl" --global "$global" --pin-table "$table"
+  --settings "$out/small_core/acx_compact.tcl" --global "$global"
 
-# the derived table found beside the copy of the placed stage, with no --pin-table
-if make_case derived_pins; then
-  check derived_pins frozen_pins "$out/derived_pins/place/acx.def" "${level[@]}" --global "$global"
-  if ! grep -q "^FAIL frozen_pins: .*the derived table $out/derived_pins/floorplan/pins/pins.tsv" \
-      "$out/derived_pins.log"; then
-    echo "compact_floorplan_bad: derived_pins: the failure does not name the derived table beside the copy"
-    wrong=1
-  fi
-fi
+# the level's frozen table with one pin moved
+make_case frozen_moved && check frozen_moved frozen_pins "$placed" --settings flow/settings.tcl \
+  --settings "$out/frozen_moved/acx_compact.tcl" --global "$global"
 exit $wrong
