@@ -469,3 +469,117 @@ patches. The review of its plan gave cases E1 to E5.
        over the ``bist`` run up to its first rise of ``bist_en``, with the
        expected difference recorded.
      - lockstep of the patched RTL against 1.2's (``runs/lockstep-1.3.rst``)
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 adds the compact derivative ``acx_compact``, the function of
+release 1.3 on a smaller outline, beside the two released levels. The review
+of its plan gave cases G1 to G6. For G1 the fix taken in the layout differs
+from the plan's, and the row gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The middle region is over its own 70% ceiling. On the 1.1 netlist
+       after scan replacement the units placed there take about
+       535,000 um2 of about 741,600 um2 of free area (72%) before any
+       buffer, and the cells of release 1.2 grew by 22.5% from floorplan to
+       final. The central band holds 26,600 um2 in 200,349 um2 (13%), and
+       the block's 60% rule on placed utilization fails at once at 64.2%.
+     - serious
+     - The plan moved the sequencer into the central band. Laid out, that
+       candidate overflowed the global route at the band's mouth by
+       tens of thousands of tracks, with 8,460 gcell edges short of free
+       tracks, because the sequencer shares 1,116 nets with the register
+       file in the middle and the band opens only east through its 267 um
+       mouth. The butterfly (``u_xform.u_bfly``, about 74,000 um2 with 327
+       nets to the rest) went into the band instead. As the plan asked,
+       region density is measured at global placement before repair, and
+       the level has its own whole-core ceiling of 70% in place of the 60%
+       rule. The middle is then 61.5% and no region is over 66.4%.
+     - ``region_density`` and ``utilization_global`` of the floorplan check
+       on the derivative (``make compact-check``), which fail on the bad
+       copies ``dense_region`` and ``doubled_cells`` of
+       ``tests/cases/compact_floorplan_bad``. The region densities are in
+       ``runs/compact-floorplan.rst``
+   * - G2
+     - The rebuild rule proves too little. The ECO level reruns the finish
+       step and the GDS merge, so a shared edit to either leaves the md5 of
+       the 1.2 DEF equal while the GDS and the 1.3 database change.
+     - serious
+     - the final DEF, netlist and GDS of both released levels (the 1.2
+       database and the 1.3 ECO) are compared with release 1.3's, the DEF
+       and netlist by md5 and the GDS by ``strmcmp``
+     - ``make released-compare``, which ``make signoff`` runs first, against
+       ``tests/fixtures/release-1.3``. ``tests/cases/released_bad`` shows it
+       failing on a DEF with one component moved and a GDS with one shape
+       moved. The result is in ``runs/release-1.4.rst``
+   * - G3
+     - The derivative does not keep the requirements' outline (52% starting
+       utilization, fixed at RTL freeze), and the plan called this only the
+       die-area goal.
+     - serious
+     - the plan names the 52% outline as the one requirement that
+       ``acx_compact`` does not keep, and the block delivered for the
+       requirements stays ``acx`` and ``acx_eco1``
+     - stated in the README, in the Floorplan section of the specification
+       and in this table. ``make signoff`` signs off both released levels
+       in the same run as the derivative (``runs/release-1.4.rst``)
+   * - G4
+     - The plan's second candidate (frame-buffer pairs north and south,
+       sequencer and register file in the central band) cannot hold its
+       contents, which need 108% of the band.
+     - moderate
+     - The plan's first candidate and two arrangements of the designers'
+       own are compared at global placement and global route. With the
+       sequencer in the band the route overflows at the band's mouth (G1).
+       With the released block's band contents, the host interface and the
+       address generator alone, the cells outside the regions fill 73% of
+       their free area, more than the derivative's placement density allows,
+       and the middle and the south strip reach 70.9% and 73.3%. The
+       butterfly in the band is the arrangement taken.
+     - ``make compact-candidates`` with the settings of
+       ``flow/levels/candidates``, and the floorplan record
+       ``runs/compact-floorplan.rst`` with each candidate's figures and
+       pictures
+   * - G5
+     - In the stacked east column the frame-buffer pins lie up to 413 um
+       inside the column, and a 40 um pin channel keeps 20 um of rows after
+       the halos. Its read registers (64 scan flops, 4,413 um2) fill 53% of
+       it.
+     - moderate
+     - The banks face in pairs across two pin channels that open west and
+       take the stack's spare height. The floorplan step sizes each channel
+       from its two banks' read registers at 70% density
+       (``pin_channel_density``) and stops if the share is short. The
+       channel of banks 0 and 1 is 103.50 um against the 44.29 um that its
+       registers need, and that of banks 2 and 3 is 99.72 um against
+       43.97 um.
+     - ``region_density`` of both pin channels at global placement, and
+       ``orientation`` with the bad copy ``flipped_macro``
+       (``make compact-check``). The four-cycle path from the frame buffer
+       to the operand register and its slack on the derivative come from
+       ``make paths`` in ``make signoff-compact`` (``runs/release-1.4.rst``)
+   * - G6
+     - Three figures of the plan were wrong. The floorplan step runs before
+       the spares, so it counts 1,472,424 um2 and 64.2%. The spares and
+       their ties take 10,135 um2. The central band is 263.0 um after row
+       rounding.
+     - low
+     - restated from the derivative's own run. On the synthesis of the
+       patched RTL the floorplan step prints 731,660 um2 of cells,
+       741,090 um2 of macros, 64.3% and a central band of 266.78 um. The
+       spares step prints 29 groups and 739,395 um2 of cells with them, so
+       they take 7,735 um2 with their ties
+     - the floorplan step's printed figures in the floorplan record and in
+       the Floorplan section of the specification. ``outline`` and
+       ``utilization_start`` of the floorplan check, with the bad copy
+       ``small_core``

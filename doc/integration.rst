@@ -9,8 +9,8 @@ ports and their behaviour are in :doc:`interface`, the port budgets in
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
-``build/acx/handoff``:
+``make handoff`` writes the views of the final layout of the released block,
+from release 1.3 those of the ECO's database, into ``build/acx_eco1/handoff``:
 
 ======================= =======================================================
 View                    Contents
@@ -511,3 +511,92 @@ cycles. The ports see the rebank only on the BIST bus, where the frame buffer
 takes four select codes. :doc:`rebank` gives the macro map before and after
 with each instance's place in the floorplan, the testbench's latency
 measurement and the release check of the final layout.
+
+Compact derivative
+------------------
+
+Release 1.4 adds a derivative of the block, level ``acx_compact``, for a chip
+whose slot is smaller. It has the function and the ports of release 1.3 on a
+rectangle of 1,874.40 by 1,258.74 um, against the released 2,112.48 by
+1,417.50 um. The derivative does not keep the requirements' 52% starting
+utilization, so the block delivered for the requirements remains the
+released ``acx`` and ``acx_eco1``. A chip takes one or the other, because
+the views of both carry the cell name ``acx``.
+
+``make handoff`` writes the derivative's views into
+``build/acx_compact/handoff``, beside the ECO's in ``build/acx_eco1/handoff``,
+with the same files as under Hand-off views, and ``make handoff-check`` reads
+them back in the same way against the derivative's pin table. Its interface
+and scan port timing, clock arrivals and static drop are read from those
+views and its sign-off run in the same way as the released block's, and are
+recorded in ``runs/release-1.4.rst``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The 438 signal pins lie on the same edges, on the same layers, with the same
+size, order and pitch as the released block's, and the east edge again has
+none. Each edge's pins have moved together by whole track pitches to suit the
+new floorplan:
+
+====== ===== ====== ============================== ======================================
+Edge   Pins  Layer  Pin centres (um)               Placed
+====== ===== ====== ============================== ======================================
+West   116   Metal3 y = 565.74 to 694.26           centred on the central band (506.78 to
+                                                   753.56 um), 31.92 um north of the
+                                                   released pins
+North  248   Metal4 x = 792.96 to 1,489.92         centred on the middle between the
+                                                   codebook column (east end at 834.88 um)
+                                                   and the frame-buffer banks (west edge
+                                                   at 1,447.68 um), 259.68 um east of the
+                                                   released pins
+South  74    Metal4 x = 717.60 to 1,183.20 for the at the released distance from the
+                    streams, 1,804.32 and 1,805.28 south-east corner, 238.08 um west of
+                    for ``core_clk`` and           the released pins
+                    ``core_rst_n``
+====== ===== ====== ============================== ======================================
+
+Along the north edge the ring pins (with ``ring_clk`` at x = 807.36 um and
+``ring_rst_n``) come first from the west, then the BIST bus and last the scan
+and test pins, as on the released block. On the south edge the coefficient
+output stream lies west of the PCM input stream.
+
+Up to the derivative's first routed layout that closed, the layout derived
+these pins from the released table ``flow/pins.tsv``. From that layout they
+are frozen in ``flow/levels/acx_compact_pins.tsv``, the layout places every
+signal pin from that table, and ``make handoff-check`` fails if the
+derivative's abstract differs from it in outline, signal pins or supply
+shapes.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the south-east corner. Its pin lies on the south edge
+on Metal4 from x = 1,804.22 to 1,804.42 um, with its centre 70.08 um from the
+east edge of the block, the same distance as on the released block.
+``core_rst_n`` lies beside it at x = 1,805.28 um. Inside, the trunk runs from
+the pin to the centre of the core and on to the four quadrant taps, as in the
+released block, and the insertion delay must again stay at or below 2.7 ns
+at every corner.
+
+Power
+~~~~~
+
+The supply pins are vertical TopMetal1 straps, 4 um wide, at the released
+pitch and offsets. The chip's horizontal TopMetal2 straps keep the released
+100.8 um pitch, with the first 50.4 um above the core's south edge. Measured
+from the die's south-west corner, the feed points are:
+
+======= ===================== ==================== ===========
+Net     Block straps, x (um)  Chip straps, y (um)  Feed points
+======= ===================== ==================== ===========
+``VDD`` 35.28 + 100.8 i,      61.74 + 100.8 j,     228
+        i = 0 to 18           j = 0 to 11
+``VSS`` 85.68 + 100.8 i,      61.74 + 100.8 j,     216
+        i = 0 to 17           j = 0 to 11
+======= ===================== ==================== ===========
+
+``signoff/acx_compact.toml`` holds these points as the sources of the static
+drop analysis, written by ``scripts/feed_points.py`` from the strap settings
+and the derivative's outline. The routing over the block and the fill follow
+the released block's rules.

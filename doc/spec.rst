@@ -267,6 +267,122 @@ macros stand off every edge that carries pins. Signals route on Metal1 to
 Metal5. The macro coordinates and the derivation of each size are given in
 Layout flow, section Macro placement.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds a derivative of the block, level ``acx_compact``, for a
+chip with a smaller slot. It carries the function of release 1.3, the
+synthesis of the RTL with the ECO's patch applied, on a die of 1,874.40 by
+1,258.74 um (2,359,382 um2), which is 21.2% less area than the released
+2,994,440 um2. The plan for release 1.4 sets this outline for area recovery.
+The derivative does not keep the requirements' 52% starting utilization, and
+that is the one requirement it does not keep. The block delivered for the
+requirements remains the released levels ``acx`` (the rebuilt 1.2 database)
+and ``acx_eco1`` (the 1.3 ECO) on the 52% outline, and one sign-off run
+covers all three levels.
+
+The outline is derived in the same way as the released block's. The
+released netlist's 731,334 um2 of cells after scan replacement and the
+741,090 um2 of macros, 1,472,424 um2 together, fill a core of 2,291,711 um2
+at the plan's 64.25%, which is 1,236.04 um high at 1.5 to 1. The height is
+rounded up to whole rows (327 rows of 3.78 um) and the width, 1.5 times the
+height, up to whole sites (3,863 sites of 0.48 um). The margins are the
+released block's, 10.08 um on the west and east and 11.34 um on the south
+and north.
+
+==================== ========================================
+Figure               Value
+==================== ========================================
+Core                 1,854.24 x 1,236.06 um, 2,291,952 um2
+Starting utilization 64.2% for the cells of the derivation
+Die                  1,874.40 x 1,258.74 um, 2,359,382 um2
+==================== ========================================
+
+The floorplan step of the derivative reads the synthesis of the patched RTL
+and prints:
+
+.. code-block:: text
+
+   floorplan: cells 731660 um2 after scan replacement, macros 741090 um2
+   floorplan: core 1854.24 x 1236.06 um, 2291952 um2, utilization 64.3%
+
+The floorplan step stops above 66%. The floorplan check also fails below
+63%, because this outline was sized for this netlist. The die area is a goal
+of the derivative's limits (2,359,330 to 2,359,430 um2). The spares step
+then adds 29 groups and prints 739,395 um2 of cells, 64.6% of the core.
+
+The codebook column is the released block's, stacked from the south standoff
+to the north one, with lane gaps of 206.30 and 202.52 um. The frame-buffer
+banks stand in a column of their own on the east edge, and the coefficient
+memory stands at the north edge of the middle between the two columns:
+
+============================== ===================================================
+Region                         Contents
+============================== ===================================================
+West column                    two pairs of codebook banks facing each other
+                               across their lane gaps, as in the released block
+Central band                   266.78 um between the backs of banks 1 and 2: host
+                               interface, host pins, search address generator and
+                               the butterfly (``u_xform.u_bfly``)
+Middle                         612.80 um between the columns: coefficient memory
+                               at the north edge with its pins down, the search
+                               unit's shared logic east of the bank ends, and
+                               every unit without a region of its own, such as the
+                               sequencer, register file, ring node and BIST
+                               controller
+East column                    from the south, frame-buffer bank 3 (pins up), a
+                               pin channel of 99.72 um, bank 2 (pins down), a back
+                               channel of 43.02 um, bank 1 (pins up), a pin channel
+                               of 103.50 um, and bank 0 (pins down) under the north
+                               standoff
+Pin channels                   the read registers of the two banks that face across
+                               the channel
+South strip                    181.44 um under the east column (180 um rounded up
+                               to whole rows), mostly stream input cells
+North edge                     ring, BIST, scan and test pins, centred on the
+                               middle
+============================== ===================================================
+
+The butterfly is a large unit with few nets to the rest (about 74,000 um2
+and 327 nets), so moving it into the band leaves the middle room for its
+routes. The sequencer stays in the middle, because it shares 1,116 nets with
+the register file, and with the sequencer in the band the global route
+overflowed at the band's mouth, which opens only to the east. Unlike the
+released block's, the band is not exclusive. Other cells may use the room
+that its units leave, but at least 99% of the band units' cells must lie in
+it. Each pin channel is sized from its two banks' read registers at 70%
+density and takes half of the height that the stack leaves after the back
+channel, so it is more than twice what the registers need (44.29 um for
+banks 0 and 1 and 43.97 um for banks 2 and 3). Placement blockages keep
+cells out of the standoff west of the codebook column outside the band, the
+standoff above the column and the back channel. The placer stranded
+sequencer, ring and transform cells in these narrow rows, and their wires
+overflowed the few tracks beside them.
+
+The floorplan check holds the standard-cell density of every region above,
+measured at global placement before repair, to at most 70%, and the whole
+core to the same figure. At global placement the derivative fills the whole
+core to 66.3%, the lane gaps to 59.5% and 61.0%, the central band to 51.6%,
+the middle to 61.5%, the pin channels to 24.0% and 24.5% and the south strip
+to 66.4%. These figures, and the candidates that were compared before this
+arrangement was chosen, are recorded in ``runs/compact-floorplan.rst``.
+
+========================================== =================================== ========= ========= ===========
+Instance                                   Macro                               x (um)    y (um)    Orientation
+========================================== =================================== ========= ========= ===========
+``u_vq.g_lane[0].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     52.92     MX
+``u_vq.g_lane[1].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     378.00    R0
+``u_vq.g_lane[2].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     763.56    MX
+``u_vq.g_lane[3].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     1,084.86  R0
+``u_coefmem.u_sram.u_macro``               ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 932.64    1,084.86  R0
+``u_fbuf.g_bank[0].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,447.68  1,013.04  R0
+``u_fbuf.g_bank[1].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,447.68  718.20    MX
+``u_fbuf.g_bank[2].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,447.68  483.84    R0
+``u_fbuf.g_bank[3].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,447.68  192.78    MX
+========================================== =================================== ========= ========= ===========
+
+The coordinates are the lower-left corners of the macros on the die, as the
+floorplan step of the derivative prints them.
 Pins
 ----
 

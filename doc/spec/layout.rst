@@ -280,6 +280,13 @@ open only to the east, overflowed on the first full layout. It now holds only
 the host interface and the search address generator, whose nets run east
 (Layout flow, section Keep-outs and fences).
 
+The compact derivative reduces Metal2 by 0.4, Metal3 by 0.3 and Metal4 and
+Metal5 by 0.1 each. Its middle between the codebook column and the
+frame-buffer banks holds more than half of the standard cells, and its
+global routes overflowed at the released reductions. Its placement is
+routability-driven at the same reductions, so that placement spreads the
+cells for the capacities that the route stage will find.
+
 On the global routes, slew and capacitance are repaired with 10% of every
 capacitance limit in hand, because the extracted wires of the first gated
 netlist loaded four nets up to 7% past their limit at the slow corner where
@@ -367,6 +374,59 @@ vias and on any cell of ``RM_IHPSG13_1P_1024x32_c2_bm_bist``.
 The parasitics are written for the three corners as described under
 Parasitic corners (``acx.spef``, ``acx_slow.spef`` and ``acx_fast.spef``).
 Sign-off extracts the layout again in its own run.
+
+Levels
+------
+
+The flow builds three levels from the same stage scripts: ``acx``, the
+released block, ``acx_eco1``, the metal-only ECO of release 1.3 on the final
+``acx`` database, and ``acx_compact``, the compact derivative of release 1.4.
+The derivative lays out the synthesis of the RTL with the ECO's patch
+applied on an outline of its own (Floorplan in :doc:`../spec`). Each level
+builds into ``build/LEVEL``.
+
+The stage scripts find their macros, regions and cells by query and take
+every size, margin and option from the settings. ``flow/settings.tcl`` holds
+the released block's settings, which both released levels use. A derivative
+names its own file in ``LEVEL_SETTINGS`` (``flow/levels/acx_compact.tcl``),
+which ``flow/settings.tcl`` reads after its own, so that the derivative
+overrides only what it names. The macro placement of each level is the
+script that ``floorplan_arrangement`` names (``flow/floorplan_acx.tcl`` and
+``flow/floorplan_compact.tcl``), and ``flow/floorplan.tcl`` sources it and
+places the codebook column, the lane fences, the central band and the search
+region for every level. Up to its first routed layout that closed, the
+derivative's pin step derived its pins from ``flow/pins.tsv``
+(``flow/pins_derive.tcl``), keeping each pin's edge, layer, size, order and
+pitch. From that layout they are frozen in
+``flow/levels/acx_compact_pins.tsv``.
+
+==================================== ======================================================
+Make target                          Work
+==================================== ======================================================
+``compact-place``                    the derivative's floorplan (``compact-floorplan``) and
+                                     placement
+``compact-gds``                      the derivative's clock tree, route and final layout,
+                                     stage by stage (``compact-cts``, ``compact-route``)
+``compact-candidates``               each floorplan candidate of ``flow/levels/candidates``
+                                     to placement and a global route, for the floorplan
+                                     record
+``signoff-compact``                  sign-off of the derivative's final layout with the
+                                     project's checks
+``handoff``, ``handoff-check``       the derivative's views in ``build/acx_compact/handoff``
+                                     beside the ECO's, and their read-back
+``released-compare``                 the released levels' final files against release 1.3's
+==================================== ======================================================
+
+A change to a shared script must leave both released levels exactly as they
+are. ``make released-compare`` compares the final DEF and netlist of
+``acx`` and ``acx_eco1`` with release 1.3's by md5 and their GDS by
+``strmcmp``, against the files kept in ``tests/fixtures/release-1.3``, and
+``tests/cases/released_bad`` shows it failing on a DEF with one component
+moved and a GDS with one shape moved. The DEF alone would not do, because
+the ECO level runs the finish step and the GDS merge again, so an edit to
+either could change the GDS and the 1.3 database while the 1.2 DEF stays
+equal. ``make signoff`` runs the comparison first and then signs off all
+three levels in the same run.
 
 Scan and reset simulations
 --------------------------
