@@ -51,7 +51,9 @@ EQUIV_NETLIST_STAMP := $($(shell echo $(EQUIV_STAGE) | tr a-z A-Z)_STAMP)
 EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FILES) $(wildcard tools/*.tcl))
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-CI_STEPS := bench unit lockstep eco-bench lockstep-eco synth place equiv early check compact
+CI_STEPS := bench unit lockstep eco-bench lockstep-eco synth place equiv early check
+# the derivative's steps run beside the others, since its layout shares nothing with theirs but the patched copy
+CI_BACKGROUND_STEPS := compact
 
 .PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
@@ -191,13 +193,26 @@ floorplan-image: $(FINAL_STAMP)
 # each step runs on its own, so one failure does not hide the others
 ci:
 	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@$(MAKE) --no-print-directory eco-copy > $(BUILD)/ci/eco-copy.log 2>&1 || { tail -n 30 $(BUILD)/ci/eco-copy.log; exit 1; }
+	@ci_step() { \
 	    start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	        echo "PASS $$step ($$((SECONDS - start)) s)"; passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory $$1 > $(BUILD)/ci/$$1.log 2>&1; then \
+	        echo "PASS $$1 ($$((SECONDS - start)) s)" > $(BUILD)/ci/$$1.result; \
 	    else \
-	        echo "FAIL $$step ($$((SECONDS - start)) s)"; tail -n 30 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
+	        echo "FAIL $$1 ($$((SECONDS - start)) s)" > $(BUILD)/ci/$$1.result; \
+	    fi; \
+	}; \
+	rm -f $(BUILD)/ci/*.result; \
+	for step in $(CI_BACKGROUND_STEPS); do ci_step $$step & done; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS) wait $(CI_BACKGROUND_STEPS); do \
+	    if [ $$step = wait ]; then wait; continue; fi; \
+	    [[ " $(CI_BACKGROUND_STEPS) " == *" $$step "* ]] || ci_step $$step; \
+	    cat $(BUILD)/ci/$$step.result; \
+	    if grep -q '^PASS' $(BUILD)/ci/$$step.result; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        tail -n 30 $(BUILD)/ci/$$step.log; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
