@@ -1,2 +1,2 @@
 # The router's tree builder takes a limit on skew, which OpenROAD's does not.
-lappend tree_options -max_skew 0.2
+lappend tree_options -max_skew $::tree_max_skew
