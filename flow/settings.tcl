@@ -98,6 +98,8 @@ set cluster_span 100.0
 set tree_buffer_distance 250.0
 # While the trees are built, a clock-path limit of 0.11 ns gives leaves of about the 85 ps of release 1.1.
 set tree_build_transition 0.11
+# skew within each tree that the tree builder balances to, where it takes one
+set tree_max_skew 0.2
 
 # routing
 # The repair on the global routes keeps route_setup_margin in hand. Without it the 1.2 placement ended at
