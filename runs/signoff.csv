@@ -18,6 +18,25 @@ acx,synth_cells,38907
 acx,timed_endpoints,30261
 acx,vq_cycles_per_lane_codeword,2
 acx,wire_length_um,4.73949e+06
+acx_compact,bench_mdct_cycles,740
+acx_compact,bench_vq_abort_cycles,271
+acx_compact,bench_vq_full_cycles,525
+acx_compact,bench_vq_lane_codewords,256
+acx_compact,bench_vq_search_cycles,512
+acx_compact,cell_area_um2,904941
+acx_compact,core_area_um2,2.29195e+06
+acx_compact,die_area_um2,2.35938e+06
+acx_compact,excepted_endpoints,1834
+acx_compact,exceptions,12
+acx_compact,hold_slack_ns,0.12783
+acx_compact,max_delays_ns,28.695
+acx_compact,period_ns,8.695
+acx_compact,power_mw,29.8096
+acx_compact,setup_slack_ns,0.61093
+acx_compact,synth_cells,38967
+acx_compact,timed_endpoints,30261
+acx_compact,vq_cycles_per_lane_codeword,2
+acx_compact,wire_length_um,4.74959e+06
 acx_eco1,bench_mdct_cycles,740
 acx_eco1,bench_vq_abort_cycles,271
 acx_eco1,bench_vq_full_cycles,525
