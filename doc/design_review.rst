@@ -567,7 +567,10 @@ from the plan's, and the row gives the reason.
        ``orientation`` with the bad copy ``flipped_macro``
        (``make compact-check``). The four-cycle path from the frame buffer
        to the operand register and its slack on the derivative come from
-       ``make paths`` in ``make signoff-compact`` (``runs/release-1.4.rst``)
+       ``make paths`` in ``make signoff-compact``: the frame-buffer macro
+       into its read register keeps 1.189 ns at the slow corner, and the
+       channels are 24.0% and 24.5% at global placement
+       (``runs/release-1.4.rst``)
    * - G6
      - Three figures of the plan were wrong. The floorplan step runs before
        the spares, so it counts 1,472,424 um2 and 64.2%. The spares and

@@ -526,10 +526,15 @@ the views of both carry the cell name ``acx``.
 ``make handoff`` writes the derivative's views into
 ``build/acx_compact/handoff``, beside the ECO's in ``build/acx_eco1/handoff``,
 with the same files as under Hand-off views, and ``make handoff-check`` reads
-them back in the same way against the derivative's pin table. Its interface
-and scan port timing, clock arrivals and static drop are read from those
-views and its sign-off run in the same way as the released block's, and are
-recorded in ``runs/release-1.4.rst``.
+them back in the same way against the derivative's pin table. The pins and
+the abstract pass that check, but one clock-to-output figure of each mode's
+slow model, that of ``scan_out[0]`` (5.09 ns late), lies 5.4 ps from the
+timer's where the check allows 5 ps, so the check stops there and the
+derivative's interface timing tables are not written yet. A chip that uses
+the derivative should time ``scan_out[0]`` from the SPEF and netlist rather
+than from the model. The derivative's sign-off gives 0.093% of static drop
+on ``VDD`` and 0.054% on ``VSS`` at the feed points below, and
+``runs/release-1.4.rst`` holds its figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -252,3 +252,53 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 908,601
      - ``release-1.3.rst``
+   * - 1.4 floorplan candidates
+     - ``4dc6f2e``
+     - derivative through placement and the place step's global route: the plan's band, the released band and the chosen band
+     - +0.80 (chosen, ideal clocks)
+     - 0
+     -
+     - 0 edges short of free tracks (chosen); 8,460 (plan)
+     -
+     -
+     - ``compact-floorplan.rst``
+   * - 1.4 first routed derivative
+     - ``da973a3``
+     - derivative to GDS, sign-off: all passed but ``record``, which had no rows yet; pins frozen from it (``eaeb1b1``)
+     - +0.569
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 940,960
+     - ``release-1.4.rst``
+   * - 1.4 derivative at density 0.66
+     - ``eaeb1b1``
+     - derivative, ``signoff-compact --record``: ``SIGNOFF PASS``; ``make clock-tree`` FAIL (2.846 ns insertion)
+     - +0.548
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 931,570
+     - ``release-1.4.rst``
+   * - 1.4 derivative, clock settings
+     - ``34402a0``
+     - derivative, ``--record``: ``SIGNOFF PASS``; ``make clock-tree`` PASS (2.445 ns); ``make drc-full`` 0 markers
+     - +0.611
+     - 0
+     - +0.128
+     - 0
+     - 0 (deck)
+     - 904,940
+     - ``release-1.4.rst``
+   * - release 1.4
+     - ``b4db453``
+     - all three levels, ``make signoff``: released levels equal to release 1.3's; ``SIGNOFF PASS`` at ``acx``, ``acx_eco1`` and ``acx_compact``; ``--release`` and ``make drc-full`` 0 markers on the derivative's equal layout; ``make handoff-check`` one model figure over (pending)
+     - +0.611
+     - 0
+     - +0.128
+     - 0
+     - 0 (deck)
+     - 904,940
+     - ``release-1.4.rst``
