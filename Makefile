@@ -122,11 +122,12 @@ signoff: gds eco-gds compact-gds
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
-# the released levels' final DEF and netlist by md5, and their GDS by strmcmp, against release 1.3's; the
-# comparison must fail on a changed DEF and on a GDS with a shape moved
-RELEASED := tests/fixtures/release-1.3
+# the released levels' final DEF and netlist by md5, and their GDS by a digest of its layout, against the
+# digests of release 1.3 (acx, acx_eco1) and release 1.4 (acx_compact); the comparison must fail on a
+# changed DEF and on a GDS with a shape moved
+RELEASED := tests/fixtures/released/digests.txt
 .PHONY: released-compare
-released-compare: gds eco-gds
+released-compare: gds eco-gds compact-gds
 	bash scripts/released_compare.sh $(RELEASED) . build/released-compare.txt
 	bash tests/cases/released_bad/run.sh $(RELEASED) . build/released-bad
 

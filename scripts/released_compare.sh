@@ -1,61 +1,71 @@
 #!/usr/bin/env bash
-# Compares the released levels' final files with those of a release: the DEF and netlist by md5 against
-# the release's md5.txt, and each GDS by strmcmp against the release's compressed GDS. Usage:
-#   released_compare.sh RELEASE_DIR ROOT [REPORT]
-# RELEASE_DIR holds md5.txt (md5 and path under ROOT of each DEF and netlist) and LEVEL.gds.gz for each
-# level, whose GDS is ROOT/build/LEVEL/final/acx.gds. Exit 0 only when every file is equal and present.
+# Usage: released_compare.sh DIGESTS ROOT [REPORT]
+# Exit 0 only when every file of the list is present and has its released digest.
 set -u
-release=$1
+list=$1
 root=$2
 report=${3:-/dev/stdout}
+python=${PYTHON_EXE:-python3}
+digest_script=$(dirname "$0")/gds_digest.py
 status=0
-: > "$report.tmp"
-say() { echo "$*" | tee -a "$report.tmp"; }
+checked=0
+scratch=$(mktemp)
+trap 'rm -f "$scratch"' EXIT
+say() { echo "$*" | tee -a "$scratch"; }
 
-if [ ! -s "$release/md5.txt" ]; then
-    say "FAIL no md5 list $release/md5.txt"
+if [ ! -s "$list" ]; then
+    say "FAIL no digest list $list"
     status=1
 else
-    while read -r sum path; do
-        [ -z "$sum" ] && continue
+    while read -r level name kind released rest; do
+        case $level in ''|'#'*) continue ;; esac
+        path=build/$level/final/$name
+        if [ -z "$released" ] || [ -n "$rest" ]; then
+            say "FAIL unreadable line in $list: $level $name $kind $released $rest"
+            status=1
+            continue
+        fi
+        checked=$((checked + 1))
         if [ ! -f "$root/$path" ]; then
             say "FAIL $path: missing"
             status=1
-        elif [ "$(md5sum < "$root/$path" | cut -d' ' -f1)" = "$sum" ]; then
-            say "PASS $path: md5 $sum as released"
+            continue
+        fi
+
+        case $kind in
+            md5)
+                actual=$(md5sum < "$root/$path" | cut -d' ' -f1) ;;
+            layout)
+                # stdin holds the list, so the digest must not read it
+                output=$("$python" "$digest_script" "$root/$path" 2>&1 < /dev/null)
+                code=$?
+                actual=${output%% *}
+                if [ "$code" != 0 ] || ! [[ $actual =~ ^[0-9a-f]{64}$ ]]; then
+                    say "FAIL $path: no layout digest (exit $code)"
+                    echo "$output" | tail -n 4 | sed 's/^/    /' | tee -a "$scratch"
+                    status=1
+                    continue
+                fi ;;
+            *)
+                say "FAIL $path: unknown digest kind $kind"
+                status=1
+                continue ;;
+        esac
+
+        if [ "$actual" = "$released" ]; then
+            say "PASS $path: $kind $actual as released"
         else
-            say "FAIL $path: md5 $(md5sum < "$root/$path" | cut -d' ' -f1), released $sum"
+            say "FAIL $path: $kind $actual, released $released"
             status=1
         fi
-    done < "$release/md5.txt"
+    done < "$list"
 fi
 
-gds_count=0
-for reference in "$release"/*.gds.gz; do
-    [ -f "$reference" ] || continue
-    gds_count=$((gds_count + 1))
-    level=$(basename "$reference" .gds.gz)
-    gds=$root/build/$level/final/acx.gds
-    if [ ! -f "$gds" ]; then
-        say "FAIL build/$level/final/acx.gds: missing"
-        status=1
-        continue
-    fi
-    if strmcmp -m 5 "$reference" "$gds" > "$report.$level.strmcmp" 2>&1; then
-        say "PASS build/$level/final/acx.gds: strmcmp finds it equal to the released GDS"
-    else
-        say "FAIL build/$level/final/acx.gds: strmcmp finds differences from the released GDS"
-        sed 's/^/    /' "$report.$level.strmcmp" | head -n 12 | tee -a "$report.tmp"
-        status=1
-    fi
-done
-if [ "$gds_count" = 0 ]; then
-    say "FAIL no released GDS in $release"
+if [ "$checked" = 0 ]; then
+    say "FAIL no files listed in $list"
     status=1
 fi
 if [ "$report" != /dev/stdout ]; then
-    mv "$report.tmp" "$report"
-else
-    rm -f "$report.tmp"
+    cp "$scratch" "$report" || status=1
 fi
 exit $status

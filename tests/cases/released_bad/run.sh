@@ -1,35 +1,74 @@
 #!/usr/bin/env bash
-# The released-file comparison must fail on changed copies: the rebuilt 1.2 DEF with one coordinate
-# changed, and its GDS with one shape moved. The other files are the rebuilt ones, so those must pass.
-# Usage: run.sh RELEASE_DIR ROOT OUT_DIR
+# The released-file comparison must fail on changed copies of the rebuilt files and on files it cannot
+# read, and pass a GDS that only was written again. Usage: run.sh DIGESTS ROOT OUT_DIR
 set -eu
-release=$1
+list=$1
 root=$2
 out=$3
+here=$(dirname "$0")
+python=${PYTHON_EXE:-python3}
 rm -rf "$out"
-mkdir -p "$out/build/acx/final" "$out/build/acx_eco1/final"
-for file in acx.v; do
-    ln -s "$(readlink -f "$root/build/acx/final/$file")" "$out/build/acx/final/$file"
-done
-for file in acx.def acx.v acx.gds; do
-    ln -s "$(readlink -f "$root/build/acx_eco1/final/$file")" "$out/build/acx_eco1/final/$file"
-done
-# one component placed 0.48 um (96 database units) further east
+
+link() {
+    mkdir -p "$2/build/$1/final"
+    ln -s "$(readlink -f "$root/build/$1/final/$3")" "$2/build/$1/final/$3"
+}
+
+# changed copies
+changed=$out/changed
+link acx "$changed" acx.v
+link acx "$changed" acx.gds
+link acx_eco1 "$changed" acx.def
+link acx_eco1 "$changed" acx.v
+link acx_compact "$changed" acx.def
+link acx_compact "$changed" acx.v
+
+# one component of acx placed 0.48 um (96 database units) further east
 awk 'BEGIN { done = 0 } !done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {
         match($0, /\+ PLACED \( [0-9]+/); head = substr($0, 1, RSTART + RLENGTH - 1); rest = substr($0, RSTART + RLENGTH)
         n = split(head, words, " "); x = words[n]; sub(/[0-9]+$/, x + 96, head); $0 = head rest; done = 1 }
-     { print }' "$root/build/acx/final/acx.def" > "$out/build/acx/final/acx.def"
-cmp -s "$root/build/acx/final/acx.def" "$out/build/acx/final/acx.def" && { echo "released_bad: the DEF copy is unchanged"; exit 1; }
-"${PYTHON_EXE:-python3}" "$(dirname "$0")/move_shape.py" "$root/build/acx/final/acx.gds" "$out/build/acx/final/acx.gds"
-
-if bash scripts/released_compare.sh "$release" "$out" "$out/report.txt" > /dev/null; then
-    echo "released_bad: FAIL, the comparison passes changed copies"
+     { print }' "$root/build/acx/final/acx.def" > "$changed/build/acx/final/acx.def"
+if cmp -s "$root/build/acx/final/acx.def" "$changed/build/acx/final/acx.def"; then
+    echo "released_bad: the DEF copy is unchanged"
     exit 1
 fi
+
+# one shape of acx_eco1 moved 0.48 um, and acx_compact written again unchanged
+"$python" "$here/move_shape.py" "$root/build/acx_eco1/final/acx.gds" "$changed/build/acx_eco1/final/acx.gds"
+"$python" "$here/move_shape.py" "$root/build/acx_compact/final/acx.gds" "$changed/build/acx_compact/final/acx.gds" 0
+if cmp -s "$root/build/acx_compact/final/acx.gds" "$changed/build/acx_compact/final/acx.gds"; then
+    echo "released_bad: the rewritten GDS has the same bytes, so write-time independence is not tested"
+    exit 1
+fi
+
 failed=0
-grep -q '^FAIL build/acx/final/acx.def: md5' "$out/report.txt" || { echo "released_bad: FAIL, the changed DEF is not found"; failed=1; }
-grep -q '^FAIL build/acx/final/acx.gds: strmcmp' "$out/report.txt" || { echo "released_bad: FAIL, the moved shape is not found"; failed=1; }
-grep -q '^PASS build/acx_eco1/final/acx.gds' "$out/report.txt" || { echo "released_bad: FAIL, an unchanged GDS is not passed"; failed=1; }
-[ "$failed" = 0 ] || { cat "$out/report.txt"; exit 1; }
-echo "released_bad: PASS, the comparison fails on the changed DEF and the moved shape"
-grep '^FAIL' "$out/report.txt"
+expect() {
+    grep -q "$2" "$1" || { echo "released_bad: FAIL, $3"; failed=1; }
+}
+if bash scripts/released_compare.sh "$list" "$changed" "$out/changed.txt" > /dev/null; then
+    echo "released_bad: FAIL, the comparison passes changed copies"
+    failed=1
+fi
+expect "$out/changed.txt" '^FAIL build/acx/final/acx.def: md5' "the changed DEF is not found"
+expect "$out/changed.txt" '^FAIL build/acx_eco1/final/acx.gds: layout' "the moved shape is not found"
+expect "$out/changed.txt" '^PASS build/acx_compact/final/acx.gds: layout' "a GDS written again is not passed"
+[ "$(grep -c '^PASS' "$out/changed.txt")" = 7 ] || { echo "released_bad: FAIL, not 7 unchanged files passed"; failed=1; }
+
+# unreadable files: a cut-off GDS and a missing netlist
+unreadable=$out/unreadable
+link acx "$unreadable" acx.def
+head -c 1000000 "$root/build/acx/final/acx.gds" > "$unreadable/build/acx/final/acx.gds"
+if bash scripts/released_compare.sh "$list" "$unreadable" "$out/unreadable.txt" > /dev/null; then
+    echo "released_bad: FAIL, the comparison passes unreadable files"
+    failed=1
+fi
+expect "$out/unreadable.txt" '^PASS build/acx/final/acx.def' "an unchanged DEF is not passed"
+expect "$out/unreadable.txt" '^FAIL build/acx/final/acx.v: missing' "the missing netlist is not found"
+expect "$out/unreadable.txt" '^FAIL build/acx/final/acx.gds: no layout digest' "the cut-off GDS is not found"
+
+if [ "$failed" != 0 ]; then
+    cat "$out/changed.txt" "$out/unreadable.txt"
+    exit 1
+fi
+echo "released_bad: PASS, the comparison fails on a changed DEF, a moved shape, a cut-off GDS and a missing file"
+grep -h '^FAIL' "$out/changed.txt" "$out/unreadable.txt"
