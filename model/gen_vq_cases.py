@@ -14,18 +14,29 @@ def write_codebook(name, codebook):
     (CASES / f"vq_{name}_codebook.hex").write_text(HEADER + "".join(lines))
 
 
-def write_searches(name, lanes, codebook, targets, abort_enable=True, result_hold=0, trace=False):
+def write_searches(name, lanes, codebook, targets, abort_enable=True, result_hold=0, trace=False, gap=0,
+                   requires=0):
     unit = vq.SearchUnit(codebook, lanes, abort_enable=abort_enable, result_hold=result_hold, trace=trace)
-    results = unit.run(targets)
+    results = unit.run(targets, gap=gap)
     for target, (distance, index, _, _) in zip(targets, results):
         assert (distance, index) == vq.search(target, codebook)
 
+    # header: count, early termination, result hold, gap, conditions that the testbench must see
     # record: target, distance, index, accept cycle, result cycle
-    lines = [f"{len(targets):016x}_{int(abort_enable):08x}_{result_hold:04x}_{0:08x}_{0:08x}\n"]
+    lines = [f"{len(targets):016x}_{int(abort_enable):08x}_{result_hold:04x}_{gap:08x}_{requires:08x}\n"]
     for target, (distance, index, accept, result) in zip(targets, results):
         lines.append(f"{target:016x}_{distance:08x}_{index:04x}_{accept:08x}_{result:08x}\n")
     (CASES / f"vq_{name}_l{lanes}_searches.hex").write_text(HEADER + "".join(lines))
     return unit, results
+
+
+# conditions that the testbench must see in both search parities: a search accepted with every lane's gate
+# closed and a target other than that parity's previous one, and a winner taken while its lane's gate is closed
+IDLE_ACCEPT = 1
+IDLE_WINNER = 2
+
+# cycles between a result and the next search on idle lanes, enough for every lane's gate to close
+IDLE_GAP = 16
 
 
 def random_word(rng, spread=128):
@@ -108,6 +119,32 @@ def main():
         if 5 % lanes != fast:
             decided = [entry for entry in unit.trace if entry[1] == 1 and entry[2] == 5]
             assert decided and decided[0][3:] == (100, vq.key(100, 8), False), decided
+
+        # searches on idle lanes, each with a target whose winner differs from that of the previous target of
+        # its parity, so a lane that kept the previous target gives a wrong result
+        spaced = random.Random(1500 + lanes)
+        targets = [random_word(spaced) for _ in range(2)]
+        targets += [vq.pack([max(-128, min(127, v + spaced.randrange(-3, 4))) for v in vq.dimensions(general[i])])
+                    for i in spaced.sample(range(vq.CODEWORDS), 2)]
+        for number in range(2, len(targets)):
+            assert vq.search(targets[number], general) != vq.search(targets[number - 2], general)
+        write_searches("idle", lanes, general, targets, gap=IDLE_GAP, requires=IDLE_ACCEPT)
+
+        # winner in the last row of a lane, which then idles until the next search. Row 0 sets a best that
+        # every later first half exceeds, so the lanes keep pace, and at four lanes all finish together.
+        lastidle = [halves([spaced.randrange(20, 128) for _ in range(4)], vq.dimensions(random_word(spaced))[4:])
+                    for _ in range(vq.CODEWORDS)]
+        lastidle[:lanes] = [vq.pack([-90] * 8)] * lanes
+        targets = []
+        for lane in range(lanes):
+            index = lane + (vq.lane_rows(lanes, lane) - 1) * lanes
+            lastidle[index] = vq.pack([-100 - 5 * lane] * 8)
+            targets.append(vq.pack([-101 - 5 * lane] * 8))
+        write_codebook(f"lastidle_l{lanes}", lastidle)
+        _, results = write_searches("lastidle", lanes, lastidle, targets, gap=IDLE_GAP,
+                                    requires=IDLE_ACCEPT | IDLE_WINNER)
+        for lane, result in enumerate(results):
+            assert result[1] == lane + (vq.lane_rows(lanes, lane) - 1) * lanes
 
     return 0
 

@@ -99,8 +99,10 @@ class SearchUnit:
 
     Searches start as soon as the unit accepts them. A result is taken on the
     cycle it appears unless result_hold cycles are asked for, in which case the
-    result waits that many cycles first. Cycle numbers count from the first
-    cycle in which the unit is offered a search.
+    result waits that many cycles first. With a gap, each search after the
+    first is offered only from the gap-th cycle after the previous result was
+    taken. Cycle numbers count from the first cycle in which the unit is
+    offered a search.
     """
 
     def __init__(self, codebook, lanes=4, abort_enable=True, result_hold=0, trace=False):
@@ -123,15 +125,18 @@ class SearchUnit:
         self.result = None
         self.cycle = 0
 
-    def run(self, targets, limit=200000):
+    def run(self, targets, limit=200000, gap=0):
         """Run the searches; return (distance, index, accept, result) for each."""
         pending = list(targets)
         number = 0
         accepted = {}
         done = []
+        taken = 0
         while len(done) < len(targets):
             assert self.cycle < limit, "search unit hangs"
             offer = number < len(pending)
+            if gap and number > 0:
+                offer = offer and len(done) == number and self.cycle >= taken + gap
             accept_now, result_now = self.step(pending[number] if offer else None, number)
             if accept_now:
                 accepted[number] = self.cycle
@@ -139,6 +144,7 @@ class SearchUnit:
             if result_now is not None:
                 distance_value, index, search_number, cycle = result_now
                 done.append((distance_value, index, accepted[search_number], cycle))
+                taken = cycle + self.result_hold
             self.cycle += 1
         return done
 

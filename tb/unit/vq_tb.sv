@@ -3,9 +3,11 @@ module vq_tb;
   import acx_pkg::*;
 
   localparam int READ_LATENCY = 5;
-  localparam int CASES = 7;
+  localparam int CASES = 9;
   localparam int MAX_SEARCHES = 8;
   localparam int FULL_SEARCH = 2 * LANE_CODEWORDS;
+  localparam int IDLE_ACCEPT = 1;
+  localparam int IDLE_WINNER = 2;
 
   logic                      clk;
   logic                      rst_n;
@@ -80,9 +82,11 @@ module vq_tb;
   end
 
   // cases written by model/gen_vq_cases.py
-  string case_name [CASES] = '{"noabort", "forced", "disabled", "random", "equal", "lastrow", "drift"};
-  string case_codebook [CASES] = '{"noabort", "forced", "random", "random", "equal", "lastrow", "drift"};
-  bit    case_by_lanes [CASES] = '{0, 0, 0, 0, 0, 1, 1};
+  string case_name [CASES] = '{"noabort", "forced", "disabled", "random", "equal", "lastrow", "drift", "idle",
+                                "lastidle"};
+  string case_codebook [CASES] = '{"noabort", "forced", "random", "random", "equal", "lastrow", "drift", "random",
+                                    "lastidle"};
+  bit    case_by_lanes [CASES] = '{0, 0, 0, 0, 0, 1, 1, 0, 1};
 
   logic [63:0]  codebook [1024];
   logic [175:0] searches [MAX_SEARCHES + 1];
@@ -91,9 +95,17 @@ module vq_tb;
   int           lone_noabort;
   int           lone_forced;
   int           full_search;
+  logic [63:0]  last_target [2];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // a lane's pipeline gate passes an edge only if its enable is high before that edge
+  logic [VQ_LANES-1:0] lane_open;
+
+  for (genvar l = 0; l < VQ_LANES; l++) begin : g_lane_open
+    assign lane_open[l] = dut.g_lane[l].u_lane.pipeline_enable;
   end
 
   // host codebook access
@@ -150,33 +162,72 @@ module vq_tb;
     end
   endtask
 
-  // searches back to back, start always offered, results checked with their cycles
+  // searches back to back with the start always offered, or each offered a gap of cycles after the previous
+  // result is taken, with the inverted target on the bus while no start is offered. Results are checked with
+  // their cycles.
   task automatic run_searches(input string name, input string file);
     int count;
     int hold;
+    int gap;
+    int requires;
     int started;
     int finished;
     int waited;
     int first;
+    int taken;
     int accept [MAX_SEARCHES];
     int result [MAX_SEARCHES];
+    int idle_accepts [2];
+    int idle_winners [2];
+    int quiet_winners [2];
     $readmemh(file, searches);
     count = int'(searches[0][175:112]);
     abort_enable = searches[0][80];
     hold = int'(searches[0][79:64]);
+    gap = int'(searches[0][63:32]);
+    requires = int'(searches[0][31:0]);
     started = 0;
     finished = 0;
     waited = 0;
+    taken = 0;
+    idle_accepts = '{0, 0};
+    idle_winners = '{0, 0};
+    quiet_winners = '{0, 0};
     @(negedge clk);
     first = cycle;
     while (finished < count) begin
-      vq_start = started < count;
-      vq_target = searches[started + 1][175:112];
+      if (gap == 0) begin
+        vq_start = started < count;
+        vq_target = searches[started + 1][175:112];
+      end else begin
+        vq_start = started < count && (started == 0 || (finished == started && cycle - first >= taken + gap));
+        vq_target = searches[(started < count ? started : count - 1) + 1][175:112] ^ {64{!vq_start}};
+      end
       vq_result_ready = vq_result_valid && waited == hold;
       @(posedge clk);
       if (vq_start && vq_start_ready) begin
+        logic parity;
+        parity = $sampled(dut.start_parity);
+        if ($sampled(lane_open) == '0 && vq_target !== last_target[parity]) begin
+          idle_accepts[parity]++;
+        end
+        last_target[parity] = vq_target;
         accept[started] = cycle - first;
         started++;
+      end
+      if (gap != 0 && finished < count) begin
+        logic [VQ_LANES-1:0]       candidates;
+        logic [VQ_LANES-1:0]       parities;
+        logic [VQ_LANES-1:0][29:0] keys;
+        candidates = $sampled(dut.lane_candidate);
+        parities = $sampled(dut.lane_parity);
+        keys = $sampled(dut.lane_key);
+        for (int l = 0; l < VQ_LANES; l++) begin
+          if (candidates[l] && keys[l] == {searches[finished + 1][99:80], searches[finished + 1][73:64]}) begin
+            if (!$sampled(lane_open[l])) idle_winners[parities[l]]++;
+            if ($sampled(lane_open) == '0) quiet_winners[parities[l]]++;
+          end
+        end
       end
       if (vq_result_valid && waited == 0) begin
         result[finished] = cycle - first;
@@ -184,6 +235,7 @@ module vq_tb;
       if (vq_result_valid && vq_result_ready) begin
         logic [175:0] expected;
         expected = searches[finished + 1];
+        taken = cycle - first;
         if (vq_result_distance !== expected[99:80] || vq_result_index !== expected[73:64]) begin
           errors++;
           $display("error: %s search %0d gives distance %0d index %0d, expected %0d and %0d", name, finished,
@@ -204,6 +256,24 @@ module vq_tb;
     vq_start = 1'b0;
     vq_result_ready = 1'b0;
     $display("%s: %0d searches, results at cycles %0d to %0d", name, count, result[0], result[count - 1]);
+    if (gap != 0) begin
+      $display("%s: accepted on idle lanes with a new target, %0d of parity 0 and %0d of parity 1", name,
+               idle_accepts[0], idle_accepts[1]);
+      $display("%s: winners taken with their lane idle, %0d of parity 0 and %0d of parity 1", name,
+               idle_winners[0], idle_winners[1]);
+      $display("%s: winners taken with every lane idle, %0d of parity 0 and %0d of parity 1", name,
+               quiet_winners[0], quiet_winners[1]);
+    end
+    for (int p = 0; p < 2; p++) begin
+      if ((requires & IDLE_ACCEPT) != 0 && idle_accepts[p] == 0) begin
+        errors++;
+        $display("error: %s accepts no search of parity %0d on idle lanes with a new target", name, p);
+      end
+      if ((requires & IDLE_WINNER) != 0 && idle_winners[p] == 0) begin
+        errors++;
+        $display("error: %s takes no winner of parity %0d with its lane idle", name, p);
+      end
+    end
     if (name == "noabort") begin
       lone_noabort = result[0] - accept[0] - 1;
       full_search = (result[count - 1] - result[0]) / (count - 1);
