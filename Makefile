@@ -51,9 +51,10 @@ EQUIV_NETLIST_STAMP := $($(shell echo $(EQUIV_STAGE) | tr a-z A-Z)_STAMP)
 EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FILES) $(wildcard tools/*.tcl))
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-CI_STEPS := bench unit lockstep eco-bench lockstep-eco synth place equiv early check
-# the derivative's steps run beside the others, since its layout shares nothing with theirs but the patched copy
-CI_BACKGROUND_STEPS := compact
+CI_STEPS := bench unit lockstep eco-bench lockstep-eco fast-unit lockstep-fast fast-mutants synth place equiv early check
+# the derivative's and the grade's layouts run beside the others, since they share nothing with theirs but the
+# patched copies
+CI_BACKGROUND_STEPS := compact fast
 
 .PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
@@ -111,15 +112,16 @@ check: place
 	bash tests/cases/stream_edges_bad/run.sh $(BUILD)/stream_edges_bad || failed=1; \
 	test $$failed = 0
 
-# all three levels: release 1.2's database, the metal-only ECO made on it and the compact derivative, after the
-# released levels are compared with release 1.3's files. Idle power reads the parasitics that the sign-off run
-# extracts, so it follows that run.
-signoff: gds eco-gds compact-gds
+# all four levels: release 1.2's database, the metal-only ECO made on it, the compact derivative and the
+# 130 MHz grade, after the released levels are compared with their releases' digests. Idle power reads the
+# parasitics that the sign-off run extracts, so it follows that run.
+signoff: gds eco-gds compact-gds fast-gds
 	status=0; \
 	$(MAKE) --no-print-directory released-compare || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	exit $$status
 
 # the released levels' final DEF and netlist by md5, and their GDS by a digest of its layout, against the
@@ -194,7 +196,7 @@ floorplan-image: $(FINAL_STAMP)
 # each step runs on its own, so one failure does not hide the others
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-copy > $(BUILD)/ci/eco-copy.log 2>&1 || { tail -n 30 $(BUILD)/ci/eco-copy.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-copy fast-copy > $(BUILD)/ci/copies.log 2>&1 || { tail -n 30 $(BUILD)/ci/copies.log; exit 1; }
 	@ci_step() { \
 	    start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$1 > $(BUILD)/ci/$$1.log 2>&1; then \

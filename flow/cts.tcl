@@ -349,12 +349,42 @@ set_dont_touch $arm_nets
 # arrive early. Each gets delay buffers ahead of it until it is within half a buffer of the middle of
 # the register arrivals at the slow corner.
 set target [lindex [arrival_range $register_pins slow] 1]
+
+# A level may hold a macro's clock to no later than its read registers (macro_read_registers, pairs of a
+# macro pattern and the registers' pattern beside the macro's instance), so that the whole read keeps
+# its cycle: a macro then stops half a buffer and macro_read_margin short of its earliest read register.
+set pin_targets {}
+foreach name $macro_clock_pins {
+  set inst_name [lindex [split $name /] 0]
+  dict set pin_targets $name $target
+  if {![info exists macro_read_registers]} {
+    continue
+  }
+  foreach {macro_pattern register_pattern} $macro_read_registers {
+    if {![string match $macro_pattern $inst_name]} {
+      continue
+    }
+    set parent [join [lrange [split $inst_name .] 0 end-1] .]
+    set read_pins [lmap pin [get_pins -quiet $parent.$register_pattern/CLK] {get_full_name $pin}]
+    if {[llength $read_pins] == 0} {
+      error "cts: no read registers $parent.$register_pattern beside $inst_name"
+    }
+    set read_earliest [lindex [arrival_range $read_pins slow] 0]
+    dict set pin_targets $name [expr {min($target, $read_earliest - $delay_step / 2 - $macro_read_margin)}]
+  }
+}
+if {[info exists macro_read_registers]} {
+  foreach {name pin_target} $pin_targets {
+    puts [format "cts: %s aimed at %.3f ns" $name $pin_target]
+  }
+}
+
 set macro_delays {}
 for {set round 0} {$round < 6} {incr round} {
   global_route -start_incremental
   set added 0
   foreach name $macro_clock_pins {
-    if {$target - [lindex [arrival_range [list $name] slow] 1] < $delay_step / 2} {
+    if {[dict get $pin_targets $name] - [lindex [arrival_range [list $name] slow] 1] < $delay_step / 2} {
       continue
     }
     lassign [split $name /] inst_name pin_name

@@ -30,7 +30,7 @@ read_def $::env(IDLE_DEF)
 # first arrival, so the output loads of the SDC reach the nets only through the second read.
 read_spef $::env(IDLE_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(IDLE_SDC)] && $::env(IDLE_SDC) ne "" ? $::env(IDLE_SDC) : "constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 read_spef $::env(IDLE_SPEF)
 report_parasitic_annotation

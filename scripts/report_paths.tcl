@@ -135,6 +135,28 @@ foreach unit {u_host_if u_seq u_vrf u_norm u_fbuf u_coefmem u_xform u_stream_in 
 }
 worst "into the output ports" -to [all_outputs]
 
+# frame-buffer macro clocks against their read registers, latest arrivals at the slow corner
+# The macro's access takes most of the cycle, so a macro clock later than its read registers' would come
+# off the read path. PATHS_MACRO_CLOCK_RULE=1 makes a later macro clock a failure.
+set late_macros 0
+foreach macro [get_cells -quiet {u_fbuf.g_bank*.u_sram.u_macro}] {
+  set bank [regsub {\.u_macro$} [get_full_name $macro] ""]
+  set macro_arrival [get_property [get_pins [get_full_name $macro]/A_CLK] arrival_max_rise]
+  set register_arrivals [lmap pin [get_pins -quiet $bank.u_guard.rdata*/CLK] {get_property $pin arrival_max_rise}]
+  if {[llength $register_arrivals] == 0} {
+    error "paths: no read registers in $bank"
+  }
+  set earliest [tcl::mathfunc::min {*}$register_arrivals]
+  set verdict [expr {$macro_arrival <= $earliest ? "no later" : "later"}]
+  if {$verdict eq "later"} {
+    incr late_macros
+  }
+  puts [format "paths: %s clock %.3f ns, its read registers from %.3f ns, %s" $bank $macro_arrival $earliest $verdict]
+}
+if {[info exists ::env(PATHS_MACRO_CLOCK_RULE)] && $::env(PATHS_MACRO_CLOCK_RULE) eq "1" && $late_macros > 0} {
+  error "paths: $late_macros frame-buffer macro clocks arrive after their read registers' earliest"
+}
+
 set slack [worst "whole design"]
 
 # sign-off's own figure for this mode and corner
