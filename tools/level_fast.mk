@@ -79,3 +79,81 @@ $(eval $(call fast_stage,PLACE,FLOORPLAN,PLACE_STEPS))
 $(eval $(call fast_stage,CTS,PLACE,CTS_STEPS))
 $(eval $(call fast_stage,ROUTE,CTS,ROUTE_STEPS))
 $(eval $(call fast_stage,FINAL,ROUTE,FINAL_STEPS))
+
+# equivalence of a netlist of the grade with its own RTL, scan_en held low and the scan outputs left out
+FAST_EQUIV_STAGE ?= place
+FAST_EQUIV_STAMP := $(call fast_stamp,equiv-$(FAST_EQUIV_STAGE),$(FAST_$(shell echo $(FAST_EQUIV_STAGE) \
+	| tr a-z A-Z)_STAMP),$(wildcard tools/*.tcl))
+.PHONY: fast-equiv
+fast-equiv: $(FAST_EQUIV_STAMP)
+$(FAST_EQUIV_STAMP): $(FAST_$(shell echo $(FAST_EQUIV_STAGE) | tr a-z A-Z)_STAMP) $(FAST_COPY_STAMP)
+	$(call equiv_run,$(FAST_BUILD)/$(FAST_EQUIV_STAGE)/$(TOP).v,$(FAST_RTL_FILES),$(FAST_BUILD)/synth/stages)
+
+# the grade's placed layout: the released floorplan rules with its settings, released SRAMs only, the feed
+# points of its sign-off configuration, and the early sign-off
+FAST_SETTINGS_ARGS := --settings flow/settings.tcl --settings $(FAST_SETTINGS)
+.PHONY: fast-check fast-early fast-paths-place
+fast-check: $(FAST_PLACE_STAMP)
+	@failed=0; \
+	python3 scripts/check_floorplan.py $(FAST_BUILD)/place/$(TOP).def --netlist $(FAST_NETLIST) \
+	    $(FAST_SETTINGS_ARGS) || failed=1; \
+	python3 scripts/check_sram_release.py $(FAST_NETLIST) $(FAST_BUILD)/place/$(TOP).v \
+	    $(FAST_BUILD)/place/$(TOP).def || failed=1; \
+	python3 scripts/feed_points.py --check --config signoff/$(FAST).toml $(FAST_SETTINGS_ARGS) \
+	    --def $(FAST_BUILD)/place/$(TOP).def || failed=1; \
+	test $$failed = 0
+
+fast-early: $(FAST_PLACE_STAMP)
+	signoff run signoff/$(FAST).toml -j $(THREADS) --early $(FAST_BUILD)/place/$(TOP).def
+
+# path families on a stage's database with estimated wires (FAST_PATHS_STAGE place or cts)
+FAST_PATHS_STAGE ?= place
+fast-paths-place: $(FAST_$(shell echo $(FAST_PATHS_STAGE) | tr a-z A-Z)_STAMP)
+	mkdir -p $(FAST_BUILD)/paths-$(FAST_PATHS_STAGE)
+	PATHS_DB=$(FAST_BUILD)/$(FAST_PATHS_STAGE)/$(TOP).odb PATHS_SDC=$(FAST_SDC_DIR)/func.sdc \
+	    PATHS_PROPAGATED=$(if $(filter place,$(FAST_PATHS_STAGE)),0,1) THREADS=$(THREADS) \
+	    $(ROUTER) -exit -no_splash -threads $(THREADS) -log $(FAST_BUILD)/paths-$(FAST_PATHS_STAGE)/paths.log \
+	    scripts/report_paths.tcl > /dev/null || { tail -n 20 $(FAST_BUILD)/paths-$(FAST_PATHS_STAGE)/paths.log; exit 1; }
+	grep '^paths:' $(FAST_BUILD)/paths-$(FAST_PATHS_STAGE)/paths.log
+
+# the grade in CI: its copy and patch, its flow through global placement, the early sign-off, the floorplan
+# check and the equivalence of its placed netlist
+.PHONY: fast
+fast: $(FAST_PLACE_STAMP)
+	status=0; \
+	$(MAKE) --no-print-directory fast-early || status=1; \
+	$(MAKE) --no-print-directory fast-check || status=1; \
+	$(MAKE) --no-print-directory fast-equiv FAST_EQUIV_STAGE=place || status=1; \
+	exit $$status
+
+# sign-off of the grade and the project's checks on its final layout: equivalence of the final netlist,
+# released SRAMs, the floorplan rules on the placed and the routed layout, clock tree, scan shift through
+# its own chains, reset, paths, idle power at 130 MHz with a PCM sample every 2,708 cycles (48 kHz), and the
+# resets runs from random starts on its RTL and netlist
+FAST_CHECKS := CHECK_DIR=$(FAST_BUILD) CHECK_STAMP=$(FAST_FINAL_STAMP) CHECK_FUNC_SDC=$(FAST_SDC_DIR)/func.sdc \
+	PATHS_MACRO_CLOCK_RULE=1 \
+	CHECK_CHAINS=$(FAST_BUILD)/place/chains.txt RESET_X_FILES=$(FAST_BUILD)/x_after_reset.f \
+	SIGNOFF_DIR=build/signoff/$(FAST) IDLE_NETLIST=$(FAST_BUILD)/final/$(TOP).v \
+	IDLE_DEF=$(FAST_BUILD)/final/$(TOP).def IDLE_SPEF=build/signoff/$(FAST)/parasitics/typ_1p20V_25C.spef \
+	IDLE_BENCH_ARGS="+period_ns=7.692 +sample_cycles=2708" OUT=$(FAST_BUILD)/idle-power
+.PHONY: signoff-fast fast-checks
+signoff-fast: fast-gds
+	$(MAKE) fast-equiv FAST_EQUIV_STAGE=final
+	python3 scripts/check_sram_release.py $(FAST_BUILD)/final/$(TOP).v $(FAST_BUILD)/final/$(TOP).def \
+	    $(FAST_BUILD)/final/$(TOP).gds
+	python3 scripts/check_floorplan.py $(FAST_BUILD)/place/$(TOP).def --netlist $(FAST_NETLIST) $(FAST_SETTINGS_ARGS)
+	python3 scripts/check_floorplan.py $(FAST_BUILD)/final/$(TOP).def --netlist $(FAST_NETLIST) $(FAST_SETTINGS_ARGS) \
+	    --routed --chains $(FAST_BUILD)/place/chains.txt
+	status=0; \
+	signoff run signoff/$(FAST).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	exit $$status
+
+# the project's checks on the grade's final layout, after a sign-off run has extracted it
+fast-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k clock-tree scan-shift reset-x paths idle-power $(FAST_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory resets-starts RESETS_NETLIST=$(FAST_BUILD)/final/$(TOP).v \
+	    RESETS_RTL=$(FAST_BUILD)/rtl/acx.f RESETS_BENCH=$(FAST_BUILD)/tb/acx_tb.f RESETS_DESIGN=$(FAST_BUILD)/design.json \
+	    RESETS_OUT=$(FAST_BUILD)/resets-starts || status=1; \
+	exit $$status

@@ -4,6 +4,8 @@
 RESETS_NETLIST ?= $(BUILD)/final/$(TOP).v
 RESETS_STARTS ?= 40
 RESETS_BENCH ?= tb/acx_tb.f
+RESETS_RTL ?= rtl/acx.f
+RESETS_DESIGN ?= design.json
 RESETS_OUT ?= $(BUILD)/resets-starts
 RESETS_TIMEOUT := 1800
 RESETS_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -24,12 +26,12 @@ resets-starts:
 	rm -rf $(RESETS_OUT)
 	mkdir -p $(RESETS_OUT)/rtl $(RESETS_OUT)/netlist
 	grep -E '(^|\s)\+test=resets(\s|$$)' tb/acx_tb_runs.txt > $(RESETS_OUT)/runs.txt
-	python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' > $(RESETS_OUT)/period_ns
+	python3 -c 'import json; print(json.load(open("$(RESETS_DESIGN)"))["clocks"][0]["period_ns"])' > $(RESETS_OUT)/period_ns
 
 # file lists
 	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(RESETS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(MACROS:%=$(RESETS_SRAM_MODELS)/%.v) > $(RESETS_OUT)/models.f
-	{ cat $(RESETS_OUT)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v -f rtl/acx.f \
+	{ cat $(RESETS_OUT)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v -f $(RESETS_RTL) \
 	    -f $(RESETS_BENCH); } > $(RESETS_OUT)/rtl.f
 	{ cat $(RESETS_OUT)/models.f; printf '%s\n' -nospecify $(RESETS_CELL_MODELS)/sg13g2_udp.v \
 	    $(RESETS_CELL_MODELS)/sg13g2_stdcell.v $(abspath $(RESETS_NETLIST)) -f $(RESETS_BENCH); } > $(RESETS_OUT)/netlist.f

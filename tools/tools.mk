@@ -112,6 +112,7 @@ CHECK_DIR ?= $(BUILD)
 CHECK_STAMP ?= $(FINAL_STAMP)
 RESET_X_FILES ?= scripts/x_after_reset.f
 CHECK_CHAINS ?= $(BUILD)/place/chains.txt
+CHECK_FUNC_SDC ?= constraints/func.sdc
 
 # four-state run from power-up through each reset: no control output may be unknown and every operation must
 # complete. Then runs of the block in two states from random starts, in which a search of a register that
@@ -136,7 +137,7 @@ clock-tree: $(CHECK_STAMP)
 	mkdir -p $(CHECK_DIR)/clock-tree
 	for mode in func shift; do for clock in $(CLOCKS); do \
 	    CLOCK_CHECK_DEF=$(CHECK_DIR)/final/$(TOP).def CLOCK_CHECK_SPEF=$(CHECK_DIR)/final/$(TOP).spef \
-	    CLOCK_CHECK_SDC=constraints/$$mode.sdc CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CLOCK=$$clock THREADS=$(THREADS) \
+	    CLOCK_CHECK_SDC=$$([ $$mode = func ] && echo $(CHECK_FUNC_SDC) || echo constraints/$$mode.sdc) CLOCK_CHECK_MODE=$$mode CLOCK_CHECK_CLOCK=$$clock THREADS=$(THREADS) \
 	        $(ROUTER) -exit -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl \
 	        > $(CHECK_DIR)/clock-tree/$${mode}_$$clock.log 2>&1; status=$$?; \
 	    grep '^clock tree' $(CHECK_DIR)/clock-tree/$${mode}_$$clock.log; \
@@ -187,10 +188,12 @@ check-tests: $(FINAL_STAMP)
 # named paths of the functional mode at sign-off's slow corner, on the layout and parasitics that a sign-off
 # run left in SIGNOFF_DIR (make paths SIGNOFF_DIR=build/signoff/NAME)
 SIGNOFF_DIR ?= build/signoff/$(TOP)
+# 1 fails the check where a frame-buffer macro's clock arrives after its read registers'
+PATHS_MACRO_CLOCK_RULE ?= 0
 .PHONY: paths
 paths:
 	mkdir -p $(CHECK_DIR)/paths
-	PATHS_SIGNOFF=$(SIGNOFF_DIR) THREADS=$(THREADS) $(ROUTER) -exit -no_splash -threads $(THREADS) \
+	PATHS_SIGNOFF=$(SIGNOFF_DIR) PATHS_SDC=$(CHECK_FUNC_SDC) PATHS_MACRO_CLOCK_RULE=$(PATHS_MACRO_CLOCK_RULE) THREADS=$(THREADS) $(ROUTER) -exit -no_splash -threads $(THREADS) \
 	    -log $(CHECK_DIR)/paths/paths.log scripts/report_paths.tcl > /dev/null \
 	    || { tail -n 20 $(CHECK_DIR)/paths/paths.log; exit 1; }
 	grep '^paths:' $(CHECK_DIR)/paths/paths.log
@@ -206,8 +209,10 @@ IDLE_NETLIST ?= $(BUILD)/final/$(TOP).v
 IDLE_DEF ?= $(BUILD)/final/$(TOP).def
 IDLE_SPEF ?= build/signoff/$(TOP)/parasitics/typ_1p20V_25C.spef
 IDLE_LIMIT_MW := 15
+# the core clock and one PCM sample at 48 kHz, in core cycles, for another grade
+IDLE_BENCH_ARGS ?=
 IDLE_OUT = $(or $(OUT),$(BUILD)/idle-power)
-idle_session = IDLE_DEF=$(IDLE_DEF) IDLE_SPEF=$(IDLE_SPEF) IDLE_ACTIVITY=$(IDLE_OUT)/nets.tsv IDLE_OUT=$(2) \
+idle_session = IDLE_DEF=$(IDLE_DEF) IDLE_SPEF=$(IDLE_SPEF) IDLE_SDC=$(CHECK_FUNC_SDC) IDLE_ACTIVITY=$(IDLE_OUT)/nets.tsv IDLE_OUT=$(2) \
 	IDLE_LIMIT_MW=$(IDLE_LIMIT_MW) timeout 1800 $(1) -exit -no_splash -threads $(THREADS) \
 	    -log $(2)/power.log scripts/idle_power.tcl > /dev/null; \
 	status=$$?; \
@@ -226,7 +231,7 @@ idle-power:
 	yosys -q -p "read_liberty -ignore_miss_func $(KIT_LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib; \
 	    write_verilog -noattr $(IDLE_OUT)/cells.v"
 	timeout 1800 $(SIMULATOR) sim --threads $(THREADS) -nospecify -f tb/idle/idle_tb.f $(IDLE_OUT)/cells.v \
-	    $(IDLE_NETLIST) --top idle_tb +vcd=$(IDLE_OUT)/idle.vcd > $(IDLE_OUT)/sim.log 2> $(IDLE_OUT)/sim.messages \
+	    $(IDLE_NETLIST) --top idle_tb +vcd=$(IDLE_OUT)/idle.vcd $(IDLE_BENCH_ARGS) > $(IDLE_OUT)/sim.log 2> $(IDLE_OUT)/sim.messages \
 	    || { tail -n 20 $(IDLE_OUT)/sim.log $(IDLE_OUT)/sim.messages; exit 1; }
 	tail -n 1 $(IDLE_OUT)/sim.log | grep -x 'BENCH PASS'
 	grep '^idle window:' $(IDLE_OUT)/sim.log
