@@ -517,11 +517,17 @@ from the plan's, and the row gives the reason.
      - serious
      - the final DEF, netlist and GDS of both released levels (the 1.2
        database and the 1.3 ECO) are compared with release 1.3's, the DEF
-       and netlist by md5 and the GDS by ``strmcmp``
+       and netlist by md5 and the GDS by a sha256 over its layout content
+       (``scripts/gds_digest.py``), since the GDS bytes carry the time of
+       writing. Release 1.4 compared the GDS with ``strmcmp`` against stored
+       copies, and from release 1.5 the derivative's files are held the
+       same way to release 1.4's
      - ``make released-compare``, which ``make signoff`` runs first, against
-       ``tests/fixtures/release-1.3``. ``tests/cases/released_bad`` shows it
-       failing on a DEF with one component moved and a GDS with one shape
-       moved. The result is in ``runs/release-1.4.rst``
+       ``tests/fixtures/released/digests.txt``. ``tests/cases/released_bad``
+       shows it failing on a DEF with one component moved, a GDS with one
+       shape moved, a missing file and a cut-off GDS. The release 1.4 result
+       is in ``runs/release-1.4.rst`` and the digests in
+       ``runs/released-digests.rst``
    * - G3
      - The derivative does not keep the requirements' outline (52% starting
        utilization, fixed at RTL freeze), and the plan called this only the

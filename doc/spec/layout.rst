@@ -130,6 +130,16 @@ each round of padding is routed incrementally:
   arrival of all registers at the slow corner gets one more delay buffer
   beside it in each round, for at most six rounds.
 
+A level can pair macros with their read registers (``macro_read_registers``,
+a pattern of macro instances and one of registers beside each). A paired
+macro clock pin is then padded only up to half a buffer and
+``macro_read_margin`` before the earliest arrival of its read registers,
+where that lies before the middle arrival, and the step stops if a paired
+macro has no read registers. The 130 MHz grade pairs the frame-buffer macros
+(``u_fbuf.g_bank*.u_sram.u_macro``) with ``u_guard.rdata*`` at a margin of
+0.03 ns, because the frame-buffer read takes most of its 7.692 ns cycle. The
+released levels leave the setting unset.
+
 The constraints are read again after the padding, so the repairs and end
 checks run under the 0.2 ns clock-path limit. The trunk, the gate buffers and
 the padding are kept under ``dont_touch``, so
@@ -378,19 +388,43 @@ Sign-off extracts the layout again in its own run.
 Levels
 ------
 
-The flow builds three levels from the same stage scripts: ``acx``, the
+The flow builds four levels from the same stage scripts: ``acx``, the
 released block, ``acx_eco1``, the metal-only ECO of release 1.3 on the final
-``acx`` database, and ``acx_compact``, the compact derivative of release 1.4.
-The derivative lays out the synthesis of the RTL with the ECO's patch
-applied on an outline of its own (Floorplan in :doc:`../spec`). Each level
-builds into ``build/LEVEL``.
+``acx`` database, ``acx_compact``, the compact derivative of release 1.4, and
+``acx_fast``, the 130 MHz grade of release 1.5. The derivative lays out the
+synthesis of the RTL with the ECO's patch applied on an outline of its own
+(Floorplan in :doc:`../spec`). The grade lays out the synthesis of the same
+RTL with a timing patch of its own on top (``fast/rtl.patch``), with
+``core_clk`` at 7.692 ns, on the released outline, pins and macro
+arrangement. Each level builds into ``build/LEVEL``.
+
+The grade's patch gives each search lane its own copy of both targets
+(``u_vq.g_lane[l].target_copy``, 2 x 64 flops without reset, as the released
+target register had none), so that a lane's compute step starts at a local
+register. Each parity of a copy is loaded through a clock gate of its own in
+the lane (``u_vq.g_lane[l].g_target[p].u_gate``), whose enable is that of the
+accepting edge (``search_load[p]``). The lane's pipeline gate must not clock
+the copies, because it is still closed on the edge that accepts a search on
+idle lanes. The central target register and its two gates are removed, and an
+assertion checks that the four copies are equal on every edge after reset.
+Every port is cycle-exact with the 1.3 RTL. ``make fast-copy`` applies the
+patch to a copy of the ECO's RTL (``build/acx_eco1/rtl``) in
+``build/acx_fast/rtl``. The grade's constraints
+(``constraints/acx_fast/func.sdc``, ``flow.sdc`` and ``crossings.sdc``) are
+the block's files with ``core_clk`` at 7.692 ns, and the shift mode keeps
+``constraints/shift.sdc``.
 
 The stage scripts find their macros, regions and cells by query and take
 every size, margin and option from the settings. ``flow/settings.tcl`` holds
-the released block's settings, which both released levels use. A derivative
-names its own file in ``LEVEL_SETTINGS`` (``flow/levels/acx_compact.tcl``),
-which ``flow/settings.tcl`` reads after its own, so that the derivative
-overrides only what it names. The macro placement of each level is the
+the released block's settings, which both released levels use. The
+derivative and the grade name their own file in ``LEVEL_SETTINGS``
+(``flow/levels/acx_compact.tcl``, ``flow/levels/acx_fast.tcl``), which
+``flow/settings.tcl`` reads after its own, so that each overrides only what
+it names. The grade keeps every released setting but three. It lowers
+``central_band_min`` from 150 to 130 um, because the lane gaps take 38 um
+more each for the target copies and the central band gives that up, and it
+sets ``macro_read_registers`` and ``macro_read_margin`` for the clock tree
+(Clock structure). The macro placement of each level is the
 script that ``floorplan_arrangement`` names (``flow/floorplan_acx.tcl`` and
 ``flow/floorplan_compact.tcl``), and ``flow/floorplan.tcl`` sources it and
 places the codebook column, the lane fences, the central band and the search
@@ -414,19 +448,53 @@ Make target                          Work
                                      project's checks
 ``handoff``, ``handoff-check``       the derivative's views in ``build/acx_compact/handoff``
                                      beside the ECO's, and their read-back
-``released-compare``                 the released levels' final files against release 1.3's
+``fast-copy``                        the grade's RTL and design description in
+                                     ``build/acx_fast``
+``fast-synth``                       synthesis of the grade's copy at 7.692 ns, from its
+                                     functional constraints flattened into one file
+                                     (``scripts/sdc_flatten.py``)
+``fast-place``                       the grade's floorplan (``fast-floorplan``) and
+                                     placement
+``fast-gds``                         the grade's clock tree, route and final layout, stage
+                                     by stage (``fast-cts``, ``fast-route``)
+``fast-equiv``                       equivalence of the grade's placed or final netlist with
+                                     its RTL
+``fast-check``, ``fast-early``       the floorplan check, released SRAMs and feed points on
+                                     the grade's placed layout, and its early sign-off
+``fast-paths-place``                 the path families on the grade's placed database with
+                                     estimated wires
+``fast``                             the grade's part of CI
+``signoff-fast``                     sign-off of the grade's final layout with the
+                                     project's checks (``fast-checks``)
+``fast-unit``, ``lockstep-fast``,    the grade's RTL under the unit testbenches, in lockstep
+``fast-mutants``                     with release 1.3, and with one fault at a time in the
+                                     patch's logic
+``released-compare``                 the released levels' final files against their
+                                     releases' digests
 ==================================== ======================================================
 
-A change to a shared script must leave both released levels exactly as they
-are. ``make released-compare`` compares the final DEF and netlist of
-``acx`` and ``acx_eco1`` with release 1.3's by md5 and their GDS by
-``strmcmp``, against the files kept in ``tests/fixtures/release-1.3``, and
-``tests/cases/released_bad`` shows it failing on a DEF with one component
-moved and a GDS with one shape moved. The DEF alone would not do, because
-the ECO level runs the finish step and the GDS merge again, so an edit to
-either could change the GDS and the 1.3 database while the 1.2 DEF stays
-equal. ``make signoff`` runs the comparison first and then signs off all
-three levels in the same run.
+A change to a shared script must leave the released levels exactly as they
+are. ``make released-compare`` compares the final DEF, netlist and GDS of
+``acx``, ``acx_eco1`` and ``acx_compact`` with the digests in
+``tests/fixtures/released/digests.txt``. Those of ``acx`` and ``acx_eco1``
+come from the clean build of release 1.3 (commit ``638b004``) and those of
+``acx_compact`` from that of release 1.4 (commit ``b4db453``). The DEF and
+netlist are compared by md5. The GDS bytes carry the time of writing, so the
+GDS is compared by a sha256 over its layout content
+(``scripts/gds_digest.py``). The digest covers the database unit and every
+cell with its shapes by layer and datatype and its instances, each group
+sorted, and reads neither the dates nor the record order. A missing file, an
+unreadable GDS or an unreadable line of the list fails. The DEF alone would
+not do, because the ECO level runs the finish step and the GDS merge again,
+so an edit to either could change the GDS and the 1.3 database while the 1.2
+DEF stays equal.
+
+``tests/cases/released_bad`` passes only if the comparison fails on a copy of
+the ``acx`` DEF with one component moved by 0.48 um, a copy of the
+``acx_eco1`` GDS with one shape moved by 0.48 um, a missing netlist and a GDS
+cut off after 1 MB, and passes the ``acx_compact`` GDS written again
+unchanged (``runs/released-digests.rst``). ``make signoff`` runs the
+comparison first and then signs off all four levels in the same run.
 
 Scan and reset simulations
 --------------------------

@@ -246,7 +246,24 @@ drift       one lane abandons nearly every codeword of the first search and
             runs ahead into the second, where codeword 8 sets the best to 100
             before codeword 5 (halves 100 and 0) is decided. At three lanes
             both codewords lie in one bank, and the case shows the drift alone.
+idle        four searches of the random codebook, each accepted on an edge
+            where every lane's pipeline gate is closed. The previous target of
+            the same parity gives another winner, so a lane that kept it
+            returns a wrong result.
+lastidle    one search per lane, each won by that lane's last codeword, after
+            which the lane idles. Row 0 sets a best that every later first
+            half exceeds, so the lanes keep pace and the winner is taken while
+            its lane's gate is closed.
 =========== ====================================================================
+
+In ``idle`` and ``lastidle`` each search after the first is offered 16 cycles
+after the previous result is taken, and the bus carries the inverted target
+while no search is offered. The cycle model takes the same gap. The
+testbench reads the enable of every lane's pipeline gate
+(``u_vq.g_lane[n].u_lane.u_gate``) and fails a case that does not reach its
+situation in both parities: a search accepted with every lane's gate closed
+and a target other than the parity's previous one, and for ``lastidle`` also
+a winner taken while its lane's gate is closed.
 
 The testbench also reads back codewords through ``CB_READ`` and checks the
 read latency, holds the memories during a search, and writes and reads one
