@@ -17,7 +17,7 @@ Ports
 ============================ ===== ===== ===========================================
 Port                         Dir   Width Meaning
 ============================ ===== ===== ===========================================
-``core_clk``                 in    1     core clock, 115 MHz
+``core_clk``                 in    1     core clock, 115 MHz (130 MHz in the grade ``acx_fast``)
 ``core_rst_n``               in    1     core reset, active low, asynchronous assertion
 ``ring_clk``                 in    1     ring clock, 25 MHz
 ``ring_rst_n``               in    1     ring reset, active low, asynchronous assertion
@@ -586,3 +586,23 @@ chain 7 by ``ring_clk``. While ``scan_en`` is high no macro is enabled.
 ``test_mode`` takes the reset synchronizers out, so ``core_rst_n`` and
 ``ring_rst_n`` drive their flops directly. In functional operation both are
 held low.
+
+Speed grades
+------------
+
+The block is delivered at 115 MHz (levels ``acx`` and ``acx_eco1``) and as a
+130 MHz grade (level ``acx_fast``, ``core_clk`` at 7.692 ns) with the same
+outline and pins. The grade carries the function of release 1.3. Every port
+of the grade is cycle-exact with the 1.3 block: each latency, throughput and
+handshake in this document holds for it in cycles, and no port takes a
+pipeline stage. Its timing patch only copies registers (a target register in
+each search lane), and each copy loads on exactly the edges of the register
+it copies. A lockstep simulation of the grade's RTL against the 1.3 RTL finds
+every output equal on every edge of both clocks over every run of the top
+testbench (``make lockstep-fast``, ``runs/lockstep-1.5.rst``).
+
+The port budgets are given in ns and do not scale with the core clock: host
+inputs 3.5 ns and outputs 3.9 ns, both streams 4.7 ns, the ring 16 ns, and the
+BIST bus 3.5 and 3.9 ns like the host port. The grade's cycle is 1.003 ns
+shorter, so the chip's logic on the other side of each port has that much less
+of it than beside the 115 MHz block.

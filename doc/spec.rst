@@ -383,6 +383,91 @@ Instance                                   Macro                               x
 
 The coordinates are the lower-left corners of the macros on the die, as the
 floorplan step of the derivative prints them.
+
+130 MHz grade
+~~~~~~~~~~~~~
+
+Release 1.5 adds a faster grade of the block, level ``acx_fast``, for a chip
+that clocks it at 130 MHz (``core_clk`` at 7.692 ns). It carries the
+function of release 1.3 on the released outline, pins, pin order, macros and
+orientations, so either grade drops into the same slot. Every other target of
+the block holds for it unchanged, among them the port budgets in ns, the
+uncertainty and OCV, insertion, skew and clock slew, IR drop, power (48 mW
+workload and 15 mW idle, now at 130 MHz) and the cycle goals.
+
+The frame-buffer read sets the clock. The 512x32 macro reads in 6.43 to
+6.46 ns at the slow corner at the block's clock slew and loads, 6.77 ns with
+the 5% late derate, and its read register, a scan flop, needs about 0.33 ns
+of setup. After the 0.26 ns of uncertainty a 7.692 ns cycle leaves about
+0.33 ns for wires and clock skew on that path, and 135 MHz would leave
+nothing. The codebook and coefficient macros read in about 5.2 ns.
+
+==================== ====================== ===========================================
+Port group           Budget (ns)            Note
+==================== ====================== ===========================================
+Host port            3.5 in, 3.9 out        as the 115 MHz block
+BIST bus             3.5 in, 3.9 out        timed like the host port
+PCM and coefficient  4.7 in and out         the neighbour is far
+streams
+Register ring        16 in and out          ``ring_clk``, unchanged
+Scan ports           40% of the chain's     3.08 ns at 7.692 ns; the functional
+                     clock                  constraints keep the block's 3.5 ns
+==================== ====================== ===========================================
+
+The budgets stay in ns because the flight time to a neighbour does not
+shrink with the block's clock. The shift mode is unchanged, since neither
+clock moves in shift.
+
+The grade's RTL is the 1.3 RTL with a timing patch of its own
+(``fast/rtl.patch``), applied to a copy. It changes structure, not behaviour.
+Each search lane holds its own copy of both search targets
+(``u_vq.g_lane[l].target_copy``, 2 x 64 flops), and the central target
+register is gone. The 64-bit target otherwise fans out from one register to
+all four lanes across up to 930 um of the codebook column, and that net and
+its buffers started the lanes' compute step late. A copy loads on exactly
+the edges where the released target loaded. Each parity has a clock gate of
+its own in each lane (``u_vq.g_lane[l].g_target[p].u_gate``) whose enable is
+the accepting edge's ``search_load[p]``. The lane's pipeline gate must not
+clock a copy, because it is still closed on the edge that accepts a search
+on idle lanes. Like the released target, a copy has no reset and takes the
+target input as its next state, and an assertion checks the four copies
+equal on every edge after reset. Two target gates shared by the four lanes
+were tried first and gave 2.80 ns of clock insertion at the tree step, over
+the 2.7 ns limit, because their trees spanned the column.
+
+The released floorplan rules hold for the grade. The floorplan step counts
+757,102 um2 of cells after scan replacement and 741,090 um2 of macros, 51.3%
+of the core against the limit of 53%, and the placed layout fills 53.4%
+against 60%. The target copies add about 16,600 um2 to each pair of lanes, so each
+lane gap is 240.32 um at the released 60% density (101,977 and 101,935 um2
+of lanes) against 202.52 um in the released block. Banks 1 and 2 move 37.8 um
+towards the middle, and the central band between them is 134.48 um. The
+grade therefore sets the band's least width to 130 um instead of 150 um
+(``flow/levels/acx_fast.tcl``). The band holds the same host interface and
+address generator, which fill under a third of it.
+
+Each frame-buffer macro's clock arrives no later than the earliest of its
+read registers at the slow corner. The tree step pads the grade's
+frame-buffer clock pins only up to half a buffer and 30 ps short of that
+arrival (``macro_read_registers``), and ``make paths`` on the grade fails if
+a bank's clock is later.
+
+========================================== =================================== ========= ========= ===========
+Instance                                   Macro                               x (um)    y (um)    Orientation
+========================================== =================================== ========= ========= ===========
+``u_vq.g_lane[0].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     52.92     MX
+``u_vq.g_lane[1].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     412.02    R0
+``u_vq.g_lane[2].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     665.28    MX
+``u_vq.g_lane[3].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     1,024.38  R0
+``u_coefmem.u_sram.u_macro``               ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 567.84    1,243.62  R0
+``u_fbuf.g_bank[0].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,209.12  1,171.80  R0
+``u_fbuf.g_bank[1].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,685.76  1,171.80  R0
+``u_fbuf.g_bank[2].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,209.12  162.54    MX
+``u_fbuf.g_bank[3].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,685.76  162.54    MX
+========================================== =================================== ========= ========= ===========
+
+The path families of the grade, before and after the patch and at each stage,
+are recorded in ``runs/fast-paths.rst``.
 Pins
 ----
 
