@@ -551,13 +551,14 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--stage", default="final")
+    parser.add_argument("--level", help="level named in the title; the DEF's design name by default")
     args = parser.parse_args()
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
     missing = sorted({master for master, *_ in design["cells"].values()} - set(masters))
     if missing:
         sys.exit(f"floorplan_image: no LEF for {', '.join(missing)}")
-    title = f"{design['name']} {args.stage} layout, routing hidden; drawn by scripts/floorplan_image.py"
+    title = f"{args.level or design['name']} {args.stage} layout, routing hidden; drawn by scripts/floorplan_image.py"
     groups = draw(design, masters, args.output, args.width, title)
     counts = Counter(groups.values())
     keys = ["macro", "core_clock", "ring_clock"] + GROUP_KEYS + ["spare", "fill"]
