@@ -592,3 +592,93 @@ from the plan's, and the row gives the reason.
        the Floorplan section of the specification. ``outline`` and
        ``utilization_start`` of the floorplan check, with the bad copy
        ``small_core``
+
+Review of the release 1.5 plan
+------------------------------
+
+Release 1.5 adds the grade ``acx_fast``, the function of release 1.3 at
+130 MHz on the released outline and pins. The review of its plan gave cases
+H1 to H6. For H3 and H5 the layout closed the paths without the fix that the
+plan names, and the rows give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - Port budgets scaled with the period (host 3.10/3.45 ns, streams
+       4.16 ns) would let the grade sign off while a chip that delivers PCM
+       at 4.7 ns fails at integration, because a flight time does not shrink
+       with the block's clock.
+     - serious
+     - the grade's locked limits keep host 3.5/3.9, streams 4.7 and ring
+       16 ns, lock the BIST bus at 3.5/3.9 ns like the host port, and keep
+       scan at 40% of its chain's clock. The grade's functional constraints
+       (``constraints/acx_fast/func.sdc``) source the block's port file
+       unchanged. The PCM input and ``m_axis_tready`` are rows of the path
+       report
+     - sign-off ``timing`` and ``constrained`` on ``acx_fast`` with the
+       locked limits. At sign-off the PCM input keeps +0.468 ns and
+       ``m_axis_tready`` +0.606 ns (``runs/fast-paths.rst``)
+   * - H2
+     - A copy behind the wrong clock gate gives wrong results: a target copy
+       on a lane's own gate misses the load on the edge that accepts a
+       search on idle lanes, and a best copy on a lane's or pair's gate
+       misses the INIT load and a lane's last winning codeword.
+     - serious
+     - each lane's target copy sits behind a gate of its own whose enable
+       is the accepting edge's ``search_load[p]``, has no reset as the
+       released target had none, and takes the same next state. No lane's
+       pipeline gate clocks a copy. The grade makes no copy of the best
+       (H3)
+     - an assertion holds the four copies equal on every edge after reset.
+       ``vq_tb`` gains the cases ``idle`` and ``lastidle``, which fail
+       unless they reach their situation in both parities. ``make
+       lockstep-fast`` finds every port equal to the 1.3 RTL's on every
+       edge of all 11 top testbench runs, and ``make fast-mutants`` catches
+       four mutants of the copies, a copy on its lane's gate among them
+       (``runs/lockstep-1.5.rst``)
+   * - H3
+     - The running-best fix worked on the wrong half: the limiting path runs
+       from a lane's ``result_key`` into ``best_key``, copies of
+       ``best_key`` only split the load of the abort compares, and a serial
+       tree of two-input minima does not fit the cycle.
+     - moderate
+     - the all-pairs compare with a one-hot select stays as released, and
+       no copy of ``best_key`` is made, because both halves keep over 0.7 ns
+       at sign-off without one. The path report splits the running best at
+       its register
+     - ``make paths`` and ``make fast-paths-place``: key to best +0.745 ns
+       and best to decide +0.831 ns at sign-off, with no exception on these
+       paths (``runs/fast-paths.rst``)
+   * - H4
+     - A 55% starting utilization would break the released rules that it
+       claimed to keep (start at most 53%, placed at most 60%).
+     - moderate
+     - the released rules hold unchanged for the grade, and the growth is
+       measured at its first placement: 51.3% at the floorplan step and
+       53.4% placed, so neither rule binds
+     - ``utilization_start`` and ``utilization_placed`` of the floorplan
+       check on ``acx_fast`` (``make fast-check``, ``make signoff-fast``)
+   * - H5
+     - The path table began with the wrong family: the worst sign-off path
+       of 1.2 was the BIST bus clock-gate enable from ``bist_en``, predicted
+       at -0.34 ns at 130 MHz.
+     - low
+     - the gate-enable family is the first row of the path report. The
+       tree step places the gate at the centre of its registers, 190 um west
+       of the BIST pins, and the enable keeps +0.734 ns at sign-off, so the
+       gate was not moved and ``bist_en`` is not registered
+     - ``make paths`` with the gate-enable row, and sign-off's gating check
+       (``runs/fast-paths.rst``)
+   * - H6
+     - CI was allowed about 25 minutes against the requirements' aim of 20.
+     - low
+     - the grade's steps run in CI beside the others, within about 20
+       minutes in all
+     - CI wall time in the release record (``runs/release-1.5.rst``)
