@@ -199,23 +199,23 @@ Ring reset         ring_clk none        fast   -0.011
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 3.9         slow   3.026 to 3.566       3.283             0.662
+Host port          core_clk 3.9         slow   3.028 to 3.566       3.283             0.664
 PCM stream in      core_clk 4.7         slow   3.352 to 3.446       2.603             0.988
-Stream out         core_clk 4.7         slow   3.247 to 3.471       2.578             0.883
-Register ring      ring_clk 16          slow   1.016 to 1.095       23.105            0.506
-Memory BIST        core_clk 3.9         slow   3.412 to 4.295       2.554             1.048
-Scan chains 0 to 6 core_clk 3.478       slow   3.135 to 4.633       2.638             0.771
-Scan chain 7       ring_clk 16          slow   1.605 to 1.697       22.503            1.095
+Stream out         core_clk 4.7         slow   3.249 to 3.470       2.579             0.885
+Register ring      ring_clk 16          slow   1.016 to 1.094       23.106            0.506
+Memory BIST        core_clk 3.9         slow   3.412 to 4.294       2.555             1.048
+Scan chains 0 to 6 core_clk 3.478       slow   3.137 to 4.632       2.639             0.773
+Scan chain 7       ring_clk 16          slow   1.605 to 1.696       22.504            1.095
 Host port          core_clk 3.9         fast   1.322 to 1.508       4.079             0.220
 PCM stream in      core_clk 4.7         fast   1.436 to 1.471       3.316             0.334
 Stream out         core_clk 4.7         fast   1.424 to 1.502       3.285             0.322
-Register ring      ring_clk 16          fast   0.434 to 0.466       23.472            0.186
+Register ring      ring_clk 16          fast   0.434 to 0.465       23.473            0.186
 Memory BIST        core_clk 3.9         fast   1.482 to 1.779       3.808             0.380
-Scan chains 0 to 6 core_clk 3.478       fast   1.422 to 1.892       4.117             0.320
+Scan chains 0 to 6 core_clk 3.478       fast   1.423 to 1.892       4.117             0.321
 Scan chain 7       ring_clk 16          fast   0.635 to 0.665       23.273            0.387
 ================== ======== =========== ====== ==================== ================= ================
 
-Every margin is positive at both corners. The least are 0.745 ns of setup at
+Every margin is positive at both corners. The least are 0.741 ns of setup at
 the BIST inputs at the slow corner and 0.167 ns of hold at the register ring
 inputs at the fast corner.
 
@@ -245,15 +245,134 @@ extracts it once and scales the capacitance by 1.12 for the slow corner and
 0.88 for the fast one, and leaves resistance unscaled, so the slow and fast
 parasitics and models carry those wires.
 
-The tables are written by ``scripts/interface_timing.py`` from the hand-off
-views. These figures come from views that ``flow/handoff.tcl`` wrote from the
-final database of the release 1.3 ECO (commit ``638b004``). Against release
-1.2's views no margin moved by more than 18 ps.
-``make handoff-check`` writes these tables again, and those of the shift
-models under Scan port timing, and fails unless every margin agrees within
-2 ps with the slack that the router's timer finds for the same models under
-the budgets. How the views are written and read back is recorded under
-"Hand-off views" in the run records.
+The clock-to-output tables of every model are timed again in the session
+that writes the model. The router's timer gives the earliest and the latest
+arrival of each edge at each output for every load of the model's axis and
+for the output's budget load, which the axis then holds, with the other
+outputs at their budget load. Each table keeps the model writer's rise of its
+figures with the clock transition. The writer's own tables lay up to 3 ps
+from the timer at the budget load on this block and over 5 ps on the compact
+derivative, at the loads of their own axis too, and the timed tables lie
+within 0.4 ps of it.
+
+The tables are written by ``scripts/interface_timing.py`` from the views that
+``make handoff`` wrote from the final database of the release 1.3 ECO
+(commit ``638b004``, DEF md5 ``c2c404fa``). Against release 1.2's views no
+margin moved by more than 18 ps, and timing the clock-to-output tables moved
+none by more than 2 ps. ``make handoff-check`` writes these tables again,
+and those of the shift models under Scan port timing, and fails unless every
+margin agrees within 2 ps with the slack that the router's timer finds for
+the same models under the budgets. How the views are written and read back is
+recorded under "Hand-off views" in the run records.
+
+Compact derivative's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models of the compact derivative (level ``acx_compact``, under Compact
+derivative below) are read in the same way, with the released block's clocks,
+uncertainties and budgets. ``make handoff-compact`` wrote its views from the
+final database of release 1.4's derivative (``build/acx_compact/final``, DEF
+md5 ``591c8777``), and ``make handoff-check-compact`` wrote the tables below,
+with every margin within 2 ps of the slack that the router's timer finds for
+the same models under the budgets.
+
+================== ======== =========== ====== ========== ========= ================= ================
+Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ========== ========= ================= ================
+Host port          core_clk 3.5         slow   0.978      1.412     1.783             0.712
+PCM stream in      core_clk 4.7         slow   0.763      1.370     0.798             0.754
+Stream out         core_clk 4.7         slow   0.582      1.363     0.979             0.761
+Register ring      ring_clk 16          slow   2.759      -0.307    20.394            0.844
+Memory BIST        core_clk 3.5         slow   0.499      1.452     2.262             0.672
+Scan chains 0 to 6 core_clk 3.478       slow   0.313      1.359     2.470             0.765
+Scan chain 7       ring_clk 16          slow   0.599      -0.305    22.554            0.842
+Core reset         core_clk none        slow   -1.192
+Ring reset         ring_clk none        slow   0.268
+Host port          core_clk 3.5         fast   0.260      0.713     3.686             0.226
+PCM stream in      core_clk 4.7         fast   0.170      0.689     2.576             0.250
+Stream out         core_clk 4.7         fast   0.115      0.681     2.631             0.258
+Register ring      ring_clk 16          fast   1.016      -0.071    22.469            0.276
+Memory BIST        core_clk 3.5         fast   0.041      0.734     3.905             0.205
+Scan chains 0 to 6 core_clk 3.478       fast   -0.124     0.706     4.092             0.233
+Scan chain 7       ring_clk 16          fast   0.154      -0.039    23.331            0.244
+Core reset         core_clk none        fast   -0.567
+Ring reset         ring_clk none        fast   0.070
+================== ======== =========== ====== ========== ========= ================= ================
+
+================== ======== =========== ====== ==================== ================= ================
+Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ==================== ================= ================
+Host port          core_clk 3.9         slow   2.944 to 3.299       3.410             0.720
+PCM stream in      core_clk 4.7         slow   3.149 to 3.233       2.676             0.925
+Stream out         core_clk 4.7         slow   2.857 to 3.497       2.412             0.633
+Register ring      ring_clk 16          slow   1.241 to 1.386       22.941            0.604
+Memory BIST        core_clk 3.9         slow   3.099 to 3.808       2.901             0.875
+Scan chains 0 to 6 core_clk 3.478       slow   3.222 to 5.141       1.990             0.998
+Scan chain 7       ring_clk 16          slow   1.655 to 1.722       22.605            1.018
+Host port          core_clk 3.9         fast   1.304 to 1.459       4.065             0.265
+PCM stream in      core_clk 4.7         fast   1.362 to 1.392       3.332             0.323
+Stream out         core_clk 4.7         fast   1.266 to 1.462       3.262             0.227
+Register ring      ring_clk 16          fast   0.527 to 0.571       23.424            0.222
+Memory BIST        core_clk 3.9         fast   1.351 to 1.623       3.901             0.312
+Scan chains 0 to 6 core_clk 3.478       fast   1.440 to 2.043       3.903             0.401
+Scan chain 7       ring_clk 16          fast   0.674 to 0.694       23.301            0.369
+================== ======== =========== ====== ==================== ================= ================
+
+Every margin is positive at both corners. The least are 0.798 ns of setup at
+the PCM stream inputs at the slow corner and 0.205 ns of hold at the BIST
+inputs at the fast corner. The latest output is ``scan_out[0]`` at 5.141 ns
+at the slow corner, against 4.632 ns on the released block, because scan
+chain 0 ends about 1.3 mm from the scan pins on this outline.
+
+======== =========== ====== ============= ========= =========== ===================== =================
+Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
+======== =========== ====== ============= ========= =========== ===================== =================
+core_clk func, shift slow   1.949         2.174     2.445       2.174                 2.018 to 2.333
+core_clk func, shift typ    1.270         1.414     1.602       1.414                 1.348 to 1.551
+core_clk func, shift fast   0.887         0.990     1.143       0.989                 0.943 to 1.108
+ring_clk func, shift slow   0.553         0.587     0.621       0.587                 0.548 to 0.580
+ring_clk func, shift typ    0.350         0.373     0.396       0.373                 0.369 to 0.394
+ring_clk func, shift fast   0.238         0.255     0.273       0.255                 0.261 to 0.279
+======== =========== ====== ============= ========= =========== ===================== =================
+
+The shift models give the scan ports the following figures, read and budgeted
+as under Scan port timing.
+
+=================================== ============ ====== ========== ========= ================= ================
+Inputs                              Clock        Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
+=================================== ============ ====== ========== ========= ================= ================
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` slow   0.313      1.359     21.253            0.765
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` typ    0.033      0.925     22.293            0.439
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` fast   -0.124     0.706     22.875            0.233
+``scan_in[7]``                      ``ring_clk`` slow   0.599      -0.305    22.554            0.842
+``scan_in[7]``                      ``ring_clk`` typ    0.312      -0.126    23.055            0.449
+``scan_in[7]``                      ``ring_clk`` fast   0.154      -0.039    23.331            0.244
+=================================== ============ ====== ========== ========= ================= ================
+
+=================================== ============ ====== ==================== ================= ================
+Outputs                             Clock        Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
+=================================== ============ ====== ==================== ================= ================
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.221 to 5.141       20.773            0.997
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.082 to 3.166       21.988            0.618
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.440 to 2.043       22.686            0.401
+``scan_out[7]``                     ``ring_clk`` slow   1.655 to 1.722       22.605            1.018
+``scan_out[7]``                     ``ring_clk`` typ    1.018 to 1.063       23.050            0.595
+``scan_out[7]``                     ``ring_clk`` fast   0.674 to 0.694       23.301            0.369
+=================================== ============ ====== ==================== ================= ================
+
+============= ============ ========== ========= ========== ========= ======== =========
+Pin           Clock        Setup slow Setup typ Setup fast Hold slow Hold typ Hold fast
+                           (ns)       (ns)      (ns)       (ns)      (ns)     (ns)
+============= ============ ========== ========= ========== ========= ======== =========
+``scan_en``   ``core_clk`` 5.614      3.111     1.770      1.280     0.825    0.610
+``scan_en``   ``ring_clk`` 2.006      1.218     0.791      -0.230    -0.148   -0.089
+``test_mode`` ``core_clk`` 5.266      3.123     1.885      0.757     0.528    0.395
+``test_mode`` ``ring_clk`` 1.037      0.625     0.394      -0.508    -0.298   -0.187
+============= ============ ========== ========= ========== ========= ======== =========
+
+In the derivative's shift mode, ``scan_en`` and ``test_mode`` must therefore
+change at least 1.3 ns after a ``core_clk`` edge at the block's pin and settle
+at least 5.7 ns before the next edge of either clock.
 
 Memory BIST
 -----------
@@ -377,9 +496,9 @@ Inputs                              Clock        Corner Setup (ns) Hold (ns) Set
 =================================== ============ ====== ==================== ================= ================
 Outputs                             Clock        Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 =================================== ============ ====== ==================== ================= ================
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.135 to 4.632       21.422            0.771
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.037 to 2.882       22.361            0.484
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.422 to 1.893       22.899            0.320
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.137 to 4.632       21.422            0.773
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.038 to 2.882       22.361            0.485
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.423 to 1.892       22.900            0.321
 ``scan_out[7]``                     ``ring_clk`` slow   1.605 to 1.697       22.503            1.095
 ``scan_out[7]``                     ``ring_clk`` typ    0.975 to 1.036       22.994            0.635
 ``scan_out[7]``                     ``ring_clk`` fast   0.635 to 0.665       23.273            0.387

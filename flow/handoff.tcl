@@ -7,6 +7,9 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set supply_pin_layer TopMetal1
+if {[info exists ::env(MODE)]} {
+  set mode_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/$::env(MODE).sdc"}]
+}
 
 proc inside {box boxes} {
   foreach other $boxes {
@@ -16,6 +19,119 @@ proc inside {box boxes} {
     }
   }
   return 0
+}
+
+# linear along an axis, and beyond its ends
+proc along {axis row x} {
+  set high 1
+  while {$high < [llength $axis] - 1 && [lindex $axis $high] < $x} {
+    incr high
+  }
+  set low [expr {$high - 1}]
+  if {$low < 0} {
+    return [lindex $row 0]
+  }
+  set x0 [lindex $axis $low]
+  set y0 [lindex $row $low]
+  return [expr {$y0 + ([lindex $row $high] - $y0) * ($x - $x0) / ([lindex $axis $high] - $x0)}]
+}
+
+proc numbers {text} {
+  set found {}
+  foreach {match quoted} [regexp -all -inline {"([^"]*)"} $text] {
+    lappend found [split [string map {" " ""} $quoted] ,]
+  }
+  return $found
+}
+
+# clock-to-output tables of a model's outputs, and the loads that any table of each output names
+# The writer puts the early figures into the timing groups that have an sdf_cond.
+proc clock_to_output_tables {path} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  set templates {}
+  set tables {}
+  set loads {}
+  set stack {}
+  set direction ""
+  for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*lu_table_template\((\S+)\)\s*\{} $line -> name]} {
+      set template {}
+      while {![string match "*\}*" [set line [lindex $lines [incr number]]]]} {
+        if {[regexp {^\s*(variable_\d)\s*:\s*(\S+);} $line -> key value]} {
+          dict set template $key $value
+        } elseif {[regexp {^\s*(index_\d)\(} $line -> key]} {
+          dict set template $key [lindex [numbers $line] 0]
+        }
+      }
+      dict set templates $name $template
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      set direction ""
+    } elseif {[regexp {^\s*direction\s*:\s*(\w+);} $line -> value] && [lindex $stack end] eq "pin"} {
+      set direction $value
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set timing {related_pin "" timing_type "" side late}
+    } elseif {[regexp {^\s*(related_pin|timing_type)\s*:\s*"?([^";]+)"?;} $line -> key value]} {
+      dict set timing $key $value
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+      dict set timing side early
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\((\S+)\)\s*\{} $line -> kind name] && $direction eq "output"} {
+      if {[dict get $timing timing_type] ne "rising_edge"} {
+        error "handoff: $path: $kind of $pin in a [dict get $timing timing_type] group"
+      }
+      set template [dict get $templates $name]
+      if {[dict get $template variable_1] ne "input_net_transition"
+          || [dict get $template variable_2] ne "total_output_net_capacitance"} {
+        error "handoff: $path: $kind of $pin is not indexed by clock transition and load"
+      }
+      set first $number
+      set body ""
+      while {![regexp {^\s*\}\s*$} [set line [lindex $lines [incr number]]]]} {
+        append body $line
+      }
+      if {[regexp {index_} $body]} {
+        error "handoff: $path: $kind of $pin carries axes of its own"
+      }
+      lappend tables [dict create pin $pin edge [string range $kind 5 end] side [dict get $timing side] \
+        clock [dict get $timing related_pin] first $first last $number \
+        transitions [dict get $template index_1] loads [dict get $template index_2] values [numbers $body]]
+      dict lappend loads $pin {*}[dict get $template index_2]
+      continue
+    } elseif {[regexp {^\s*(rise|fall)_transition\((\S+)\)\s*\{} $line -> edge name] && $direction eq "output"} {
+      dict for {key variable} [dict get $templates $name] {
+        if {$variable eq "total_output_net_capacitance"} {
+          dict lappend loads $pin {*}[dict get $templates $name [string map {variable index} $key]]
+        }
+      }
+    }
+    if {[string match "*\{*" $line]} {
+      lappend stack [lindex [regexp -inline {^\s*(\w+)} $line] 1]
+    }
+    if {[string match "*\}*" $line]} {
+      set stack [lrange $stack 0 end-1]
+    }
+  }
+  return [list $lines $tables $loads]
+}
+
+# latest and earliest arrival of each edge at an output, from the clock edge
+proc output_arrivals {port} {
+  set found {}
+  foreach edge {rise fall} {
+    foreach {path_delay side} {max late min early} {
+      set path [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay $path_delay] 0]
+      if {$path eq ""} {
+        error "handoff: no $side path to a $edge at $port"
+      }
+      dict set found $edge $side [get_property $path arrival]
+    }
+  }
+  return $found
 }
 
 switch $::env(VIEW) {
@@ -153,7 +269,7 @@ switch $::env(VIEW) {
     foreach corner [dict keys $cell_corners] {
       file delete [corner_spef $spef $corner]
     }
-    read_sdc constraints/$::env(MODE).sdc
+    read_sdc $mode_sdc
     write_sdc $out_dir/$::env(MODE).sdc
 
     set report [open $out_dir/$::env(MODE)_insertion.rpt w]
@@ -221,7 +337,7 @@ switch $::env(VIEW) {
         sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
       }
     }
-    read_sdc constraints/$mode.sdc
+    read_sdc $mode_sdc
     rename set_driving_cell {}
     rename sdc_set_driving_cell set_driving_cell
 
@@ -260,6 +376,79 @@ switch $::env(VIEW) {
           $figure $arrival]
       }
     }
+
+    # clock-to-output tables from the timer
+    # The writer's figures came out up to 5 ps later than the timer's, at the loads of its own axis too,
+    # and its axis lacks the port's load. Each output is timed again at every load that its tables name
+    # and at the port's load, and each table keeps the writer's rise with the clock transition.
+    lassign [clock_to_output_tables $out_dir/$model.lib] lines tables loads
+    if {[llength $tables] == 0} {
+      error "handoff: no clock-to-output table in $out_dir/$model.lib"
+    }
+    set timed {}
+    set apart {}
+    foreach pin [dict keys $loads] {
+      set port [get_ports $pin]
+      set net [get_nets -of_objects $port]
+      set port_load [get_property $net capacitance]
+      set_load 0 $port
+      set own [get_property $net capacitance]
+      set points [lsort -real -unique [concat [dict get $loads $pin] $port_load]]
+      foreach point $points {
+        if {$point < $own - 1e-6} {
+          error "handoff: the model's load $point pF of $pin lies below the $own pF of its own wire"
+        }
+        set_load [expr {max($point - $own, 0.0)}] $port
+        dict set timed $pin $point [output_arrivals $pin]
+      }
+      set_load [expr {$port_load - $own}] $port
+      dict set timed $pin points $points
+      dict set timed $pin port_load $port_load
+    }
+
+    set replaced {}
+    foreach table $tables {
+      set pin [dict get $table pin]
+      set transitions [dict get $table transitions]
+      set at [get_property [get_ports [dict get $table clock]] slew_max]
+      set rows {}
+      foreach point [dict get $timed $pin points] {
+        set column [lmap row [dict get $table values] {along [dict get $table loads] $row $point}]
+        set writer [along $transitions $column $at]
+        set timer [dict get $timed $pin $point [dict get $table edge] [dict get $table side]]
+        if {$point == [dict get $timed $pin port_load]} {
+          lappend apart [expr {($writer - $timer) * 1000}]
+        }
+        for {set row 0} {$row < [llength $column]} {incr row} {
+          lset column $row [format %.5f [expr {[lindex $column $row] - $writer + $timer}]]
+        }
+        lappend rows $column
+      }
+      set body [list " index_1(\"[join $transitions ,]\");" \
+        " index_2(\"[join [lmap point [dict get $timed $pin points] {format %.7g $point}] ,]\");"]
+      set quoted {}
+      for {set row 0} {$row < [llength $transitions]} {incr row} {
+        lappend quoted "\"[join [lmap column $rows {lindex $column $row}] ,]\""
+      }
+      lappend body " values([join $quoted ",\\\n "]);"
+      lappend replaced [dict get $table first] [dict get $table last] $body
+    }
+    set kept [list [lindex $lines 0] "/* clock-to-output tables of the outputs timed again by flow/handoff.tcl */"]
+    set next 1
+    foreach {first last body} $replaced {
+      lappend kept {*}[lrange $lines $next $first] {*}$body
+      set next $last
+    }
+    lappend kept {*}[lrange $lines $next end]
+    set handle [open $out_dir/$model.lib w]
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
+    set apart [lsort -real $apart]
+    puts [format "handoff: %s %s, %d clock-to-output tables of %d outputs from the timer at %d to %d loads;\
+      the writer's own were %.2f to %.2f ps off it at the port load" $mode $corner [llength $tables] \
+      [dict size $timed] [tcl::mathfunc::min {*}[lmap pin [dict keys $timed] {llength [dict get $timed $pin points]}]] \
+      [tcl::mathfunc::max {*}[lmap pin [dict keys $timed] {llength [dict get $timed $pin points]}]] \
+      [lindex $apart 0] [lindex $apart end]]
 
     # Both modes hold scan_en and test_mode by case analysis, so no model has an arc on them. The shift
     # session frees one pin at a time and asks the timer for the setup and hold it needs at the block's

@@ -7,6 +7,8 @@ cd "$(dirname "$0")/../../.."
 views=${1:-build/acx/handoff}
 out=${2:-build/acx/handoff-check/bad}
 tech_lef=${3:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
+table=${4:-flow/pins.tsv}
+config=${5:-signoff/acx.toml}
 rm -rf "$out"
 mkdir -p "$out/views" "$out/incomplete" "$out/corner"
 for file in "$views"/*; do
@@ -26,7 +28,8 @@ if cmp -s "$views/acx.lef" "$out/views/acx.lef" || cmp -s "$views/acx_slow.lib" 
   exit 1
 fi
 
-output=$(python3 scripts/check_handoff.py --views "$out/views" --tech-lef "$tech_lef" --out "$out/check")
+output=$(python3 scripts/check_handoff.py --views "$out/views" --tech-lef "$tech_lef" --pins "$table" \
+  --config "$config" --out "$out/check")
 status=$?
 echo "$output"
 if ! { [ $status -eq 1 ] &&
@@ -41,7 +44,8 @@ echo "handoff_bad: the check failed on the flipped and the missing pin, as expec
 
 # missing shift model
 rm "$out/incomplete/acx_shift_typ.lib"
-output=$(python3 scripts/check_handoff.py --views "$out/incomplete" --tech-lef "$tech_lef" --out "$out/incomplete_check")
+output=$(python3 scripts/check_handoff.py --views "$out/incomplete" --tech-lef "$tech_lef" --pins "$table" \
+  --config "$config" --out "$out/incomplete_check")
 status=$?
 echo "$output"
 if ! { [ $status -eq 1 ] &&
@@ -61,7 +65,8 @@ if [ "$(diff "$views/acx_shift_slow.lib" "$out/corner/acx_shift_fast.lib" | grep
   echo "handoff_bad: the fast model with slow delays could not be made"
   exit 1
 fi
-output=$(python3 scripts/check_handoff.py --views "$out/corner" --tech-lef "$tech_lef" --out "$out/corner_check")
+output=$(python3 scripts/check_handoff.py --views "$out/corner" --tech-lef "$tech_lef" --pins "$table" \
+  --config "$config" --out "$out/corner_check")
 status=$?
 echo "$output" | grep FAIL
 if [ $status -eq 1 ] &&

@@ -6,6 +6,7 @@ views=${1:-build/acx/handoff}
 out=${2:-build/acx/handoff-check/pin_moved}
 tech_lef=${3:-$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
 table=${4:-flow/pins.tsv}
+config=${5:-signoff/acx.toml}
 pin='scan_in[0]'
 rm -rf "$out"
 mkdir -p "$out"
@@ -18,7 +19,8 @@ if [ "$(diff "$table" "$out/pins.tsv" | grep -c '^>')" -ne 1 ]; then
 fi
 diff "$table" "$out/pins.tsv"
 
-output=$(python3 scripts/check_handoff.py --views "$views" --tech-lef "$tech_lef" --pins "$out/pins.tsv" --out "$out/check")
+output=$(python3 scripts/check_handoff.py --views "$views" --tech-lef "$tech_lef" --pins "$out/pins.tsv" --config "$config" \
+  --out "$out/check")
 status=$?
 echo "$output" | grep FAIL
 if [ $status -eq 1 ] &&
