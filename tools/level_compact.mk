@@ -115,15 +115,7 @@ signoff-compact: compact-gds
 	    RESETS_OUT=$(COMPACT_BUILD)/resets-starts || status=1; \
 	exit $$status
 
-# the derivative's views beside the released ones, and their read-back against its own pin table
-COMPACT_HANDOFF := HANDOFF_SOURCE=$(COMPACT_BUILD) HANDOFF_STAMP=$(COMPACT_FINAL_STAMP) \
+# the derivative's views beside the released ones (make handoff-compact), read back against its own pin table
+# (make handoff-check-compact)
+HANDOFF_LEVEL_compact := HANDOFF_SOURCE=$(COMPACT_BUILD) HANDOFF_STAMP=$(COMPACT_FINAL_STAMP) \
 	PIN_TABLE=$(or $(COMPACT_PIN_TABLE),$(COMPACT_BUILD)/floorplan/pins/pins.tsv)
-.PHONY: handoff-compact handoff-check-compact
-handoff-compact: $(COMPACT_FINAL_STAMP)
-	$(MAKE) --no-print-directory handoff $(COMPACT_HANDOFF)
-handoff-check-compact:
-	$(MAKE) --no-print-directory handoff-check $(COMPACT_HANDOFF)
-ifeq ($(HANDOFF_SOURCE),$(ECO_BUILD))
-handoff: handoff-compact
-handoff-check: handoff-check-compact
-endif
