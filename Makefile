@@ -171,10 +171,12 @@ eco-bench: eco-copy
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO).bench
 
 # the kit's full DRC deck on the final GDS of a level (the ECO's by default, DRC_LEVEL=$(TOP) for the 1.2
-# database, DRC_LEVEL=$(TOP)_compact for the derivative), its extra rules included, from a copy of the
-# configuration without the line that leaves them out
+# database, DRC_LEVEL=$(TOP)_compact for the derivative, DRC_LEVEL=$(TOP)_fast for the 130 MHz grade), its
+# extra rules included, from a copy of the configuration without the line that leaves them out
 DRC_LEVEL ?= $(ECO)
-drc-full: $(if $(filter $(TOP),$(DRC_LEVEL)),gds,$(if $(filter $(TOP)_compact,$(DRC_LEVEL)),compact-gds,eco-gds))
+DRC_STAGE := $(or $(word 2,$(subst :, ,$(filter $(DRC_LEVEL):%,$(TOP):gds $(TOP)_compact:compact-gds \
+	$(TOP)_fast:fast-gds))),eco-gds)
+drc-full: $(DRC_STAGE)
 	mkdir -p build/signoff
 	{ echo 'name = "$(DRC_LEVEL)"'; echo 'patience = 4'; sed '/^extra_rules = false$$/d' signoff/$(DRC_LEVEL).toml; } \
 	    > build/signoff/$(DRC_LEVEL).drc-full.toml
