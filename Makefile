@@ -122,6 +122,7 @@ signoff: gds eco-gds compact-gds fast-gds
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	$(MAKE) --no-print-directory fast-pins || status=1; \
 	exit $$status
 
 # the released levels' final DEF and netlist by md5, and their GDS by a digest of its layout, against the
