@@ -631,6 +631,148 @@ takes four select codes. :doc:`rebank` gives the macro map before and after
 with each instance's place in the floorplan, the testbench's latency
 measurement and the release check of the final layout.
 
+130 MHz grade's ports
+~~~~~~~~~~~~~~~~~~~~~
+
+The models of the 130 MHz grade (level ``acx_fast``, under 130 MHz grade
+below) are read in the same way, with ``core_clk`` at 7.692 ns and the same
+budgets in ns. The scan ports' budget is 40% of the chain's clock, 3.0768 ns.
+``make handoff-fast`` wrote its views from the grade's final database
+(``build/acx_fast/final``, DEF md5 ``02da807d``), and ``make
+handoff-check-fast`` wrote the tables below, with every margin within 2 ps of
+the slack that the router's timer finds for the same models under the budgets.
+The PCM input keeps the least setup margin, 0.598 ns at the slow corner.
+
+================== ======== =========== ====== ========== ========= ================= ================
+Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ========== ========= ================= ================
+Host port          core_clk 3.5         slow   0.563      1.483     1.020             0.816
+PCM stream in      core_clk 4.7         slow   -0.215     1.632     0.598             0.667
+Stream out         core_clk 4.7         slow   -0.293     1.588     0.676             0.711
+Register ring      ring_clk 16          slow   2.801      -0.225    20.490            0.624
+Memory BIST        core_clk 3.5         slow   0.753      1.733     0.830             0.566
+Scan chains 0 to 6 core_clk 3.0768      slow   -0.831     1.618     2.837             0.681
+Scan chain 7       ring_clk 16          slow   0.793      -0.505    22.498            0.904
+Core reset         core_clk none        slow   -0.293
+Ring reset         ring_clk none        slow   0.022
+Host port          core_clk 3.5         fast   0.070      0.747     2.797             0.268
+PCM stream in      core_clk 4.7         fast   -0.166     0.778     1.833             0.237
+Stream out         core_clk 4.7         fast   -0.229     0.760     1.896             0.255
+Register ring      ring_clk 16          fast   1.057      -0.054    22.490            0.197
+Memory BIST        core_clk 3.5         fast   0.167      0.823     2.700             0.192
+Scan chains 0 to 6 core_clk 3.0768      fast   -0.497     0.770     3.787             0.245
+Scan chain 7       ring_clk 16          fast   0.228      -0.115    23.319            0.258
+Core reset         core_clk none        fast   -0.191
+Ring reset         ring_clk none        fast   -0.013
+================== ======== =========== ====== ========== ========= ================= ================
+
+================== ======== =========== ====== ==================== ================= ================
+Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ==================== ================= ================
+Host port          core_clk 3.9         slow   3.191 to 3.367       2.514             0.792
+PCM stream in      core_clk 4.7         slow   3.363 to 3.406       1.675             0.964
+Stream out         core_clk 4.7         slow   3.238 to 3.485       1.596             0.839
+Register ring      ring_clk 16          slow   0.972 to 1.110       23.079            0.473
+Memory BIST        core_clk 3.9         slow   3.406 to 4.301       1.580             1.007
+Scan chains 0 to 6 core_clk 3.0768      slow   3.054 to 4.508       2.196             0.655
+Scan chain 7       ring_clk 16          slow   1.706 to 1.826       22.363            1.207
+Host port          core_clk 3.9         fast   1.426 to 1.481       3.116             0.311
+PCM stream in      core_clk 4.7         fast   1.458 to 1.473       2.324             0.343
+Stream out         core_clk 4.7         fast   1.441 to 1.522       2.275             0.326
+Register ring      ring_clk 16          fast   0.426 to 0.471       23.462            0.183
+Memory BIST        core_clk 3.9         fast   1.481 to 1.739       2.858             0.366
+Scan chains 0 to 6 core_clk 3.0768      fast   1.368 to 1.908       3.513             0.253
+Scan chain 7       ring_clk 16          fast   0.682 to 0.723       23.210            0.439
+================== ======== =========== ====== ==================== ================= ================
+
+======== =========== ====== ============= ========= =========== ===================== =================
+Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
+======== =========== ====== ============= ========= =========== ===================== =================
+core_clk func, shift slow   2.104         2.349     2.586       2.349                 2.110 to 2.466
+core_clk func, shift typ    1.367         1.523     1.684       1.523                 1.400 to 1.644
+core_clk func, shift fast   0.951         1.066     1.191       1.065                 0.972 to 1.163
+ring_clk func, shift slow   0.423         0.448     0.474       0.449                 0.409 to 0.429
+ring_clk func, shift typ    0.268         0.284     0.301       0.284                 0.278 to 0.296
+ring_clk func, shift fast   0.181         0.193     0.207       0.193                 0.199 to 0.212
+======== =========== ====== ============= ========= =========== ===================== =================
+
+The grade's shift models, at the same 40 ns as the released block's:
+
+================== ======== =========== ====== ========== ========= ================= ================
+Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ========== ========= ================= ================
+Host port          core_clk 16          slow   0.563      1.483     20.828            0.816
+PCM stream in      core_clk 16          slow   -0.215     1.632     21.606            0.667
+Stream out         core_clk 16          slow   -0.293     1.588     21.684            0.711
+Register ring      ring_clk 16          slow   2.801      -0.225    20.490            0.624
+Memory BIST        core_clk 16          slow   0.753      1.733     20.638            0.566
+Scan chains 0 to 6 core_clk 16          slow   -0.831     1.618     22.222            0.681
+Scan chain 7       ring_clk 16          slow   0.793      -0.505    22.498            0.904
+Core reset         core_clk none        slow   4.640
+Ring reset         ring_clk none        slow   0.792
+Host port          core_clk 16          typ    0.254      0.997     21.963            0.476
+PCM stream in      core_clk 16          typ    -0.163     1.077     22.380            0.396
+Stream out         core_clk 16          typ    -0.237     1.048     22.454            0.425
+Register ring      ring_clk 16          typ    1.698      -0.120    21.758            0.354
+Memory BIST        core_clk 16          typ    0.359      1.153     21.858            0.320
+Scan chains 0 to 6 core_clk 16          typ    -0.623     1.062     22.840            0.411
+Scan chain 7       ring_clk 16          typ    0.432      -0.246    23.024            0.480
+Core reset         core_clk none        typ    2.714
+Ring reset         ring_clk none        typ    0.474
+Host port          core_clk 16          fast   0.070      0.747     22.605            0.268
+PCM stream in      core_clk 16          fast   -0.166     0.778     22.841            0.237
+Stream out         core_clk 16          fast   -0.229     0.760     22.904            0.255
+Register ring      ring_clk 16          fast   1.057      -0.054    22.490            0.197
+Memory BIST        core_clk 16          fast   0.167      0.823     22.508            0.192
+Scan chains 0 to 6 core_clk 16          fast   -0.497     0.770     23.172            0.245
+Scan chain 7       ring_clk 16          fast   0.228      -0.115    23.319            0.258
+Core reset         core_clk none        fast   1.642
+Ring reset         ring_clk none        fast   0.299
+================== ======== =========== ====== ========== ========= ================= ================
+
+================== ======== =========== ====== ==================== ================= ================
+Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ==================== ================= ================
+Host port          core_clk 16          slow   3.191 to 3.367       22.722            0.792
+PCM stream in      core_clk 16          slow   3.363 to 3.406       22.683            0.964
+Stream out         core_clk 16          slow   3.238 to 3.485       22.604            0.839
+Register ring      ring_clk 16          slow   0.972 to 1.109       23.080            0.473
+Memory BIST        core_clk 16          slow   3.406 to 4.301       21.788            1.007
+Scan chains 0 to 6 core_clk 16          slow   3.054 to 4.509       21.580            0.655
+Scan chain 7       ring_clk 16          slow   1.706 to 1.826       22.363            1.207
+Host port          core_clk 16          typ    2.060 to 2.159       23.104            0.487
+PCM stream in      core_clk 16          typ    2.137 to 2.160       23.103            0.564
+Stream out         core_clk 16          typ    2.082 to 2.220       23.043            0.509
+Register ring      ring_clk 16          typ    0.624 to 0.704       23.320            0.290
+Memory BIST        core_clk 16          typ    2.158 to 2.658       22.605            0.585
+Scan chains 0 to 6 core_clk 16          typ    1.969 to 2.839       22.424            0.396
+Scan chain 7       ring_clk 16          typ    1.042 to 1.120       22.904            0.708
+Host port          core_clk 16          fast   1.426 to 1.481       23.324            0.311
+PCM stream in      core_clk 16          fast   1.458 to 1.473       23.332            0.343
+Stream out         core_clk 16          fast   1.441 to 1.523       23.282            0.326
+Register ring      ring_clk 16          fast   0.426 to 0.471       23.462            0.183
+Memory BIST        core_clk 16          fast   1.481 to 1.739       23.066            0.366
+Scan chains 0 to 6 core_clk 16          fast   1.368 to 1.908       22.897            0.253
+Scan chain 7       ring_clk 16          fast   0.682 to 0.723       23.210            0.439
+================== ======== =========== ====== ==================== ================= ================
+
+========= ======== ====== ========== =========
+Pin       Clock    Corner Setup (ns) Hold (ns)
+========= ======== ====== ========== =========
+scan_en   core_clk slow   3.772      1.511
+scan_en   ring_clk slow   1.945      -0.322
+scan_en   core_clk typ    2.196      1.007
+scan_en   ring_clk typ    1.156      -0.197
+scan_en   core_clk fast   1.309      0.734
+scan_en   ring_clk fast   0.711      -0.119
+test_mode core_clk slow   3.125      0.349
+test_mode ring_clk slow   1.246      -0.943
+test_mode core_clk typ    1.766      0.307
+test_mode ring_clk typ    0.757      -0.563
+test_mode core_clk fast   1.006      0.272
+test_mode ring_clk fast   0.481      -0.358
+========= ======== ====== ========== =========
+
 Compact derivative
 ------------------
 
@@ -645,13 +787,13 @@ the views of both carry the cell name ``acx``.
 ``make handoff`` writes the derivative's views into
 ``build/acx_compact/handoff``, beside the ECO's in ``build/acx_eco1/handoff``,
 with the same files as under Hand-off views, and ``make handoff-check`` reads
-them back in the same way against the derivative's pin table. The pins and
-the abstract pass that check, but one clock-to-output figure of each mode's
-slow model, that of ``scan_out[0]`` (5.09 ns late), lies 5.4 ps from the
-timer's where the check allows 5 ps, so the check stops there and the
-derivative's interface timing tables are not written yet. A chip that uses
-the derivative should time ``scan_out[0]`` from the SPEF and netlist rather
-than from the model. The derivative's sign-off gives 0.093% of static drop
+them back in the same way against the derivative's pin table. From release
+1.5 every clock-to-output figure of its models lies within 5 ps of the timer,
+and its interface tables stand under Compact derivative's ports. Release 1.4
+left ``scan_out[0]`` 5.4 ps from the timer, because the model writer's late
+arcs sit a few ps above the timer at every load. Each timing session now times
+every output again and writes those tables from the timer's figures.
+The derivative's sign-off gives 0.093% of static drop
 on ``VDD`` and 0.054% on ``VSS`` at the feed points below, and
 ``runs/release-1.4.rst`` holds its figures.
 
@@ -724,3 +866,34 @@ Net     Block straps, x (um)  Chip straps, y (um)  Feed points
 drop analysis, written by ``scripts/feed_points.py`` from the strap settings
 and the derivative's outline. The routing over the block and the fill follow
 the released block's rules.
+
+130 MHz grade
+-------------
+
+Release 1.5 adds a faster grade of the block, level ``acx_fast``, with the
+function of release 1.3 and ``core_clk`` at 130 MHz (7.692 ns). It keeps the
+released outline (2,112.48 by 1,417.50 um), the 438 signal pins with their
+edges, layers, order and positions, the supply straps and the feed points, so
+either grade takes the same slot, and a chip takes one or the other because
+both views carry the cell name ``acx``. Every port is cycle-exact with the
+1.3 block (Interface, Speed grades).
+
+``make handoff`` writes the grade's views into ``build/acx_fast/handoff``
+with the same files as under Hand-off views. Its ``func.sdc`` clocks
+``core_clk`` at 7.692 ns, and the shift constraints are the released ones.
+``make handoff-check`` reads them back against the grade's pin table
+``flow/levels/acx_fast_pins.tsv``. The port budgets stay in ns: host inputs
+3.5 ns and outputs 3.9 ns, both streams 4.7 ns, the ring 16 ns and the BIST
+bus 3.5 and 3.9 ns. The logic on the chip's side of each port therefore has
+1.003 ns less of each cycle than beside the 115 MHz block. The margins are
+under 130 MHz grade's ports. The clock enters at the same south-east pin,
+and the insertion delay stays at or below 2.7 ns at every corner.
+
+Only two supply shapes differ from the released abstract. The macro grid
+leaves short ``VSS`` pieces on TopMetal1 west of each codebook bank (x = 22.44
+to 26.44 um), and codebook banks 1 and 2 stand 37.8 um nearer the middle in
+the grade, so their pieces run from y = 396.27 to 548.73 um and from 653.31
+to 798.21 um. No feed point lies on them. ``make fast-pins`` holds the grade's
+table to ``flow/pins.tsv`` in outline, signal pins and straps, and allows a
+short supply piece only to move with its macro.
+
