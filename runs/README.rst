@@ -302,3 +302,33 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 904,940
      - ``release-1.4.rst``
+   * - 1.5 grade without a patch
+     - ``3b7c288``
+     - the 1.3 copy at 7.692 ns through the final stage (``FAST_PATCH=``), sign-off ``slack``, ``clocks``, ``constrained``, ``exceptions`` PASS
+     - +0.285
+     - 0
+     - +0.125
+     - 0
+     -
+     -
+     - ``fast-paths.rst``
+   * - 1.5 grade, target gates shared by the lanes
+     - ``b0e80c6``
+     - clock tree: 2.799 ns of insertion on global routes, over 2.7 ns; stopped
+     - +0.244 (flow, tree)
+     - 0
+     -
+     -
+     -
+     -
+     - ``fast-paths.rst``
+   * - 1.5 grade
+     - ``a1a82e2``
+     - grade, sign-off: 29 checks PASS, ``record`` not yet written; ``make clock-tree``, ``scan-shift``, ``reset-x``, ``paths``, ``idle-power`` PASS; ``make handoff-check-fast`` PASS
+     - +0.308
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 944,370
+     - ``fast-paths.rst``

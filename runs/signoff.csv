@@ -56,3 +56,22 @@ acx_eco1,synth_cells,38967
 acx_eco1,timed_endpoints,30261
 acx_eco1,vq_cycles_per_lane_codeword,2
 acx_eco1,wire_length_um,4.7602e+06
+acx_fast,bench_mdct_cycles,740
+acx_fast,bench_vq_abort_cycles,271
+acx_fast,bench_vq_full_cycles,525
+acx_fast,bench_vq_lane_codewords,256
+acx_fast,bench_vq_search_cycles,512
+acx_fast,cell_area_um2,944370
+acx_fast,core_area_um2,2.91841e+06
+acx_fast,die_area_um2,2.99444e+06
+acx_fast,excepted_endpoints,1834
+acx_fast,exceptions,16
+acx_fast,hold_slack_ns,0.122817
+acx_fast,max_delays_ns,36.387
+acx_fast,period_ns,7.692
+acx_fast,power_mw,34.0999
+acx_fast,setup_slack_ns,0.308371
+acx_fast,synth_cells,39541
+acx_fast,timed_endpoints,31809
+acx_fast,vq_cycles_per_lane_codeword,2
+acx_fast,wire_length_um,4.52975e+06
