@@ -47,7 +47,7 @@ $(FAST_COPY_STAMP): $(ECO_COPY_STAMP)
 	grep -qx -- '-f $(FAST_BUILD)/rtl/acx.f' $(FAST_BUILD)/x_after_reset.f
 	! grep -rq '$(ECO_BUILD)' $(FAST_BUILD)/rtl $(FAST_BUILD)/tb/acx_tb.f
 	python3 scripts/eco_design.py design.json $(FAST_BUILD) $(@D)/design.json
-	python3 scripts/design_clock.py $(@D)/design.json core_clk 7.692 $(FAST_BUILD)/design.json
+	python3 scripts/design_clock.py $(@D)/design.json core_clk 7.692 $(FAST_BUILD)/design.json $(FAST_SDC_DIR)/func.sdc
 	touch $@
 
 # synthesis of the grade's copy at 7.692 ns, from its functional constraints made into one file
