@@ -332,3 +332,13 @@ Cell area counts standard cells without fill, taps and macros.
      - 0
      - 944,370
      - ``fast-paths.rst``
+   * - release 1.5
+     - ``d5ce075``
+     - all four levels, ``make signoff``: released levels equal to their releases' digests; ``SIGNOFF PASS`` at ``acx``, ``acx_eco1``, ``acx_compact`` and ``acx_fast``; ``make drc-full`` 0 markers on the grade's equal layout
+     - +0.308
+     - 0
+     - +0.123
+     - 0
+     - 0 (deck)
+     - 944,370
+     - ``release-1.5.rst``
