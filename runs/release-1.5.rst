@@ -136,7 +136,10 @@ CI (``.ci/run`` on a clean clone of commit ``3286439`` with an empty
 ``HOME``) passed 15 of 15 steps in 15 minutes 52 seconds while two sign-off
 runs and a DRC run shared the machine (load average about 20). The grade's
 steps took: ``fast-unit`` 2 s, ``lockstep-fast`` 9 s, ``fast-mutants`` 49 s
-and ``fast`` 311 s, the last beside the others.
+and ``fast`` 311 s, the last beside the others. On a clean clone of commit
+``7a533ca``, which records this release, with the machine otherwise idle, it
+passed 15 of 15 in 15 minutes 10 seconds (``bench`` 346 s, ``compact``
+310 s and ``fast`` 177 s).
 
 Nothing of the four levels was waived. ``signoff/pending`` lists what stays
 open: the comparison of the RTL with release 1.0 (``equiv-release``), the
