@@ -52,9 +52,9 @@ EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FI
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
 CI_STEPS := bench unit lockstep eco-bench lockstep-eco fast-unit lockstep-fast fast-mutants synth place equiv early check
-# the derivative's and the grade's layouts run beside the others, since they share nothing with theirs but the
+# the derivatives' and the grade's layouts run beside the others, since they share nothing with theirs but the
 # patched copies
-CI_BACKGROUND_STEPS := compact fast
+CI_BACKGROUND_STEPS := compact fast lanes5
 
 .PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
@@ -112,25 +112,30 @@ check: place
 	bash tests/cases/stream_edges_bad/run.sh $(BUILD)/stream_edges_bad || failed=1; \
 	test $$failed = 0
 
-# all four levels: release 1.2's database, the metal-only ECO made on it, the compact derivative and the
-# 130 MHz grade, after the released levels are compared with their releases' digests. Idle power reads the
-# parasitics that the sign-off run extracts, so it follows that run.
-signoff: gds eco-gds compact-gds fast-gds
+# all five levels: release 1.2's database, the metal-only ECO made on it, the compact derivative, the 130 MHz
+# grade and the five-lane derivative, after the released levels are compared with their releases' digests.
+# The layouts and then the sign-offs run LEVEL_JOBS at a time, each at its own pinned thread count, so that the
+# whole run stays within about two hours. Idle power reads the parasitics that the sign-off run extracts, so it
+# follows that run.
+LEVEL_JOBS ?= 3
+SIGNOFF_LEVELS := signoff-base signoff-eco signoff-compact signoff-fast signoff-lanes5
+.PHONY: layouts
+layouts: gds eco-gds compact-gds fast-gds lanes5-gds
+signoff:
+	$(MAKE) --no-print-directory -j $(LEVEL_JOBS) layouts
 	status=0; \
 	$(MAKE) --no-print-directory released-compare || status=1; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
-	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	$(MAKE) --no-print-directory -j $(LEVEL_JOBS) -k $(SIGNOFF_LEVELS) || status=1; \
 	$(MAKE) --no-print-directory fast-pins || status=1; \
+	$(MAKE) --no-print-directory lanes5-pins || status=1; \
 	exit $$status
 
 # the released levels' final DEF and netlist by md5, and their GDS by a digest of its layout, against the
-# digests of release 1.3 (acx, acx_eco1) and release 1.4 (acx_compact); the comparison must fail on a
-# changed DEF and on a GDS with a shape moved
+# digests of release 1.3 (acx, acx_eco1), release 1.4 (acx_compact) and release 1.5 (acx_fast); the comparison
+# must fail on a changed DEF and on a GDS with a shape moved
 RELEASED := tests/fixtures/released/digests.txt
 .PHONY: released-compare
-released-compare: gds eco-gds compact-gds
+released-compare: gds eco-gds compact-gds fast-gds
 	bash scripts/released_compare.sh $(RELEASED) . build/released-compare.txt
 	bash tests/cases/released_bad/run.sh $(RELEASED) . build/released-bad
 
@@ -172,11 +177,12 @@ eco-bench: eco-copy
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO).bench
 
 # the kit's full DRC deck on the final GDS of a level (the ECO's by default, DRC_LEVEL=$(TOP) for the 1.2
-# database, DRC_LEVEL=$(TOP)_compact for the derivative, DRC_LEVEL=$(TOP)_fast for the 130 MHz grade), its
-# extra rules included, from a copy of the configuration without the line that leaves them out
+# database, DRC_LEVEL=$(TOP)_compact for the derivative, DRC_LEVEL=$(TOP)_fast for the 130 MHz grade,
+# DRC_LEVEL=$(TOP)_lanes5 for the five-lane derivative), its extra rules included, from a copy of the
+# configuration without the line that leaves them out
 DRC_LEVEL ?= $(ECO)
 DRC_STAGE := $(or $(word 2,$(subst :, ,$(filter $(DRC_LEVEL):%,$(TOP):gds $(TOP)_compact:compact-gds \
-	$(TOP)_fast:fast-gds))),eco-gds)
+	$(TOP)_fast:fast-gds $(TOP)_lanes5:lanes5-gds))),eco-gds)
 drc-full: $(DRC_STAGE)
 	mkdir -p build/signoff
 	{ echo 'name = "$(DRC_LEVEL)"'; echo 'patience = 4'; sed '/^extra_rules = false$$/d' signoff/$(DRC_LEVEL).toml; } \
@@ -199,7 +205,7 @@ floorplan-image: $(FINAL_STAMP)
 # each step runs on its own, so one failure does not hide the others
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-copy fast-copy > $(BUILD)/ci/copies.log 2>&1 || { tail -n 30 $(BUILD)/ci/copies.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-copy fast-copy lanes5-copy > $(BUILD)/ci/copies.log 2>&1 || { tail -n 30 $(BUILD)/ci/copies.log; exit 1; }
 	@ci_step() { \
 	    start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$1 > $(BUILD)/ci/$$1.log 2>&1; then \

@@ -94,8 +94,12 @@ make_tracks TopMetal2
 set codebook [unit_macros $codebook_unit]
 set frame_buffer [unit_macros $frame_buffer_unit]
 set coefficient [unit_macros $coefficient_unit]
-if {[llength $codebook] != 4 || [llength $frame_buffer] != 4 || [llength $coefficient] != 1} {
-  error "floorplan expects 4 codebook, 4 frame-buffer and 1 coefficient macros, found\
+set lanes [dict size $lane_area]
+if {$lanes < 3 || $lanes > 5} {
+  error "found cells of $lanes lanes matching $lane_cells, not 3 to 5"
+}
+if {[llength $codebook] != $lanes || [llength $frame_buffer] != 4 || [llength $coefficient] != 1} {
+  error "floorplan expects $lanes codebook, 4 frame-buffer and 1 coefficient macros, found\
     [llength $codebook], [llength $frame_buffer] and [llength $coefficient]"
 }
 lassign [master_size [lindex $codebook 0]] codebook_width codebook_height
@@ -103,28 +107,45 @@ lassign [master_size [lindex $frame_buffer 0]] frame_width frame_height
 lassign [master_size [lindex $coefficient 0]] coefficient_width coefficient_height
 
 # lane gaps
-# Each gap holds the lanes of its two banks at lane_density, clear of the macro halos.
-if {[dict size $lane_area] != 4} {
-  error "found cells of [dict size $lane_area] lanes matching $lane_cells, not 4"
+# Each gap holds the lanes of its two banks at lane_density, clear of the macro halos. With an odd lane count
+# the last lane has a gap of its own.
+set lane_groups {}
+for {set lane 0} {$lane < $lanes} {incr lane 2} {
+  lappend lane_groups [expr {$lane + 1 < $lanes ? [list $lane [expr {$lane + 1}]] : [list $lane]}]
 }
 set lane_gaps {}
-foreach {first second} {0 1 2 3} {
-  set pair_area [expr {[dict get $lane_area $first] + [dict get $lane_area $second]}]
-  set needed [expr {$pair_area / ($codebook_width * $lane_density) + 2 * $macro_halo}]
+foreach group $lane_groups {
+  set group_area [tcl::mathop::+ {*}[lmap lane $group {dict get $lane_area $lane}]]
+  set needed [expr {$group_area / ($codebook_width * $lane_density) + 2 * $macro_halo}]
   lappend lane_gaps [expr {max($lane_gap_min, $needed)}]
-  puts [format "floorplan: lanes %d and %d, %.0f um2, need a gap of %.2f um" $first $second $pair_area $needed]
+  if {[llength $group] == 2} {
+    puts [format "floorplan: lanes %d and %d, %.0f um2, need a gap of %.2f um" {*}$group $group_area $needed]
+  } else {
+    puts [format "floorplan: lane %d, %.0f um2, needs a gap of %.2f um" {*}$group $group_area $needed]
+  }
 }
 
 # macro placement of the level (floorplan_arrangement in the settings): the codebook column's west edge and
 # bank rows, and the places of the other macros. It may also give regions of its own.
 source [file join [file dirname [info script]] $floorplan_arrangement]
 
-# codebook column of two facing pairs, pins toward their lane gap
-set placements [concat [list \
-  [lindex $codebook 0] $column_lx $bank0_y MX \
-  [lindex $codebook 1] $column_lx $bank1_y R0 \
-  [lindex $codebook 2] $column_lx $bank2_y MX \
-  [lindex $codebook 3] $column_lx $bank3_y R0] $placements]
+# codebook column, pins toward their lane gap: two facing pairs unless the arrangement gives each bank's
+# orientation, and each lane gap between the banks of its lanes unless it names the banks around each gap
+if {![info exists codebook_orients]} {
+  set codebook_orients {MX R0 MX R0}
+}
+if {![info exists lane_gap_banks]} {
+  set lane_gap_banks $lane_groups
+}
+if {[llength $codebook_orients] != $lanes || [llength $lane_gap_banks] != [llength $lane_groups]} {
+  error "the arrangement gives [llength $codebook_orients] bank orientations and [llength $lane_gap_banks]\
+    lane gaps for $lanes lanes"
+}
+set column {}
+foreach inst $codebook orient $codebook_orients bank [lsort -integer [dict keys $lane_area]] {
+  lappend column $inst $column_lx [set bank${bank}_y] $orient
+}
+set placements [concat $column $placements]
 
 foreach {inst x y orient} $placements {
   set lx [expr {round($x * $dbu)}]
@@ -143,24 +164,24 @@ foreach {inst x y orient} $placements {
 # Each lane gap is a region that its two lanes and the read registers of their banks must stay in, since
 # the placer otherwise draws them into the central band after the logic that they share. Other cells may
 # still use what the lanes leave.
-foreach {first second} {0 1 2 3} {
-  set low_box [macro_box [lindex $codebook $first]]
-  set high_box [macro_box [lindex $codebook $second]]
-  set region [odb::dbRegion_create $block "lane_gap_${first}_${second}"]
+foreach lane_group $lane_groups banks $lane_gap_banks {
+  set low_box [macro_box [lindex $codebook [lindex $banks 0]]]
+  set high_box [macro_box [lindex $codebook [lindex $banks 1]]]
+  set region [odb::dbRegion_create $block "lane_gap_[join $lane_group _]"]
   $region setRegionType SUGGESTED
   odb::dbBox_create $region [expr {round([lindex $low_box 0] * $dbu)}] \
     [expr {round(([lindex $low_box 3] + $macro_halo) * $dbu)}] [expr {round([lindex $low_box 2] * $dbu)}] \
     [expr {round(([lindex $high_box 1] - $macro_halo) * $dbu)}]
-  set group [odb::dbGroup_create $region "lanes_${first}_${second}"]
+  set group [odb::dbGroup_create $region "[expr {[llength $lane_group] == 2 ? "lanes" : "lane"}]_[join $lane_group _]"]
   set members 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] && [string match $lane_cells [$inst getName]] &&
-        [regexp {\[(\d+)\\?\]} [$inst getName] - lane] && $lane in [list $first $second]} {
+        [regexp {\[(\d+)\\?\]} [$inst getName] - lane] && $lane in $lane_group} {
       $group addInst $inst
       incr members
     }
   }
-  puts "floorplan: region lane_gap_${first}_${second} holds $members cells"
+  puts "floorplan: region lane_gap_[join $lane_group _] holds $members cells"
 }
 
 # central band fence

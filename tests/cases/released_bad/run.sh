@@ -22,6 +22,8 @@ link acx_eco1 "$changed" acx.def
 link acx_eco1 "$changed" acx.v
 link acx_compact "$changed" acx.def
 link acx_compact "$changed" acx.v
+link acx_fast "$changed" acx.def
+link acx_fast "$changed" acx.gds
 
 # one component of acx placed 0.48 um (96 database units) further east
 awk 'BEGIN { done = 0 } !done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {
@@ -30,6 +32,14 @@ awk 'BEGIN { done = 0 } !done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {
      { print }' "$root/build/acx/final/acx.def" > "$changed/build/acx/final/acx.def"
 if cmp -s "$root/build/acx/final/acx.def" "$changed/build/acx/final/acx.def"; then
     echo "released_bad: the DEF copy is unchanged"
+    exit 1
+fi
+
+# one cell of the acx_fast netlist given another drive strength
+awk '!done && /^ *sg13g2_buf_2 / { sub(/sg13g2_buf_2/, "sg13g2_buf_4"); done = 1 } { print }' \
+    "$root/build/acx_fast/final/acx.v" > "$changed/build/acx_fast/final/acx.v"
+if cmp -s "$root/build/acx_fast/final/acx.v" "$changed/build/acx_fast/final/acx.v"; then
+    echo "released_bad: the netlist copy is unchanged"
     exit 1
 fi
 
@@ -51,8 +61,9 @@ if bash scripts/released_compare.sh "$list" "$changed" "$out/changed.txt" > /dev
 fi
 expect "$out/changed.txt" '^FAIL build/acx/final/acx.def: md5' "the changed DEF is not found"
 expect "$out/changed.txt" '^FAIL build/acx_eco1/final/acx.gds: layout' "the moved shape is not found"
+expect "$out/changed.txt" '^FAIL build/acx_fast/final/acx.v: md5' "the changed netlist is not found"
 expect "$out/changed.txt" '^PASS build/acx_compact/final/acx.gds: layout' "a GDS written again is not passed"
-[ "$(grep -c '^PASS' "$out/changed.txt")" = 7 ] || { echo "released_bad: FAIL, not 7 unchanged files passed"; failed=1; }
+[ "$(grep -c '^PASS' "$out/changed.txt")" = 9 ] || { echo "released_bad: FAIL, not 9 unchanged files passed"; failed=1; }
 
 # unreadable files: a cut-off GDS and a missing netlist
 unreadable=$out/unreadable
@@ -70,5 +81,5 @@ if [ "$failed" != 0 ]; then
     cat "$out/changed.txt" "$out/unreadable.txt"
     exit 1
 fi
-echo "released_bad: PASS, the comparison fails on a changed DEF, a moved shape, a cut-off GDS and a missing file"
+echo "released_bad: PASS, the comparison fails on a changed DEF, a changed netlist, a moved shape, a cut-off GDS and a missing file"
 grep -h '^FAIL' "$out/changed.txt" "$out/unreadable.txt"
