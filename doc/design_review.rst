@@ -682,3 +682,92 @@ plan names, and the rows give the figures.
      - the grade's steps run in CI beside the others, within about 20
        minutes in all
      - CI wall time in the release record (``runs/release-1.5.rst``)
+
+Review of the release 1.6 plan
+------------------------------
+
+Release 1.6 adds the five-lane derivative ``acx_lanes5``, the function of
+release 1.3 at five search lanes with ten macros on an outline of its own.
+The review of its plan gave cases J1 to J3. For J1 the comparison of the
+``search`` run cannot pass on the locked testbench and stays in as a listed
+miss, and for J2 the plan's fix could not be routed, so the layout takes an
+alternative with the coefficient memory on the east edge and bank 4 at the
+south end of the column. The rows give the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - The planned comparison with the four-lane 1.3 RTL fails on a correct
+       design. A four-lane copy driven from the five-lane block's inputs
+       drops or repeats requests, because the ``*_ready`` outputs and the
+       BIST codebook map differ. BIST select 9 reads codebook bank 4 at five
+       lanes and bank 0 at four, the ring's status reads see fewer frames
+       because searches end sooner, and the requests that a reset cuts
+       depend on the search time.
+     - serious
+     - the locked testbench runs once on each RTL at its own lane count, and
+       the host results and output packets are compared in the
+       ``workload``, ``protocol``, ``search``, ``scaling`` and ``frames``
+       runs. The lane count in the ``ID`` result is the one stated
+       difference. The BIST bus and the ring's status reads are left out,
+       with their reasons in the rule and its record
+     - ``make lanes5-compare`` (run record "Result comparison of the
+       five-lane RTL with release 1.3"). It fails on
+       ``tests/cases/lanes5_compare_bad``, which makes lane 4 report every
+       codeword one index too high, with 23 differing search results. The
+       ``search`` run cannot be compared, because the locked testbench
+       builds its search codebooks and requests from the lane count, so it
+       stays in as a listed miss with 245 differences, and the only searches
+       compared are the 104 of the ``workload`` run. The BIST lanes bench
+       reads bank 4 through select 9 at five lanes and fails on a controller
+       without that select (``make lanes-check``)
+   * - J2
+     - The coefficient memory does not fit on the north edge east of the
+       column. The middle between the column's east edge (834.88 um) and
+       frame-buffer bank 0 (1,283.04 um) is 448.16 um wide, and the memory
+       needs 496.64 um with its 40 um channels.
+     - serious
+     - the plan's fix, the memory under the north frame-buffer row reaching
+       under bank 0, closed the middle beside the column, and its route
+       stage failed (1,321 nets across an edge of 981 tracks around the
+       north-west quarter). The memory stands instead on the east edge
+       midway between the frame-buffer rows, pins down, beside the butterfly,
+       with 371.88 and 376.40 um to the rows, and bank 4 at the south end of
+       the column. The ring node, core registers and BIST controller have a
+       region along the north edge of the middle, under their pins. The
+       arrangement derives every channel and standoff from the macro places
+       and stops when one is under 40 um
+     - the floorplan step's channel figures on ``acx_lanes5``, narrowest
+       40.32 um (the column's west standoff). ``make lanes5-channel-bad``
+       requires the step to stop on a coefficient memory 30 um under the
+       frame buffers (32.42 um after row rounding). The five-lane floorplan
+       record compares four candidates at global placement and its global
+       route at the route stage's capacities: the plan's first candidate
+       overflows by 14,320 tracks with 3,655 gcell edges short, the chosen
+       one by 1,928 tracks with 1 edge short
+   * - J3
+     - Two figures of the plan were loose. The central band is not about
+       250 um, and the 410 cycles hold for the testbench figure, not for a
+       lone search.
+     - low
+     - restated. The band is the width that the floorplan step derives from
+       the lane areas, and the search time is given as the spacing of
+       back-to-back results, the testbench figure and the time of a lone
+       search, at the host port and inside the search unit. The plan's 417
+       cycles are the time inside the search unit
+     - the floorplan step prints a band of 244.10 um on this netlist's lane
+       areas, with gaps of 202.52, 202.52 and 115.58 um. The plan's
+       240.32 um came from its gaps of 206.30, 202.52 and 115 um. ``make
+       lanes5-search-time`` (run record "Search time at five lanes") gives
+       spacings of 409 and 411 cycles and ``FIGURE vq_search_cycles`` 409,
+       the floor of the mean of 409.857 over seven spacings, and a lone
+       search of 424 cycles from its acceptance at the host port to its
+       result, 417 of them inside the search unit. :doc:`interface` gives
+       these figures

@@ -606,3 +606,74 @@ inputs 3.5 ns and outputs 3.9 ns, both streams 4.7 ns, the ring 16 ns, and the
 BIST bus 3.5 and 3.9 ns like the host port. The grade's cycle is 1.003 ns
 shorter, so the chip's logic on the other side of each port has that much less
 of it than beside the 115 MHz block.
+
+Five-lane derivative
+--------------------
+
+The level ``acx_lanes5`` carries the function of release 1.3 with
+``VQ_LANES`` = 5, so its search unit has five lanes, each with a codebook bank
+of its own. Every port, function code, handshake and latency is as in the 1.3
+block, except for the lane count that the ``ID`` result gives, the codebook's
+BIST selects and map, the search time given below and the BIST entry with
+searches in flight, which `Memory BIST`_ bounds.
+
+Identification
+~~~~~~~~~~~~~~
+
+The ``ID`` request and the ring register ``ID`` both return ``0xAC580105``.
+
+======== =========== =======================
+Bits     Value       Meaning
+======== =========== =======================
+31:16    ``0xAC58``  identification code
+15:8     ``0x01``    version
+7:0      ``0x05``    ``VQ_LANES``
+======== =========== =======================
+
+Codebook banks
+~~~~~~~~~~~~~~
+
+Codeword ``i`` is held in codebook bank ``i mod 5`` at row ``i div 5``. Banks
+0 to 3 hold 205 codewords each and bank 4 holds 204, so rows 205 to 255 of
+banks 0 to 3 and rows 204 to 255 of bank 4 are reached only over the BIST
+bus. The codebook banks take these BIST selects:
+
+============ ================== ============================= ============
+``bist_sel`` Macro              Codewords                     Rows in use
+============ ================== ============================= ============
+4            codebook bank 0    0 to 1,020 in steps of 5      0 to 204
+5            codebook bank 1    1 to 1,021 in steps of 5      0 to 204
+6            codebook bank 2    2 to 1,022 in steps of 5      0 to 204
+7            codebook bank 3    3 to 1,023 in steps of 5      0 to 204
+9            codebook bank 4    4 to 1,019 in steps of 5      0 to 203
+============ ================== ============================= ============
+
+Selects 0 to 3 and 8 reach the frame-buffer banks and the coefficient memory
+as in `Memory BIST`_, and selects 10 to 15 name no macro.
+
+Search time
+~~~~~~~~~~~
+
+The figures below were measured with the top testbench at a ``core_clk``
+period of 8.695 ns by ``make lanes5-search-time``, which also runs the 1.3
+block for comparison (run record "Search time at five lanes"). Latency is
+counted as in `Function codes`_.
+
+=============================================== ================= ===========
+Figure                                          Five lanes        1.3 block
+=============================================== ================= ===========
+spacing of back-to-back full search results     409 and 411       512
+testbench figure ``vq_search_cycles``           409               512
+lone search with nothing abandoned, latency     424               525
+=============================================== ================= ===========
+
+Back-to-back full searches complete at the search unit's rate of one per
+``2 * ceil(1024 / 5)`` = 410 cycles, two cycles for each row of banks 0 to 3.
+The spacing of their results alternates between 409 and 411 cycles. The
+testbench figure ``vq_search_cycles`` is the mean spacing of eight
+back-to-back searches over their seven gaps, rounded down. Four gaps of 409
+and three of 411 give 409.86, so the figure reads 409. It must not exceed 410.
+
+A lone search takes 424 cycles, within the bound of 426 in `Searches`_. The
+search unit takes it four cycles after the accepting edge and loads its
+result 417 cycles later, and the result is valid three cycles after that.

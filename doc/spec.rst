@@ -80,10 +80,11 @@ Macro                               Size (um)       Area (um2)  Count
 =================================== =============== =========== ========
 
 The macros take 741,090 um2 in all. The table holds the four codebook banks
-of the built block. The search unit is also specified for three banks of
+of the four-lane levels. The search unit is also specified for three banks of
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and for five of
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (:doc:`spec/search`), with the BIST select
-of each bank given in :doc:`interface`.
+of each bank given in :doc:`interface`. The five-lane derivative is built
+with five banks and ten macros (`Five-lane derivative`_).
 
 Clocks and resets
 -----------------
@@ -468,6 +469,184 @@ Instance                                   Macro                               x
 
 The path families of the grade, before and after the patch and at each stage,
 are recorded in ``runs/fast-paths.rst``.
+
+Five-lane derivative
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 adds the level ``acx_lanes5`` for a chip that searches a larger
+share of each frame and needs a full search of the codebook in at most 410
+cycles instead of 512. The requirements accept three to five search lanes,
+with one codebook bank for each lane and the search at ``VQ_LANES / 2``
+codewords per cycle. Five lanes search 2.5 codewords per cycle, which covers
+the 1,024 codewords in 410 cycles. The level runs at 115 MHz (8.695 ns) like
+the released block and is a new abstract for another slot, with ten macros on
+an outline of its own.
+
+The level carries the function of release 1.3, which is the released RTL
+with the ECO's patch (``eco/rtl.patch``) applied to a copy. It is built with
+the define ``ACX_VQ_LANES`` = 5 and no other RTL change, and the level's
+design description passes the define to synthesis and to the simulator.
+Codeword ``i`` is held in codebook bank ``i mod 5`` at row ``i div 5``. The
+lane count in the ``ID`` result, the BIST selects of the codebook banks and
+the measured search times are given in :doc:`interface`.
+
+The level signs off against locked limits of its own. The clocks and their
+uncertainty, the host, stream, ring and scan budgets, IR drop, the
+workload power of at most 48 mW, the MDCT in at most 800 cycles per channel
+and the search at 2.0 cycles per lane codeword are those of the released
+block. These limits differ:
+
+============================== ============================ =======================================
+Limit                          Five-lane derivative         Released block
+============================== ============================ =======================================
+Standard cells                 at most 72,000               at most 66,000
+Die area                       3,206,600 to 3,206,720 um2   2,994,400 to 2,994,500 um2
+``FIGURE vq_search_cycles``    at most 410                  no goal of its own, 512 at four lanes
+BIST bus                       3.5 ns in, 3.9 ns out,       the same budget, set in the functional
+                               locked like the host port    constraints only
+============================== ============================ =======================================
+
+The ten macros are the four frame-buffer banks and the coefficient memory of
+the released block and five codebook banks of
+``RM_IHPSG13_1P_256x64_c2_bm_bist``. They take 834,271 um2, against
+741,090 um2 in the released block.
+
+The outline is derived in the same way as the released block's. The plan
+estimated 787,000 um2 of cells after scan replacement, which is the
+731,334 um2 of the release 1.1 netlist and one more lane of about
+55,500 um2. With the 834,271 um2 of macros the sum of 1,621,271 um2 asks for
+a core of 3,117,828 um2 at 52%, which is 1,441.72 um high at 1.5 to 1. The
+height is rounded up to whole rows (382 rows of 3.78 um) and the width, 1.5
+times the height, up to whole sites (4,513 sites of 0.48 um). The margins are
+the released block's, 10.08 um on the west and east and 11.34 um on the south
+and north.
+
+==================== =========================================================
+Figure               Value
+==================== =========================================================
+Core                 2,166.24 x 1,443.96 um, 3,127,964 um2
+Starting utilization 51.8% for the cells of the derivation
+Die                  2,186.40 x 1,466.64 um, 3,206,661.7 um2, 7.1% above the
+                     released die
+==================== =========================================================
+
+The outline is fixed in the level's settings (``flow/levels/acx_lanes5.tcl``),
+and the die area is a goal of the level's limits. The synthesized netlist has
+41,977 cells, 7,095 of them registers, and 783,090 um2 of cells after scan
+replacement, 0.5% under the estimate (run record "Sizing at first synthesis",
+section "Release 1.6: the 1.3 copy at five lanes"). The floorplan step of
+``make lanes5-floorplan`` prints:
+
+.. code-block:: text
+
+   floorplan: cells 783090 um2 after scan replacement, macros 834271 um2
+   floorplan: core 2166.24 x 1443.96 um, 3127964 um2, utilization 51.7%
+
+With the 504 spare cells and their ties the netlist fills 52.0% of the
+core. The floorplan rules of the block hold for the level. The floorplan step
+stops above 53%, and the floorplan check fails outside 51 to 53% at the
+floorplan step's count, because this outline was sized for this netlist. The
+placed layout must fill at most 60% of the core, and every region below must
+be at most 70% dense at global placement before repair.
+
+The macro places and regions are set by ``flow/floorplan_lanes5.tcl`` with the
+settings above, and the stage scripts are those of the released levels. The
+five codebook banks fill the west column from the south standoff to the north
+standoff, with bank 4 at the south end. The frame-buffer banks stand as in the
+released block, and the coefficient memory stands on the east edge between the
+frame-buffer rows:
+
+============================== ===================================================
+Region                         Contents
+============================== ===================================================
+West column                    from the south, bank 4 (pins up), the gap of lane 4
+                               (115.58 um), bank 0 (pins up, its back toward lane
+                               4's gap), the gap of lanes 0 and 1 (202.52 um),
+                               bank 1 (pins down), the central band, bank 2 (pins
+                               up), the gap of lanes 2 and 3 (202.52 um) and bank 3
+                               (pins down) under the north standoff
+Lane gaps                      a suggested region for the lanes of each gap
+Central band                   244.10 um between the backs of banks 1 and 2: host
+                               interface, host pins and the search address
+                               generator, in an exclusive region
+Search shared logic            running best and targets (``search_shared``),
+                               155.92 um wide east of the column from the lower
+                               edge of bank 1 to the top of bank 2
+Middle                         448.16 um between the column's east edge (834.88 um)
+                               and frame-buffer bank 0 (1,283.04 um), open from the
+                               north edge to the south strip: the units without a
+                               region of their own
+North edge of the middle       ring node, core registers and BIST controller level
+                               with the north frame-buffer row, under their pins
+                               (``north_middle``)
+East                           frame-buffer banks 0 and 1 under the north standoff
+                               with pins down, banks 2 and 3 above the south strip
+                               with pins up, a 60 um channel between the banks of
+                               each row, banks 1 and 3 on the east edge, which
+                               carries no pins, and the coefficient memory on the
+                               east edge midway between the rows, pins down
+South strip                    151.20 um under the south frame-buffer row (150 um
+                               rounded up to whole rows), stream input and output
+                               and their pins
+============================== ===================================================
+
+Each lane gap is sized from the cell area of its lanes at 60% density plus a
+10 um halo on each side, and is at least 115 um. Lane 4 alone needs less than
+that, so its gap takes the least width, 115.58 um on the row grid. The
+coefficient memory cannot stand on the north edge as in the released block,
+because the middle is 448.16 um wide and the memory needs 496.64 um with a
+40 um channel on either side. It stands on the east edge midway between the
+frame-buffer rows, 371.88 um above the south row and 376.40 um under the north
+row, beside the butterfly that reads it, so that the middle stays open for the
+routes between the north edge and the rest of the block.
+
+The arrangement derives every channel between two facing macros and every
+standoff from a macro to the west, south or north edge from the macro places,
+prints them, and stops when one is under 40 um. The narrowest is the west
+standoff of the column, 40.32 um. The floorplan step prints the sizes:
+
+.. code-block:: text
+
+   floorplan: lane gaps 202.52, 202.52, 115.58 um, central band 244.10 um, middle 448.16 um, narrowest channel 40.32 um
+
+``make lanes5-channel-bad`` runs the floorplan step with the coefficient
+memory in the middle 30 um under the frame buffers (32.42 um after row
+rounding) and fails unless the step stops. The plan's first candidate put bank
+4 at the north end of the column and the coefficient memory in the middle under
+the north frame-buffer row, and the run record of the five-lane floorplan
+compares it with the arrangement taken and two others.
+
+========================================== =================================== ========= ========= ===========
+Instance                                   Macro                               x (um)    y (um)    Orientation
+========================================== =================================== ========= ========= ===========
+``u_vq.g_lane[0].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     287.28    MX
+``u_vq.g_lane[1].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     608.58    R0
+``u_vq.g_lane[2].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     971.46    MX
+``u_vq.g_lane[3].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     1,292.76  R0
+``u_vq.g_lane[4].g_bank.u_bank.u_macro``   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 50.40     52.92     MX
+``u_coefmem.u_sram.u_macro``               ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 1,759.68  725.76    R0
+``u_fbuf.g_bank[0].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,283.04  1,220.94  R0
+``u_fbuf.g_bank[1].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,759.68  1,220.94  R0
+``u_fbuf.g_bank[2].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,283.04  162.54    MX
+``u_fbuf.g_bank[3].u_sram.u_macro``        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` 1,759.68  162.54    MX
+========================================== =================================== ========= ========= ===========
+
+The coordinates are the lower-left corners of the macros on the die, as the
+floorplan step of the level prints them.
+
+Every signal pin keeps the edge, layer, size and order that it has in the
+released pin table (``flow/pins.tsv``). Until the first routed layout the pin
+step takes them from ``flow/pins_derive.tcl``, which derives them for the new
+outline. The host pins on the west edge are centred on the central band, the
+stream pins on the south edge keep their released distance from the
+south-east corner, and the ring, BIST and test pins on the north edge are
+centred on the middle, with ``core_clk`` at the south-east corner. The table
+is then frozen from the first routed layout in
+``flow/levels/acx_lanes5_pins.tsv``, and ``make lanes5-pins`` compares its
+edges and order with the released table. The clock trunk, quadrant taps,
+spare grid, power straps and feed points follow the outline, because the
+stage scripts find them by query and derivation.
+
 Pins
 ----
 

@@ -142,3 +142,39 @@ and the unit report's 38,907 does not. Standard-cell area fell by
 multiplexers alone, because the gated queues and buffers also lost their load
 selects. The flop count is unchanged at 6,679, and 6,095 of them are behind a
 gate.
+
+Release 1.6: the 1.3 copy at five lanes
+---------------------------------------
+
+The five-lane derivative is the 1.3 copy (``rtl/`` with ``eco/rtl.patch``)
+synthesized with ``ACX_VQ_LANES`` = 5 by ``make lanes5-synth``, on the
+release script and constraints. The floorplan step of ``make
+lanes5-floorplan`` counted the cells after scan replacement. Beside it stands
+the four-lane 1.3 copy of ``make eco-synth`` and the compact derivative's
+floorplan count of that netlist (``runs/compact-floorplan.rst``).
+
+========================================== ============ ============ ==========
+Figure                                     1.3, 4 lanes 1.3, 5 lanes Plan
+========================================== ============ ============ ==========
+cells, macros included                     38,976       41,977
+registers                                  6,679        7,095        +416
+standard-cell area before scan (um2)       634,440      679,813
+standard-cell area after scan (um2)        731,660      783,090      787,000
+macros                                     9            10           10
+macro area (um2)                           741,090      834,271      834,271
+========================================== ============ ============ ==========
+
+The fifth lane adds 3,001 cells, 416 registers and 51,430 um2 after scan
+replacement, 4,070 um2 less than the plan's 55,500 um2, so the netlist is
+0.5% under the 787,000 um2 that the outline was derived from. The cell count
+is 58% of the level's ceiling of 72,000. On the level's outline (core
+2,166.24 x 1,443.96 um, 3,127,964 um2) cells and macros fill 51.7% at the
+floorplan step's count, inside the 51 to 53% that the floorplan rules allow,
+and 52.0% with the 504 spare cells and their ties.
+
+Synthesis estimates the layout at 8.695 ns with 0.14 ns to spare, through the
+butterfly's product register, as at four lanes.
+
+Since this release the floorplan step places the codebook column from the lane
+count (three to five banks), so the layout is built at five lanes as its own
+level, ``acx_lanes5``. ``make synth VQ_LANES=N`` still builds synthesis alone.

@@ -21,6 +21,17 @@ TEST_PINS = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 THROUGH_PINS = ["CLK", "A"]
 TIE_CELLS = {"lo": ("sg13g2_tielo", "L_LO"), "hi": ("sg13g2_tiehi", "L_HI")}
 
+# five-lane column for each last_bank_end, with the banks from south to north, each bank's orientation and the
+# banks south and north of each lane gap
+LANES5_COLUMNS = {
+    "north": {"order": [0, 1, 2, 3, 4], "orients": ["FS", "N", "FS", "N", "N"],
+              "gaps": {"0_1": (0, 1), "2_3": (2, 3), "4": (3, 4)}},
+    "south": {"order": [4, 0, 1, 2, 3], "orients": ["FS", "N", "FS", "N", "FS"],
+              "gaps": {"0_1": (0, 1), "2_3": (2, 3), "4": (4, 0)}},
+}
+LANES5_REGIONS = ["lane_gap_0_1", "lane_gap_2_3", "lane_gap_4", "central_band", "search_shared", "north_middle"]
+ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+
 
 class Results:
     def __init__(self):
@@ -350,8 +361,8 @@ def main():
                         "repair buffers change, are left to the check of the placed DEF")
     parser.add_argument("--used-spares", help="file of the spare instances that an ECO has used, one a line")
     parser.add_argument("--global", dest="global_def", help="global placement before repair, for the whole-core "
-                        "utilization and the region densities of the compact floorplan; default global.def beside "
-                        "the placed DEF")
+                        "utilization and the region densities of the compact floorplan and the region densities of "
+                        "the five-lane floorplan; default global.def beside the placed DEF")
     parser.add_argument("--pin-table", help="pin table to hold the pins to while the settings name no frozen one; "
                         "default pins/pins.tsv in the floorplan stage beside the placed stage")
     args = parser.parse_args()
@@ -385,6 +396,7 @@ def main():
     cells = {name: c for name, c in components.items() if not is_macro(c)}
     master_area = lambda master: masters[master]["size"][0] * masters[master]["size"][1]
     compact = settings.get("floorplan_arrangement") == "floorplan_compact.tcl"
+    lanes5 = settings.get("floorplan_arrangement") == "floorplan_lanes5.tcl"
 
     # outline
     die = layout["die"]
@@ -421,28 +433,33 @@ def main():
     low, high = number("utilization_min"), number("utilization_max")
     start_found = (f"{100 * start_util:.1f}% of the core, {start_cell_area:.0f} um2 of cells after scan replacement "
                    f"and {start_macro_area:.0f} um2 of macros")
-    if compact:
-        # the compact outline was sized for this netlist, so a smaller one is a fault and not a note
+    if compact or lanes5:
+        # the compact and five-lane outlines were sized for this netlist, so a smaller one is a fault and not a note
         results.rule("utilization_start", low <= start_util <= high,
                      f"{start_found}, between {100 * low:.0f}% and {100 * high:.0f}%")
     else:
         results.rule("utilization_start", start_util <= high, f"{start_found}, at most {100 * high:.0f}%")
-    if start_util < low and not compact:
+    if start_util < low and not (compact or lanes5):
         print(f"note: the netlist is smaller than the one the outline was derived from, {100 * start_util:.1f}% "
               f"of the core against {100 * outline_area / core_area:.1f}%")
     macro_area = sum(master_area(c["master"]) for c in macros.values())
     cell_area = sum(master_area(c["master"]) for c in cells.values())
     placed_util = (cell_area + macro_area) / core_area
+    global_file = Path(args.global_def) if args.global_def else Path(args.def_file).resolve().parent / "global.def"
     if args.routed and compact:
         print("SKIP utilization_global, region_density: rules of the global placement")
+    elif args.routed and lanes5:
+        print("SKIP utilization_placed, region_density: rules of the placed DEF and its global placement, and a "
+              "routed layout holds fill cells")
     elif args.routed:
         print("SKIP utilization_placed: a rule of the placed DEF, and a routed layout holds fill cells")
     elif compact:
-        global_file = Path(args.global_def) if args.global_def else Path(args.def_file).resolve().parent / "global.def"
         check_global(results, global_file, masters, settings, core)
     else:
         results.rule("utilization_placed", placed_util <= number("placed_utilization_max"),
                      f"{100 * placed_util:.1f}% placed, at most {100 * number('placed_utilization_max'):.0f}%")
+        if lanes5:
+            check_global(results, global_file, masters, settings, core, five_lane=True)
 
     # macros
     boxes = {}
@@ -469,12 +486,19 @@ def main():
     # channels between macros and standoff from pin edges
     channel = number("macro_channel")
     narrow = []
+    nearest = (math.inf, "", "")
     for i, a in enumerate(names):
         for b in names[i + 1:]:
             gap = separation(boxes[a], boxes[b])
+            nearest = min(nearest, (gap, a, b))
             if gap < channel - 1e-6:
                 narrow.append(f"{a} to {b} {gap:.2f} um")
-    results.rule("channels", not narrow, "; ".join(narrow) if narrow else f"every macro channel at least {channel} um")
+    if lanes5 and not narrow and len(names) > 1:
+        results.rule("channels", True, f"every macro channel at least {channel} um, the narrowest {nearest[0]:.2f} um "
+                     f"from {nearest[1]} to {nearest[2]}")
+    else:
+        results.rule("channels", not narrow, "; ".join(narrow) if narrow else
+                     f"every macro channel at least {channel} um")
 
     pin_edges = set()
     for pin in layout["pins"].values():
@@ -484,15 +508,26 @@ def main():
                      "north": die[3] - pin["y"]}
         pin_edges.add(min(distances, key=distances.get))
     standoff = number("edge_standoff")
+    if lanes5:
+        # The east frame-buffer banks stand on the east edge, so that edge must stay free of pins. The other three
+        # take a macro channel whether or not they carry pins.
+        pin_edges |= {"west", "south", "north"}
+        standoff = channel
     close = []
+    nearest = (math.inf, "", "")
     for name, box in boxes.items():
         distances = {"west": box[0] - core[0], "east": core[2] - box[2], "south": box[1] - core[1],
                      "north": core[3] - box[3]}
         for edge in pin_edges:
+            nearest = min(nearest, (distances[edge], name, edge))
             if distances[edge] < standoff - 1e-6:
                 close.append(f"{name} {distances[edge]:.2f} um from the {edge} edge")
-    results.rule("standoff", not close, "; ".join(close) if close else
-                 f"macros at least {standoff} um from the {', '.join(sorted(pin_edges))} edges")
+    if lanes5 and not close and boxes:
+        results.rule("standoff", True, f"macros at least {standoff} um from the {', '.join(sorted(pin_edges))} edges, "
+                     f"the nearest {nearest[1]} {nearest[0]:.2f} um from the {nearest[2]} edge")
+    else:
+        results.rule("standoff", not close, "; ".join(close) if close else
+                     f"macros at least {standoff} um from the {', '.join(sorted(pin_edges))} edges")
 
     # keep-outs
     halo = number("macro_halo")
@@ -513,7 +548,10 @@ def main():
     codebook = unit_macros(boxes, settings["codebook_unit"])
     frame = unit_macros(boxes, settings["frame_buffer_unit"])
     coefficient = unit_macros(boxes, settings["coefficient_unit"])
-    if len(codebook) != 4 or len(frame) != 4 or len(coefficient) != 1:
+    if lanes5:
+        check_lanes5_macros(results, args, layout, masters, settings, boxes, cells, netlist, core,
+                            (row_height, site_width))
+    elif len(codebook) != 4 or len(frame) != 4 or len(coefficient) != 1:
         results.rule("macro_roles", False, f"found {len(codebook)} codebook, {len(frame)} frame-buffer and "
                      f"{len(coefficient)} coefficient macros, not 4, 4 and 1")
     else:
@@ -636,9 +674,9 @@ def main():
     results.rule("pin_sides", not wrong, f"{len(wrong)} faults, such as {'; '.join(wrong[:5])}" if wrong else
                  f"{len(side_of)} pins on their planned edges")
 
-    if compact:
+    if compact or lanes5:
         check_pin_order(results, layout, die, settings)
-        check_host_pins(results, layout, die, boxes, settings)
+        check_host_pins(results, layout, die, boxes, settings, five_lane=lanes5)
 
     # frozen pins
     if settings["pin_table"]:
@@ -735,8 +773,9 @@ def density_regions(settings, core, boxes):
     return regions
 
 
-def check_global(results, path, masters, settings, core):
-    """Whole-core utilization and the density of each region at global placement, before any repair."""
+def check_global(results, path, masters, settings, core, five_lane=False):
+    """Whole-core utilization and the density of each region at global placement, before any repair; the five-lane
+    floorplan takes only the region densities, since its placed DEF holds the utilization rule."""
     try:
         layout = read_def(path)
         components = layout["components"]
@@ -745,19 +784,26 @@ def check_global(results, path, masters, settings, core):
             raise ValueError(f"no LEF for {', '.join(unknown[:5])}")
         is_macro = lambda c: masters[c["master"]]["class"] == "BLOCK"
         boxes = macro_boxes(components, masters)
-        regions = density_regions(settings, core, boxes)
+        if five_lane:
+            regions = lanes5_regions(settings, core, boxes, read_def_regions(path, layout["units"])[0])
+        else:
+            regions = density_regions(settings, core, boxes)
     except (OSError, KeyError, IndexError, ValueError) as error:
+        if five_lane:
+            results.rule("region_density", False, f"global placement {path} cannot be read: {error}")
+            return
         results.rule("utilization_global", False, f"global placement {path} cannot be read: {error}")
         results.rule("region_density", False, "no global placement")
         return
     area = lambda c: masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
     cells = [c for c in components.values() if not is_macro(c)]
-    used = sum(area(c) for c in components.values())
-    limit = float(settings["placed_utilization_max"])
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    results.rule("utilization_global", used / core_area <= limit,
-                 f"{100 * used / core_area:.1f}% at global placement in {path}, {len(cells)} cells and "
-                 f"{len(boxes)} macros, at most {100 * limit:.0f}%")
+    if not five_lane:
+        used = sum(area(c) for c in components.values())
+        limit = float(settings["placed_utilization_max"])
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        results.rule("utilization_global", used / core_area <= limit,
+                     f"{100 * used / core_area:.1f}% at global placement in {path}, {len(cells)} cells and "
+                     f"{len(boxes)} macros, at most {100 * limit:.0f}%")
 
     # cells by their centre, over the free area of each region
     halo = float(settings["macro_halo"])
@@ -779,6 +825,292 @@ def check_global(results, path, masters, settings, core):
             dense.append(f"{name} {100 * density:.1f}%")
     results.rule("region_density", not dense, f"{', '.join(dense)} at global placement, over {100 * limit:.0f}%"
                  if dense else f"{len(regions)} regions at most {100 * limit:.0f}% at global placement")
+
+
+def read_def_regions(path, units):
+    """Regions of a DEF by name, each with its type and boxes in um, and the region of each group by name."""
+    text = Path(path).read_text()
+    sections = {}
+    for section in ("REGIONS", "GROUPS"):
+        found = re.search(rf"^{section} \d+ ;\s*$(.*?)^END {section}\s*$", text, flags=re.M | re.S)
+        sections[section] = found.group(1) if found else ""
+    regions = {}
+    for statement in sections["REGIONS"].split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise ValueError(f"{path}: unparsed region '{' '.join(words[:6])}'")
+        points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        kind = re.search(r"\+\s*TYPE\s+(\S+)", statement)
+        if not points or len(points) % 2:
+            raise ValueError(f"{path}: region {words[1]} has no whole boxes")
+        boxes = []
+        for (x1, y1), (x2, y2) in zip(points[0::2], points[1::2]):
+            boxes.append(tuple(int(value) / units for value in (x1, y1, x2, y2)))
+        regions[words[1]] = {"type": kind.group(1) if kind else "", "boxes": boxes}
+    groups = {}
+    for statement in sections["GROUPS"].split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            raise ValueError(f"{path}: unparsed group '{' '.join(words[:6])}'")
+        members = []
+        region = None
+        k = 2
+        while k < len(words):
+            if words[k] == "+" and k + 2 < len(words) and words[k + 1] == "REGION":
+                region = words[k + 2]
+                k += 3
+            elif words[k] == "+":
+                raise ValueError(f"{path}: group {words[1]} has '{' '.join(words[k:k + 3])}'")
+            else:
+                members.append(unescape(words[k]))
+                k += 1
+        groups[words[1]] = {"members": members, "region": region}
+    return regions, groups
+
+
+def band_banks(boxes, settings):
+    """South and north ends of the central band of the five-lane column: the backs of banks 1 and 2."""
+    bank = {index_of(name): name for name in unit_macros(boxes, settings["codebook_unit"])}
+    if sorted(bank) != [0, 1, 2, 3, 4]:
+        raise ValueError(f"found codebook banks {sorted(bank)}, not 0 to 4")
+    return boxes[bank[1]][3], boxes[bank[2]][1]
+
+
+def lanes5_regions(settings, core, boxes, def_regions):
+    """Regions of the five-lane floorplan: its own regions as the DEF holds them, the middle between the codebook
+    column and the frame-buffer banks, and the south strip under the south frame-buffer row."""
+    missing = [name for name in LANES5_REGIONS if name not in def_regions]
+    if missing:
+        raise ValueError(f"no region {', '.join(missing)}")
+    several = [name for name in LANES5_REGIONS if len(def_regions[name]["boxes"]) != 1]
+    if several:
+        raise ValueError(f"region {', '.join(several)} has more than one box")
+    halo = float(settings["macro_halo"])
+    codebook = unit_macros(boxes, settings["codebook_unit"])
+    frame = unit_macros(boxes, settings["frame_buffer_unit"])
+    if len(codebook) != 5 or len(frame) != 4:
+        raise ValueError(f"found {len(codebook)} codebook and {len(frame)} frame-buffer macros, not 5 and 4")
+    column_east = max(boxes[name][2] for name in codebook)
+    frame_west = min(boxes[name][0] for name in frame)
+    regions = {name: def_regions[name]["boxes"][0] for name in LANES5_REGIONS}
+    regions["middle"] = (column_east + halo, core[1], frame_west - halo, core[3])
+    regions["south_strip"] = (frame_west, core[1], core[2], min(boxes[name][1] for name in frame))
+    return regions
+
+
+def check_lanes5_macros(results, args, layout, masters, settings, boxes, cells, instances, core, grid):
+    """Macro roles, the codebook column, orientations, lane gaps, the coefficient memory and the band and shared
+    search cells of the five-lane floorplan."""
+    number = lambda name: float(settings[name])
+    row_height, site_width = grid
+    halo, channel, standoff = number("macro_halo"), number("macro_channel"), number("edge_standoff")
+    components = layout["components"]
+    codebook = unit_macros(boxes, settings["codebook_unit"])
+    frame = sorted(unit_macros(boxes, settings["frame_buffer_unit"]), key=lambda name: boxes[name][1])
+    coefficient = unit_macros(boxes, settings["coefficient_unit"])
+    bank = {index_of(name): name for name in codebook}
+    if sorted(bank) != [0, 1, 2, 3, 4] or len(frame) != 4 or len(coefficient) != 1:
+        results.rule("macro_roles", False, f"found codebook banks {sorted(bank)}, {len(frame)} frame-buffer and "
+                     f"{len(coefficient)} coefficient macros, not banks 0 to 4, 4 and 1")
+        return
+    end = settings.get("last_bank_end", "")
+    if end not in LANES5_COLUMNS:
+        results.rule("codebook_column", False, f"last_bank_end is '{end}', not north or south")
+        return
+    plan = LANES5_COLUMNS[end]
+    column_west = min(boxes[name][0] for name in codebook)
+    column_east = max(boxes[name][2] for name in codebook)
+    frame_west = min(boxes[name][0] for name in frame)
+
+    # codebook column
+    # Each end is rounded to whole rows from its standoff and then by the bank height, so it may sit up to two
+    # rows inside the standoff.
+    faults = []
+    if len({round(boxes[name][0], 3) for name in codebook}) != 1:
+        faults.append("banks at x " + ", ".join(f"{boxes[bank[k]][0]:.2f}" for k in range(5)) + " um")
+    if not standoff - 1e-6 <= column_west - core[0] <= standoff + site_width + 1e-6:
+        faults.append(f"column {column_west - core[0]:.2f} um from the west edge, not within a site of "
+                      f"{standoff} um")
+    order = [index_of(name) for name in sorted(codebook, key=lambda name: boxes[name][1])]
+    if order != plan["order"]:
+        faults.append(f"banks {', '.join(map(str, order))} from south to north, not "
+                      f"{', '.join(map(str, plan['order']))}")
+    south_gap = boxes[bank[order[0]]][1] - core[1]
+    north_gap = core[3] - boxes[bank[order[-1]]][3]
+    for edge, gap in (("south", south_gap), ("north", north_gap)):
+        if not standoff - 1e-6 <= gap <= standoff + 2 * row_height + 1e-6:
+            faults.append(f"column's {edge} end {gap:.2f} um from the {edge} edge, not within two rows of "
+                          f"{standoff} um")
+    results.rule("codebook_column", not faults, "; ".join(faults) if faults else
+                 f"banks {', '.join(map(str, order))} from south to north at x {column_west:.2f} um, bank 4 at the "
+                 f"{end} end, the column {south_gap:.2f} um from the south edge and {north_gap:.2f} um from the "
+                 f"north edge")
+
+    # orientation and pin edges
+    wanted = {}
+    for lanes, (low, high) in plan["gaps"].items():
+        for lane in map(int, lanes.split("_")):
+            wanted[bank[lane]] = (plan["orients"][lane], "north" if lane == low else "south")
+    wanted.update({name: ("FS", "north") for name in frame[:2]})
+    wanted.update({name: ("N", "south") for name in frame[2:]})
+    wanted[coefficient[0]] = ("N", "south")
+    wrong = []
+    for name, (orient, edge) in wanted.items():
+        found = components[name]["orient"]
+        if found != orient:
+            wrong.append(f"{name} placed {found} ({ORIENT_NAMES.get(found, found)}), not {orient} "
+                         f"({ORIENT_NAMES[orient]})")
+        elif pin_edge(components[name], masters) != edge:
+            wrong.append(f"{name} pins {pin_edge(components[name], masters)}, not {edge}")
+    results.rule("orientation", not wrong, "; ".join(wrong) if wrong else
+                 f"codebook banks 0 to 4 {' '.join(ORIENT_NAMES[o] for o in plan['orients'])} for bank 4 at the "
+                 f"{end} end, each with its pins toward its lane gap, frame-buffer banks face the datapath, "
+                 f"coefficient memory R0 with its pins south")
+
+    # lane gaps and their regions
+    # The clock tree stage lifts every region, so a routed layout is held to the gaps and the banks' pins alone.
+    lane_pattern = settings["lane_cells"]
+    twins = dict(zip(tcl_list(settings["scan_twins"])[0::2], tcl_list(settings["scan_twins"])[1::2]))
+    master_area = lambda master: masters[master]["size"][0] * masters[master]["size"][1]
+    lane_area = {}
+    for name, master in instances.items():
+        if fnmatch.fnmatchcase(name, lane_pattern) and masters[master]["class"] != "BLOCK":
+            lane_area[index_of(name)] = lane_area.get(index_of(name), 0.0) + master_area(twins.get(master, master))
+    try:
+        regions, groups = read_def_regions(args.def_file, layout["units"]) if not args.routed else ({}, {})
+    except (OSError, ValueError) as error:
+        regions, groups = {}, {}
+        results.rule("lane_gaps", False, f"regions cannot be read: {error}")
+    else:
+        density = number("lane_density")
+        faults = []
+        messages = []
+        for lanes, (low, high) in plan["gaps"].items():
+            region = f"lane_gap_{lanes}"
+            members = [int(lane) for lane in lanes.split("_")]
+            low_box, high_box = boxes[bank[low]], boxes[bank[high]]
+            gap = high_box[1] - low_box[3]
+            area = sum(lane_area.get(lane, 0.0) for lane in members)
+            needed = max(area / ((low_box[2] - low_box[0]) * density) + 2 * halo, number("lane_gap_min"))
+            messages.append(f"{region} {gap:.2f} um between banks {low} and {high} for {area:.0f} um2 of lanes "
+                            f"(needs {needed:.2f})")
+            if not area:
+                faults.append(f"no cell of lanes {', '.join(map(str, members))} matches {lane_pattern}")
+            if gap < needed - 1e-6:
+                faults.append(f"{region} is {gap:.2f} um, under the {needed:.2f} um its lanes need")
+            for lane in members:
+                edge = pin_edge(components[bank[lane]], masters)
+                if edge != ("north" if lane == low else "south"):
+                    faults.append(f"bank {lane} has its pins {edge}, away from {region}")
+            if args.routed:
+                continue
+            box = (low_box[0], low_box[3] + halo, low_box[2], high_box[1] - halo)
+            found = regions.get(region, {}).get("boxes", [])
+            if len(found) != 1 or any(abs(a - b) > 1e-3 for a, b in zip(found[0], box)):
+                faults.append(f"region {region} is " + (" and ".join(
+                    f"({b[0]:.2f}, {b[1]:.2f}) ({b[2]:.2f}, {b[3]:.2f})" for b in found) or "missing") +
+                    f", not the gap between banks {low} and {high} inside their halos")
+            held = [lane for name, group in groups.items() if group["region"] == region
+                    for lane in (index_of(member) for member in group["members"]
+                                 if fnmatch.fnmatchcase(member, lane_pattern))]
+            if set(held) != set(members):
+                faults.append(f"the groups of region {region} hold cells of lanes {sorted(set(held))}, not "
+                              f"{members}")
+        kind = "gap" if args.routed else "region of its lanes"
+        results.rule("lane_gaps", not faults, "; ".join(faults) if faults else
+                     f"{'; '.join(messages)}, each a {kind} faced by the pins of their banks, at "
+                     f"{100 * density:.0f}% density and at least {number('lane_gap_min')} um")
+
+    # coefficient memory
+    # In the middle it stands under the north frame-buffer row, rounded up to a site from the column and down to a
+    # row from the frame-buffer row. On the east edge it stands between the frame-buffer rows, its middle rounded
+    # down to a row from theirs.
+    name = coefficient[0]
+    cbox = boxes[name]
+    north_row = min(boxes[bank_name][1] for bank_name in frame[2:])
+    south_row = max(boxes[bank_name][3] for bank_name in frame[:2])
+    north_channel = north_row - cbox[3]
+    place = settings.get("coefficient_place", "middle")
+    misplaced = []
+    if components[name]["orient"] != "N":
+        misplaced.append(f"placed {components[name]['orient']}, not N (R0)")
+    if north_channel < channel - 1e-6:
+        misplaced.append(f"{north_channel:.2f} um under the north frame-buffer row, under {channel} um")
+    if place == "middle":
+        west_channel = cbox[0] - column_east
+        west_wanted, north_wanted = number("coefficient_west_channel"), number("coefficient_north_channel")
+        if not column_east < cbox[0] < frame_west:
+            misplaced.append(f"starts at x {cbox[0]:.2f} um, not in the middle between {column_east:.2f} and "
+                             f"{frame_west:.2f} um")
+        elif not west_wanted - 1e-6 <= west_channel <= west_wanted + site_width + 1e-6:
+            misplaced.append(f"{west_channel:.2f} um east of the column, not within a site of {west_wanted} um")
+        if channel - 1e-6 <= north_channel and not \
+                north_wanted - 1e-6 <= north_channel <= north_wanted + row_height + 1e-6:
+            misplaced.append(f"{north_channel:.2f} um under the north frame-buffer row, not within a row of "
+                             f"{north_wanted} um")
+        found = (f"coefficient memory R0 in the middle, {west_channel:.2f} um east of the column and "
+                 f"{north_channel:.2f} um under the north frame-buffer row")
+        middle_south = cbox[3]
+    elif place == "east":
+        south_channel = cbox[1] - south_row
+        offset = (cbox[1] + cbox[3]) / 2 - (south_row + north_row) / 2
+        if not -site_width - 1e-6 < core[2] - cbox[2] < site_width + 1e-6:
+            misplaced.append(f"{core[2] - cbox[2]:.2f} um from the east edge, not on it")
+        if south_channel < channel - 1e-6:
+            misplaced.append(f"{south_channel:.2f} um above the south frame-buffer row, under {channel} um")
+        if not -row_height - 1e-6 < offset <= 1e-6:
+            misplaced.append(f"centre {offset:+.2f} um from the middle between the frame-buffer rows")
+        found = (f"coefficient memory R0 on the east edge between the frame-buffer rows, {south_channel:.2f} um "
+                 f"above the south row and {north_channel:.2f} um under the north row, centre {offset:+.2f} um from "
+                 f"the middle between them")
+        middle_south = north_row
+    else:
+        misplaced.append(f"coefficient_place is '{place}', not middle or east")
+        middle_south = cbox[3]
+    results.rule("coefficient_place", not misplaced, "coefficient memory " + "; ".join(misplaced) if misplaced else
+                 found)
+
+    # central band and shared search cells, as in the released block
+    band = (core[0], boxes[bank[1]][3] + halo, column_east, boxes[bank[2]][1] - halo)
+    band_patterns = tcl_list(settings["band_cells"])
+    shared_patterns = tcl_list(settings["search_shared_cells"])
+    in_band = lambda c: band[0] <= c["x"] < band[2] and band[1] <= c["y"] < band[3]
+    matches = lambda name, patterns: any(fnmatch.fnmatchcase(name, p) for p in patterns)
+    band_cells = [name for name, c in cells.items() if c["x"] is not None and in_band(c)]
+    strangers = sorted(name for name in band_cells if "." in name and not matches(name, band_patterns))
+    shared = [c for name, c in cells.items() if c["x"] is not None and matches(name, shared_patterns)
+              and not matches(name, band_patterns) and not fnmatch.fnmatchcase(name, lane_pattern)]
+    west = [c for c in shared if c["x"] < column_east]
+    if args.routed:
+        print("SKIP central_band, search_shared, north_middle: rules of the placed DEF, and repair buffers after "
+              "placement take their unit's name")
+        return
+    results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
+                 f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
+                 + (f", first {strangers[0]}" if strangers else ""))
+    results.rule("search_shared", shared and len(west) <= 0.02 * len(shared),
+                 f"{len(west)} of {len(shared)} shared search cells west of the column's east end, at most 2%")
+
+    # ring node, core registers and BIST controller along the north edge of the middle, under their pins
+    box = (column_east + halo, middle_south + halo, frame_west - halo, core[3])
+    found = regions.get("north_middle", {}).get("boxes", [])
+    patterns = tcl_list(settings["north_middle_cells"])
+    members = [c for name, c in cells.items() if c["x"] is not None and matches(name, patterns)]
+    inside = [c for c in members if box[0] <= c["x"] < box[2] and box[1] <= c["y"] < box[3]]
+    faults = []
+    if len(found) != 1 or any(abs(a - b) > 1e-3 for a, b in zip(found[0], box)):
+        faults.append("region north_middle is " + (" and ".join(
+            f"({b[0]:.2f}, {b[1]:.2f}) ({b[2]:.2f}, {b[3]:.2f})" for b in found) or "missing") +
+            f", not the middle from {middle_south + halo:.2f} um to the north edge inside the halos")
+    if not members or len(inside) < 0.99 * len(members):
+        faults.append(f"{len(inside)} of {len(members)} cells of {' '.join(patterns)} in it, under 99%")
+    results.rule("north_middle", not faults, "; ".join(faults) if faults else
+                 f"{len(inside)} of {len(members)} cells of {' '.join(patterns)} in the region from "
+                 f"{middle_south + halo:.2f} um to the north edge of the middle, at least 99%")
 
 
 def pin_boxes(shapes):
@@ -840,13 +1172,20 @@ def check_pin_order(results, layout, die, settings):
                  f"{len(found)} signal pins on the edges of {template_file} and in its order ({counts})")
 
 
-def check_host_pins(results, layout, die, boxes, settings):
+def check_host_pins(results, layout, die, boxes, settings, five_lane=False):
     """Every host pin on the west edge, within the height of the central band."""
     codebook = sorted(unit_macros(boxes, settings["codebook_unit"]), key=lambda name: boxes[name][1])
-    if len(codebook) != 4:
+    if five_lane:
+        try:
+            low, high = band_banks(boxes, settings)
+        except ValueError as error:
+            results.rule("host_pins", False, f"{error}, so the band is unknown")
+            return
+    elif len(codebook) != 4:
         results.rule("host_pins", False, f"found {len(codebook)} codebook macros, not 4, so the band is unknown")
         return
-    low, high = boxes[codebook[1]][3], boxes[codebook[2]][1]
+    else:
+        low, high = boxes[codebook[1]][3], boxes[codebook[2]][1]
     hosts = {unescape(name): pin for name, pin in layout["pins"].items() if fnmatch.fnmatchcase(name, "host_*")}
     faults = [] if hosts else ["no pin is named host_*"]
     for name, pin in sorted(hosts.items()):
@@ -971,15 +1310,19 @@ def spare_grid(settings, core, boxes, blockages=()):
     halo = float(settings["macro_halo"])
     codebook = sorted(unit_macros(boxes, settings["codebook_unit"]), key=lambda name: boxes[name][1])
     frame = unit_macros(boxes, settings["frame_buffer_unit"])
-    if len(codebook) != 4 or not frame:
+    if len(codebook) not in (4, 5) or not frame:
         raise ValueError("the codebook column or frame buffer is missing")
 
     # the centre channel starts east of the column and of every macro that starts west of its east end
     codebook_east = max(boxes[name][2] for name in codebook)
     column_east = max([codebook_east] + [box[2] for box in boxes.values() if box[0] < codebook_east])
+    if len(codebook) == 5:
+        band_low, band_high = band_banks(boxes, settings)
+    else:
+        band_low, band_high = boxes[codebook[1]][3], boxes[codebook[2]][1]
     regions = {
         "centre_channel": (column_east + halo, core[1], min(boxes[name][0] for name in frame) - halo, core[3]),
-        "central_band": (core[0], boxes[codebook[1]][3] + halo, codebook_east, boxes[codebook[2]][1] - halo),
+        "central_band": (core[0], band_low + halo, codebook_east, band_high - halo),
     }
     named = tcl_list(settings["spare_dense_regions"])
     unknown = sorted(set(named) - set(regions))

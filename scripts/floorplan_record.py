@@ -8,12 +8,19 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import ROOT, Netlist, index_of, placed_box, read_def, read_lef, read_settings, tcl_list
+from check_floorplan import (ROOT, Netlist, index_of, lanes5_regions, placed_box, read_def, read_def_regions, read_lef,
+                             read_settings, tcl_list)
 
 TILE = 200.0
 FLOP_MARKS = ("dfr", "sdfr", "dll")
 CLOCK_PINS = ("CLK", "A_CLK")
 QUADRANTS = ["north-west", "north-east", "south-west", "south-east"]
+TARGET_REGISTERS = ("u_vq.target*", "u_vq.g_lane*.u_lane.target*")
+BEST_REGISTERS = "u_vq.u_best.*"
+LAST_LANE_KEYS = "u_vq.g_lane[[]4[]].u_lane.result_key*"
+THROUGH_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+")
+LANES5_LINE = (r"^floorplan: lane gaps ([\d.]+), ([\d.]+), ([\d.]+) um, central band ([\d.]+) um, middle ([\d.]+) um, "
+               r"narrowest channel ([\d.]+) um$")
 
 
 class RecordError(Exception):
@@ -46,12 +53,20 @@ def group(number):
 
 # floorplan step
 
+def five_lane(build):
+    """Whether the build's floorplan is the five-lane arrangement, by the lane gap line of its log."""
+    path = build / "floorplan" / "floorplan.log"
+    return re.search(LANES5_LINE, read_text(path), flags=re.M) is not None
+
+
 def floorplan_figures(build):
     path = build / "floorplan" / "floorplan.log"
     text = read_text(path)
     rows = []
     utilization = last_match(r"^floorplan: core [\d.]+ x [\d.]+ um, \d+ um2, utilization ([\d.]+)%$", text, path)
     rows.append(("utilization", f"{utilization}%"))
+    if five_lane(build):
+        return rows + lanes5_floorplan_figures(text, path)
     gaps = last_match(r"^floorplan: lane gaps ([\d.]+) and ([\d.]+) um, central band ([\d.]+) um, "
                       r"middle ([\d.]+) um$", text, path)
     rows += [("lane gap 0/1", f"{gaps[0]} um"), ("lane gap 2/3", f"{gaps[1]} um"),
@@ -62,6 +77,29 @@ def floorplan_figures(build):
              ("back channel", f"{channels[2]} um"), ("south strip", f"{channels[3]} um")]
     for region in ("lane_gap_0_1", "lane_gap_2_3", "central_band", "search_shared", "pin_channel_0_1",
                    "pin_channel_2_3"):
+        members = last_match(rf"^floorplan: region {region} holds (\d+) cells", text, path)
+        rows.append((f"{region} members", members))
+    return rows
+
+
+def lanes5_floorplan_figures(text, path):
+    gaps = last_match(LANES5_LINE, text, path)
+    rows = [("lane gap 0/1", f"{gaps[0]} um"), ("lane gap 2/3", f"{gaps[1]} um"), ("lane gap 4", f"{gaps[2]} um"),
+            ("central band", f"{gaps[3]} um"), ("middle", f"{gaps[4]} um"), ("narrowest channel", f"{gaps[5]} um")]
+
+    # bank 4's end of the column and the coefficient memory's place, from the macro lines
+    places = re.findall(r"^floorplan: (\S+u_macro)\s+\S+\s+([\d.]+)\s+([\d.]+)\s+(R0|MX|MY|R180)$", text, flags=re.M)
+    places = {name.replace("\\", ""): (float(x), float(y), orient) for name, x, y, orient in places}
+    banks = {index_of(name): place for name, place in places.items() if name.startswith("u_vq.g_lane[")}
+    coefficient = [place for name, place in places.items() if name.startswith("u_coefmem.")]
+    if sorted(banks) != [0, 1, 2, 3, 4] or len(coefficient) != 1:
+        raise RecordError(f"{path}: found the places of banks {sorted(banks)} and {len(coefficient)} coefficient "
+                          f"memories, not banks 0 to 4 and one")
+    heights = sorted(place[1] for place in banks.values())
+    end = {heights[0]: "south end", heights[-1]: "north end"}.get(banks[4][1], "inside the column")
+    rows.append(("bank 4", f"{end}, {banks[4][2]}"))
+    rows.append(("coefficient memory", f"({coefficient[0][0]:.2f}, {coefficient[0][1]:.2f}) um, {coefficient[0][2]}"))
+    for region in ("lane_gap_0_1", "lane_gap_2_3", "lane_gap_4", "central_band", "search_shared", "north_middle"):
         members = last_match(rf"^floorplan: region {region} holds (\d+) cells", text, path)
         rows.append((f"{region} members", members))
     return rows
@@ -110,6 +148,13 @@ def regions(layout, masters, settings, path):
     core = core_box(layout, masters, path)
     boxes = {name: placed_box(c, masters) for name, c in layout["components"].items()
              if masters[c["master"]]["class"] == "BLOCK" and c["status"] is not None}
+    if len([name for name in boxes if fnmatch.fnmatchcase(name, f"{settings['codebook_unit']}.*u_macro")]) == 5:
+        try:
+            areas = lanes5_regions(settings, core, boxes, read_def_regions(path, layout["units"])[0])
+        except (OSError, ValueError) as error:
+            raise RecordError(f"{path}: {error}")
+        keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
+        return core, boxes, {name: (box, box_area(box) - covered_area(box, keepouts)) for name, box in areas.items()}
     codebook = unit_banks(boxes, settings["codebook_unit"], path)
     frame = unit_banks(boxes, settings["frame_buffer_unit"], path)
     column_lx = min(b[0] for b in codebook.values())
@@ -309,7 +354,74 @@ def clock_figures(build, masters, core):
         centroid = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         rows.append((f"{quadrant} sinks", str(len(points))))
         rows.append((f"{quadrant} centroid", f"{manhattan(centroid, centre):.0f} um"))
-    return rows, elsewhere
+    return rows, elsewhere, layout
+
+
+# search distances of the five-lane level
+
+def is_register(component, masters):
+    master = component["master"]
+    return "Q" in masters[master]["pins"] and any(mark in master for mark in FLOP_MARKS)
+
+
+def trunk_reach(layout, masters, settings, path):
+    """Largest Manhattan distance from an output pin of a target register to an input pin of a lane cell that it
+    drives through buffers and inverters alone, with the lane of that cell; scan inputs are left out."""
+    components = layout["components"]
+    netlist = Netlist(layout, masters)
+    lane_cells = settings["lane_cells"]
+    outputs = lambda inst: [pin for pin, info in masters[components[inst]["master"]]["pins"].items()
+                            if info["direction"] == "OUTPUT"]
+    targets = [name for name, c in components.items() if is_register(c, masters)
+               and any(fnmatch.fnmatchcase(name, pattern) for pattern in TARGET_REGISTERS)]
+    if not targets:
+        raise RecordError(f"{path}: no register matches {' or '.join(TARGET_REGISTERS)}")
+    reach = (-1.0, None)
+    for target in targets:
+        for pin in outputs(target):
+            start = pin_centre(components[target], masters, pin)
+            nets = [netlist.pin_net.get((target, pin))]
+            seen = set()
+            while nets:
+                net = nets.pop()
+                if net is None or net in seen:
+                    continue
+                seen.add(net)
+                for inst, load in netlist.loads.get(net, []):
+                    if inst == "PIN" or load in ("SCD", "SCE"):
+                        continue
+                    if THROUGH_CELLS.fullmatch(components[inst]["master"]):
+                        nets += [netlist.pin_net.get((inst, out)) for out in outputs(inst)]
+                    elif fnmatch.fnmatchcase(inst, lane_cells) and index_of(inst) >= 0:
+                        end = pin_centre(components[inst], masters, load)
+                        distance = abs(start[0] - end[0]) + abs(start[1] - end[1])
+                        reach = max(reach, (distance, index_of(inst)))
+    if reach[1] is None:
+        raise RecordError(f"{path}: no target register drives a lane cell")
+    return reach
+
+
+def centroid(layout, masters, match, label, path):
+    points = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2) for name, c in layout["components"].items()
+              if is_register(c, masters) and match(name) and c["status"] is not None for b in [placed_box(c, masters)]]
+    if not points:
+        raise RecordError(f"{path}: no placed register of {label}")
+    return sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
+
+
+def search_figures(stages, masters, settings):
+    """Trunk reach of the search targets and lane 4's distance to the running best, for each stage's layout."""
+    rows = []
+    for stage, (layout, path) in stages.items():
+        distance, lane = trunk_reach(layout, masters, settings, path)
+        rows.append((f"target trunk reach, {stage}", f"{distance:.0f} um, lane {lane}"))
+    for stage, (layout, path) in stages.items():
+        keys = centroid(layout, masters, lambda name: fnmatch.fnmatchcase(name, LAST_LANE_KEYS), "lane 4's result "
+                        "keys", path)
+        best = centroid(layout, masters, lambda name: fnmatch.fnmatchcase(name, BEST_REGISTERS), "the running best",
+                        path)
+        rows.append((f"lane 4 to running best, {stage}", f"{abs(keys[0] - best[0]) + abs(keys[1] - best[1]):.0f} um"))
+    return rows
 
 
 # output
@@ -349,16 +461,20 @@ def main():
     if len(args.names) != len(args.builds):
         parser.error(f"{len(args.builds)} builds but {len(args.names)} names")
 
-    results = {key: [] for key in ("floorplan", "global", "place", "route", "path", "clock")}
+    results = {key: [] for key in ("floorplan", "global", "place", "route", "path", "clock", "search")}
     maps = []
     others = []
     try:
         settings = read_settings([ROOT / "flow" / "settings.tcl"])
         masters = read_lef([settings["cell_lef"]] + [f"{settings['sram_dir']}/lef/{name}.lef"
                                                       for name in tcl_list(settings["sram_macros"])])
+        lanes5 = set()
         for build in args.builds:
             stage_done(build, "floorplan")
             stage_done(build, "place")
+            lanes5.add(five_lane(build))
+            if len(lanes5) > 1:
+                raise RecordError(f"{build} is not of the same arrangement as {args.builds[0]}")
             results["floorplan"].append(floorplan_figures(build))
             rows, layout, core = placement_figures(build, masters, settings)
             results["global"].append(rows)
@@ -367,9 +483,13 @@ def main():
             results["route"].append(route_rows)
             maps.append(overflow_map(build, layout["die"]))
             results["path"].append(worst_path(build))
-            rows, elsewhere = clock_figures(build, masters, core)
+            rows, elsewhere, placed = clock_figures(build, masters, core)
             results["clock"].append(rows)
             others.append(elsewhere)
+            if five_lane(build):
+                stages = {"global placement": (layout, build / "place" / "global.def"),
+                          "after repair": (placed, build / "place" / "acx.def")}
+                results["search"].append(search_figures(stages, masters, settings))
 
         output = [
             table("Floorplan step", args.names, results["floorplan"]),
@@ -383,6 +503,7 @@ def main():
             output.append("\n".join("   " + line for line in lines) + "\n")
         output.append(table("Worst path of the slow-corner setup report", args.names, results["path"]))
         output.append(table("Clock trunk reach, Manhattan from the core centre", args.names, results["clock"]))
+        search = table("Search distances, Manhattan", args.names, results["search"]) if results["search"] else None
     except (RecordError, RuntimeError, OSError, KeyError) as error:
         print(f"floorplan_record: {error}", file=sys.stderr)
         return 1
@@ -392,6 +513,13 @@ def main():
     output.append("A geometric figure of the placed layout, not of a clock tree. The sinks are the flip-flops and "
                   "macros whose clock pin traces to core_clk, split at the core centre, and each centroid row "
                   "gives the distance to their centroid" + (f" (left out: {left})." if left else "."))
+    if search:
+        output.append("\n" + search)
+        output.append("The trunk reach is the longest distance from an output pin of a target register "
+                      f"({' or '.join(TARGET_REGISTERS)}) to an input pin of a lane cell that it drives through "
+                      "buffers and inverters alone, scan inputs left out, with the lane of that cell. The distance to "
+                      "the running best is between the centroids of lane 4's result key registers and of the "
+                      f"registers of {BEST_REGISTERS}.")
     print("\n".join(output))
     return 0
 

@@ -21,7 +21,7 @@ set region_density_max 0.70
 # and the coefficient memory stands in the middle under the north frame-buffer row.
 set floorplan_arrangement floorplan_lanes5.tcl
 set last_bank_end south
-set coefficient_place middle
+set coefficient_place east
 set coefficient_west_channel 100.0
 set coefficient_north_channel 40.0
 set north_middle_cells {u_ring_node.* u_core_regs.* u_bist_ctrl.*}
@@ -36,3 +36,11 @@ set place_options {-routability_driven}
 # each keeps its edge, layer, size, order and pitch.
 set pin_table ""
 set pin_template flow/pins.tsv
+
+# clock tree
+# At the block's tree settings the north-west quadrant, whose sinks spread over the codebook column, reached
+# 2.755 ns at its tap at the slow corner, and balancing raised the tree to 2.83 ns of insertion on global routes,
+# over the 2.7 ns allowed. As on the compact derivative, buffers every 350 um and a balance within 0.35 ns, of
+# the 0.6 ns of skew allowed, shorten the chains of single buffers across the quadrant.
+set tree_buffer_distance 350.0
+set tree_max_skew 0.35
