@@ -117,6 +117,8 @@ lanes5-check: $(LANES5_PLACE_STAMP)
 	    $(LANES5_BUILD)/place/$(TOP).def || failed=1; \
 	python3 scripts/feed_points.py --check --config signoff/$(LANES5).toml $(LANES5_SETTINGS_ARGS) \
 	    --def $(LANES5_BUILD)/place/$(TOP).def || failed=1; \
+	bash tests/cases/lanes5_floorplan_bad/run.sh $(LANES5_BUILD)/place/$(TOP).def $(LANES5_BUILD)/place/global.def \
+	    $(LANES5_NETLIST) $(LANES5_BUILD)/floorplan_bad $(LANES5_SETTINGS) || failed=1; \
 	$(MAKE) --no-print-directory lanes5-channel-bad || failed=1; \
 	test $$failed = 0
 
