@@ -7,7 +7,10 @@ that its gates could glitch). Each row is a run that reached a stage or
 decided something. Timing figures
 are at the slow corner for setup and the fast corner for hold. Figures marked
 "flow" are the layout flow's own extracted timing; the others are sign-off's.
-Cell area counts standard cells without fill, taps and macros.
+Cell area counts standard cells without fill, taps and macros. The records
+of release 1.6 cover the five-lane derivative ``acx_lanes5``: its result
+comparison with the four-lane RTL, its search time, its floorplan candidates,
+its path families and the release itself.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +345,53 @@ Cell area counts standard cells without fill, taps and macros.
      - 0 (deck)
      - 944,370
      - ``release-1.5.rst``
+   * - 1.6 result comparison
+     - ``d15996a``, working tree
+     - RTL, five-lane copy against the 1.3 copy in the top testbench: ``workload``, ``protocol``, ``scaling`` and ``frames`` equal but for the ``ID`` lane count, ``search`` a listed miss; the copy with lane 4's index changed fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lanes5-compare.rst``
+   * - 1.6 search time
+     - ``d15996a``, working tree
+     - RTL at five lanes: ``FIGURE vq_search_cycles`` 409, within the goal of 410 (512 at four lanes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lanes5-search.rst``
+   * - 1.6 floorplan candidates
+     - ``dc4de60``, working tree
+     - five-lane derivative through placement and the place step's global route: the plan's candidate, bank 4 south, the coefficient memory east with bank 4 north, and the chosen one with both
+     - +0.86 (chosen, ideal clocks)
+     - 0
+     -
+     - 1 edge short of free tracks (chosen); 3,655 (plan)
+     -
+     -
+     - ``lanes5-floorplan.rst``
+   * - 1.6 paths
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``lanes5-paths.rst``
+   * - release 1.6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.6.rst``

@@ -124,6 +124,25 @@ worst "pcm input" -from $pcm_inputs
 worst "m_axis_tready" -from $ready_input
 worst "frame-buffer read" -through $fbuf_dout
 
+# each lane's compute step, each lane's result into the best, and the BIST bus into each codebook bank
+set bist_sources [concat [get_ports -quiet bist_*] $bist_flops]
+for {set lane 0} {[llength [get_cells -quiet "u_vq.g_lane\\\[$lane\\\].u_lane.*"]] > 0} {incr lane} {
+  set lane_half [get_cells -quiet "u_vq.g_lane\\\[$lane\\\].u_lane.half_pair*"]
+  set lane_result [get_cells -quiet "u_vq.g_lane\\\[$lane\\\].u_lane.result_key*"]
+  set bank_inputs [get_pins -quiet "u_vq.g_lane\\\[$lane\\\].g_bank.u_bank.u_macro/A_*" -filter "direction == input"]
+  foreach {name collection} [list half $lane_half result $lane_result bank $bank_inputs] {
+    if {[llength $collection] == 0} {
+      error "paths: no objects for $name of lane $lane"
+    }
+  }
+  worst "search lane $lane compute step" -from $target_flops -to $lane_half
+  worst "running best, lane $lane key to best" -from $lane_result -to $best_key_flops
+  worst "bist bus into codebook bank $lane" -from $bist_sources -to $bank_inputs
+}
+if {$lane < 3} {
+  error "paths: found $lane search lanes"
+}
+
 # the worst path into each unit's registers, so that no other family is missed
 foreach unit {u_host_if u_seq u_vrf u_norm u_fbuf u_coefmem u_xform u_stream_in u_stream_out u_vq u_ring_node
     u_core_regs u_bist_ctrl} {

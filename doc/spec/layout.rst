@@ -295,7 +295,9 @@ Metal5 by 0.1 each. Its middle between the codebook column and the
 frame-buffer banks holds more than half of the standard cells, and its
 global routes overflowed at the released reductions. Its placement is
 routability-driven at the same reductions, so that placement spreads the
-cells for the capacities that the route stage will find.
+cells for the capacities that the route stage will find. The five-lane
+derivative keeps the released reductions, and its placement is
+routability-driven at them for the same reason.
 
 On the global routes, slew and capacitance are repaired with 10% of every
 capacitance limit in hand, because the extracted wires of the first gated
@@ -388,15 +390,20 @@ Sign-off extracts the layout again in its own run.
 Levels
 ------
 
-The flow builds four levels from the same stage scripts: ``acx``, the
+The flow builds five levels from the same stage scripts: ``acx``, the
 released block, ``acx_eco1``, the metal-only ECO of release 1.3 on the final
-``acx`` database, ``acx_compact``, the compact derivative of release 1.4, and
-``acx_fast``, the 130 MHz grade of release 1.5. The derivative lays out the
+``acx`` database, ``acx_compact``, the compact derivative of release 1.4,
+``acx_fast``, the 130 MHz grade of release 1.5, and ``acx_lanes5``, the
+five-lane derivative of release 1.6. The compact derivative lays out the
 synthesis of the RTL with the ECO's patch applied on an outline of its own
 (Floorplan in :doc:`../spec`). The grade lays out the synthesis of the same
 RTL with a timing patch of its own on top (``fast/rtl.patch``), with
 ``core_clk`` at 7.692 ns, on the released outline, pins and macro
-arrangement. Each level builds into ``build/LEVEL``.
+arrangement. The five-lane derivative lays out the synthesis of the same RTL
+at 8.695 ns with the define ``ACX_VQ_LANES`` = 5 and the released
+constraints, on an outline of its own with a die of 2,186.40 x 1,466.64 um
+(Floorplan, Five-lane derivative, in :doc:`../spec`). Each level builds into
+``build/LEVEL``.
 
 The grade's patch gives each search lane its own copy of both targets
 (``u_vq.g_lane[l].target_copy``, 2 x 64 flops without reset, as the released
@@ -414,25 +421,69 @@ patch to a copy of the ECO's RTL (``build/acx_eco1/rtl``) in
 the block's files with ``core_clk`` at 7.692 ns, and the shift mode keeps
 ``constraints/shift.sdc``.
 
+The five-lane derivative has no RTL patch of its own. ``make lanes5-copy``
+copies the ECO's RTL (``build/acx_eco1/rtl``) and top testbench to
+``build/acx_lanes5`` and writes a design description that passes
+``ACX_VQ_LANES`` = 5 to the design and the bench, and synthesis takes the same
+define. A patch in ``lanes5/rtl.patch`` would be applied to that copy, and
+none exists.
+
 The stage scripts find their macros, regions and cells by query and take
 every size, margin and option from the settings. ``flow/settings.tcl`` holds
-the released block's settings, which both released levels use. The
-derivative and the grade name their own file in ``LEVEL_SETTINGS``
-(``flow/levels/acx_compact.tcl``, ``flow/levels/acx_fast.tcl``), which
-``flow/settings.tcl`` reads after its own, so that each overrides only what
-it names. The grade keeps every released setting but three. It lowers
+the settings of the released block, which ``acx`` and ``acx_eco1`` use. The
+derivatives and the grade name their own file in ``LEVEL_SETTINGS``
+(``flow/levels/acx_compact.tcl``, ``flow/levels/acx_fast.tcl``,
+``flow/levels/acx_lanes5.tcl``), which ``flow/settings.tcl`` reads after its
+own, so that each overrides only what it names. The grade keeps every
+released setting but three. It lowers
 ``central_band_min`` from 150 to 130 um, because the lane gaps take 38 um
 more each for the target copies and the central band gives that up, and it
 sets ``macro_read_registers`` and ``macro_read_margin`` for the clock tree
-(Clock structure). The macro placement of each level is the
-script that ``floorplan_arrangement`` names (``flow/floorplan_acx.tcl`` and
-``flow/floorplan_compact.tcl``), and ``flow/floorplan.tcl`` sources it and
-places the codebook column, the lane fences, the central band and the search
-region for every level. Up to its first routed layout that closed, the
-derivative's pin step derived its pins from ``flow/pins.tsv``
-(``flow/pins_derive.tcl``), keeping each pin's edge, layer, size, order and
-pitch. From that layout they are frozen in
-``flow/levels/acx_compact_pins.tsv``.
+(Clock structure). The five-lane derivative sets its outline, its
+arrangement, routability-driven placement, its pin tables and the compact
+derivative's tree settings (``tree_buffer_distance`` of 350 um and
+``tree_max_skew`` of 0.35 ns).
+
+The macro placement of each level is the script that
+``floorplan_arrangement`` names (``flow/floorplan_acx.tcl``,
+``flow/floorplan_compact.tcl`` and ``flow/floorplan_lanes5.tcl``), and
+``flow/floorplan.tcl`` sources it and places the codebook column, the lane
+fences, the central band and the search region for every level. The lane
+count comes from the netlist and may be three to five, with one codebook bank
+for each lane. Each pair of lanes shares a lane gap, and with an odd count
+the last lane has a gap of its own. An arrangement for another lane count
+gives each bank's orientation (``codebook_orients``) and the banks on either
+side of each gap (``lane_gap_banks``), and the others keep the released two
+facing pairs. The floorplan DEFs of ``acx``, ``acx_compact`` and ``acx_fast``
+were byte-equal before and after this change.
+
+``flow/floorplan_lanes5.tcl`` stacks the five banks in the west column from
+the south standoff to the north standoff, with bank 4 at the end that
+``last_bank_end`` names, where it shares the gap of lane 4 with the back of
+bank 0 or bank 3. The coefficient memory stands at the place that
+``coefficient_place`` names, either in the middle under the north
+frame-buffer row or on the east edge between the frame-buffer rows, which the
+level takes. A suggested region, ``north_middle``, keeps the ring node, the
+core registers and the BIST controller at the north edge of the middle. The
+arrangement derives every channel and standoff from the macro places and
+stops when one is under 40 um, and ``make lanes5-channel-bad`` shows it
+stopping. Its candidates are in ``flow/levels/lanes5_candidates`` (``plan``,
+``bank4_south``, ``north_coef_east`` and ``coef_east``), and ``make
+lanes5-candidates`` builds each through placement into
+``build/acx_lanes5_NAME``.
+
+Up to its first routed layout that closed, the compact derivative's pin step
+derived its pins from ``flow/pins.tsv`` (``flow/pins_derive.tcl``), keeping
+each pin's edge, layer, size, order and pitch. From that layout they are
+frozen in ``flow/levels/acx_compact_pins.tsv``. The five-lane derivative took
+its pins in the same way up to its first routed layout, and they are frozen
+since in ``flow/levels/acx_lanes5_pins.tsv``. Both levels keep
+``flow/pins.tsv`` as their ``pin_template``. ``make lanes5-pins`` writes the
+table again from the final DEF, compares it with the frozen one, and holds
+each signal pin's direction, layer, size and edge and each edge's order to
+``flow/pins.tsv`` (``scripts/pin_table_compare.py --edges``).
+``tests/cases/pin_table_compare_bad`` with ``--edges`` must fail on two pins
+swapped, a pin on another layer and a pin on another edge.
 
 ==================================== ======================================================
 Make target                          Work
@@ -446,8 +497,9 @@ Make target                          Work
                                      record
 ``signoff-compact``                  sign-off of the derivative's final layout with the
                                      project's checks
-``handoff``, ``handoff-check``       the derivative's views in ``build/acx_compact/handoff``
-                                     beside the ECO's, and their read-back
+``handoff``, ``handoff-check``       the views of the other levels, each in
+                                     ``build/LEVEL/handoff`` beside the ECO's, and their
+                                     read-back
 ``fast-copy``                        the grade's RTL and design description in
                                      ``build/acx_fast``
 ``fast-synth``                       synthesis of the grade's copy at 7.692 ns, from its
@@ -469,17 +521,48 @@ Make target                          Work
 ``fast-unit``, ``lockstep-fast``,    the grade's RTL under the unit testbenches, in lockstep
 ``fast-mutants``                     with release 1.3, and with one fault at a time in the
                                      patch's logic
+``lanes5-copy``                      the five-lane derivative's RTL, testbench and design
+                                     description in ``build/acx_lanes5``
+``lanes5-synth``                     synthesis of the five-lane copy at 8.695 ns
+``lanes5-place``                     the five-lane floorplan (``lanes5-floorplan``) and
+                                     placement
+``lanes5-gds``                       the five-lane clock tree, route and final layout,
+                                     stage by stage (``lanes5-cts``, ``lanes5-route``)
+``lanes5-candidates``                each candidate of ``flow/levels/lanes5_candidates``
+                                     through placement and a global route
+``lanes5-equiv``                     equivalence of the placed or final netlist
+                                     (``LANES5_EQUIV_STAGE``) with the RTL at five lanes
+``lanes5-check``, ``lanes5-early``   the floorplan check with its bad cases and
+                                     ``lanes5-channel-bad``, released SRAMs and feed points
+                                     on the placed layout, and its early sign-off
+``lanes5-paths-stage``               the path families on the placed or clock tree database
+                                     (``LANES5_PATHS_STAGE``)
+``lanes5``                           the five-lane derivative's part of CI, with
+                                     ``lanes5-compare``
+``signoff-lanes5``                   sign-off of the five-lane final layout with the
+                                     project's checks (``lanes5-checks``) and
+                                     ``lanes5-compare``
+``lanes5-pins``                      the five-lane pin table against its frozen copy and,
+                                     by edge and order, against ``flow/pins.tsv``
+``lanes5-compare``                   the top testbench's results and output words at five
+                                     lanes against the four-lane 1.3 RTL
+``lanes5-search-time``               the search time at five lanes against the level's goal
+``handoff-lanes5``,                  the five-lane views in ``build/acx_lanes5/handoff``,
+``handoff-check-lanes5``             and their read-back against its frozen pin table
 ``released-compare``                 the released levels' final files against their
                                      releases' digests
 ==================================== ======================================================
 
 A change to a shared script must leave the released levels exactly as they
 are. ``make released-compare`` compares the final DEF, netlist and GDS of
-``acx``, ``acx_eco1`` and ``acx_compact`` with the digests in
+``acx``, ``acx_eco1``, ``acx_compact`` and ``acx_fast`` with the digests in
 ``tests/fixtures/released/digests.txt``. Those of ``acx`` and ``acx_eco1``
 come from the clean build of release 1.3 (commit ``638b004``) and those of
-``acx_compact`` from that of release 1.4 (commit ``b4db453``). The DEF and
-netlist are compared by md5. The GDS bytes carry the time of writing, so the
+``acx_compact`` from that of release 1.4 (commit ``b4db453``). The final DEF
+and netlist of ``acx_fast`` were rebuilt equal by md5 to those that the
+record of release 1.5 gives (``02da807d...`` and ``c94fc338...``), and its GDS
+digest was taken from the same rebuild. The DEF and netlist are compared by
+md5. The GDS bytes carry the time of writing, so the
 GDS is compared by a sha256 over its layout content
 (``scripts/gds_digest.py``). The digest covers the database unit and every
 cell with its shapes by layer and datatype and its instances, each group
@@ -491,10 +574,19 @@ DEF stays equal.
 
 ``tests/cases/released_bad`` passes only if the comparison fails on a copy of
 the ``acx`` DEF with one component moved by 0.48 um, a copy of the
-``acx_eco1`` GDS with one shape moved by 0.48 um, a missing netlist and a GDS
-cut off after 1 MB, and passes the ``acx_compact`` GDS written again
-unchanged (``runs/released-digests.rst``). ``make signoff`` runs the
-comparison first and then signs off all four levels in the same run.
+``acx_eco1`` GDS with one shape moved by 0.48 um, a copy of the ``acx_fast``
+netlist with one cell of another drive strength, a missing netlist and a GDS
+cut off after 1 MB, and passes the nine unchanged files, among them the
+``acx_compact`` GDS written again (run record "Released files held by
+digests").
+
+``make signoff`` builds the five layouts ``LEVEL_JOBS`` at a time (3 by
+default) with ``make -j LEVEL_JOBS layouts`` and runs the comparison. It then
+runs the five sign-offs (``signoff-base``, ``signoff-eco``,
+``signoff-compact``, ``signoff-fast`` and ``signoff-lanes5``), again
+``LEVEL_JOBS`` at a time with ``-k``, so that one failure does not stop the
+others, and ends with ``fast-pins`` and ``lanes5-pins``. A failure of any of
+them fails the run.
 
 Scan and reset simulations
 --------------------------

@@ -17,8 +17,10 @@ set utilization_max 0.53
 set placed_utilization_max 0.60
 set region_density_max 0.70
 
-# Five banks fill the west column from the south standoff to the north standoff, bank 4 at the end named here,
-# and the coefficient memory stands in the middle under the north frame-buffer row.
+# Five banks fill the west column from the south standoff to the north standoff, bank 4 at the end named here.
+# The coefficient memory stands on the east edge between the frame-buffer rows. In the middle under the north
+# frame-buffer row, with the channels below, it closed the middle beside the column, and the route stage could
+# not get the north-west quarter's nets out (run record "Five-lane derivative: floorplan candidates").
 set floorplan_arrangement floorplan_lanes5.tcl
 set last_bank_end south
 set coefficient_place east
@@ -32,9 +34,11 @@ set north_middle_cells {u_ring_node.* u_core_regs.* u_bist_ctrl.*}
 set place_options {-routability_driven}
 
 # pins
-# Until the first routed layout the pins are derived from the released block's table by flow/pins_derive.tcl:
-# each keeps its edge, layer, size, order and pitch.
-set pin_table ""
+# Before the level's first routed layout its pins were derived from the released block's table by
+# flow/pins_derive.tcl: each keeps its edge, layer, size, order and pitch, the west pins centred on the central
+# band, the north pins on the middle and the south pins at the released distance from the south-east corner.
+# They are frozen since in a table of their own; pin_template stays for the check of edges and order.
+set pin_table flow/levels/acx_lanes5_pins.tsv
 set pin_template flow/pins.tsv
 
 # clock tree
