@@ -41,11 +41,12 @@ lanes5-compare: $(ECO_COPY_STAMP) $(LANES5_COPY_STAMP)
 	rm -rf $(LANES5_COMPARE_DIR)
 	mkdir -p $(LANES5_COMPARE_DIR)/four $(LANES5_COMPARE_DIR)/five $(LANES5_COMPARE_DIR)/bad
 
-# argument files, the four-lane copy without a lane define and the five-lane copy with the level's
+# argument files, the four-lane copy without a lane define and the five-lane copy with the level's. Both run the
+# same testbench, the ECO's copy of the locked one, without the five-lane level's testbench patch.
 	$(call lanes5_compare_args,$(LANES5_COMPARE_DIR)/four.f,$(ECO_BUILD)/design.json,$(ECO_BUILD)/rtl/acx.f,\
 	$(ECO_BUILD)/tb/acx_tb.f)
 	$(call lanes5_compare_args,$(LANES5_COMPARE_DIR)/five.f,$(LANES5_COMPARE_COPY)/design.json,\
-	$(LANES5_COMPARE_COPY)/rtl/acx.f,$(LANES5_COMPARE_COPY)/tb/acx_tb.f)
+	$(LANES5_COMPARE_COPY)/rtl/acx.f,$(ECO_BUILD)/tb/acx_tb.f)
 	! grep -q ACX_VQ_LANES $(LANES5_COMPARE_DIR)/four.f
 	test "$$(grep '^-D' $(LANES5_COMPARE_DIR)/five.f)" = "$(LANES5_DEFINES:%=-D%)"
 	grep -qx -- '-f $(LANES5_COMPARE_COPY)/rtl/acx.f' $(LANES5_COMPARE_DIR)/five.f
@@ -110,3 +111,52 @@ lanes5-compare: $(ECO_COPY_STAMP) $(LANES5_COPY_STAMP)
 	echo "lanes5-compare: $$(wc -l < $(LANES5_COMPARE_DIR)/jobs.txt) simulations in $$(cat $(LANES5_COMPARE_DIR)/seconds) s," \
 	    "$(THREADS) at a time"; \
 	test $$failed = 0
+
+# The locked testbench's resets runs at five lanes. Their first accesses after the first reset check an ID result
+# against the testbench's default of four lanes before it has read the count, so they fail on a correct block.
+# They stay as a listed miss (row lanes5-locked-resets of signoff/pending), and the level's copy of the testbench
+# with lanes5/tb.patch must pass the same runs. The rule fails if a locked run passes (the row must then go) or
+# fails in any other way.
+LANES5_RESETS_DIR := $(BUILD)/lanes5-locked-resets
+.PHONY: lanes5-locked-resets
+lanes5-locked-resets: $(ECO_COPY_STAMP) $(LANES5_COPY_STAMP)
+	rm -rf $(LANES5_RESETS_DIR)
+	mkdir -p $(LANES5_RESETS_DIR)
+	$(call lanes5_compare_args,$(LANES5_RESETS_DIR)/locked.f,$(LANES5_COMPARE_COPY)/design.json,\
+	$(LANES5_COMPARE_COPY)/rtl/acx.f,$(ECO_BUILD)/tb/acx_tb.f)
+	$(call lanes5_compare_args,$(LANES5_RESETS_DIR)/patched.f,$(LANES5_COMPARE_COPY)/design.json,\
+	$(LANES5_COMPARE_COPY)/rtl/acx.f,$(LANES5_COMPARE_COPY)/tb/acx_tb.f)
+	grep -E '(^|\s)\+test=resets(\s|$$)' $(ECO_BUILD)/tb/acx_tb_runs.txt > $(LANES5_RESETS_DIR)/runs.txt
+	test "$$(wc -l < $(LANES5_RESETS_DIR)/runs.txt)" = 2
+	@status=0; number=0; \
+	while read -r arguments; do \
+	    number=$$((number + 1)); \
+	    for bench in locked patched; do \
+	        out=$(LANES5_RESETS_DIR)/$$bench.$$number; \
+	        timeout $(LANES5_COMPARE_TIMEOUT) $(SIMULATOR) sim --threads 1 --build-threads 1 \
+	            -f $(LANES5_RESETS_DIR)/$$bench.f --top acx_tb --top lanes_monitor $$arguments \
+	            +lanes_log=$$out.trace < /dev/null > $$out.log 2> $$out.messages & \
+	    done; \
+	    wait; \
+	    patched=$(LANES5_RESETS_DIR)/patched.$$number.log; \
+	    locked=$(LANES5_RESETS_DIR)/locked.$$number.log; \
+	    if [ "$$(tail -n 1 $$patched)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$patched; then \
+	        echo "lanes5-locked-resets: $$arguments passes with the level's testbench"; \
+	    else \
+	        echo "lanes5-locked-resets: FAIL, $$arguments fails with the level's testbench"; \
+	        tail -n 5 $$patched; status=1; \
+	    fi; \
+	    if grep -q '^BENCH FAIL (' $$locked && python3 scripts/lanes_compare.py --id-misses $$locked; then \
+	        echo "lanes5-locked-resets: listed miss, $$arguments fails with the locked testbench on the ID's lane count alone:"; \
+	        grep '^BENCH FAIL [0-9]' $$locked | sed 's/^/    /'; \
+	    else \
+	        echo "lanes5-locked-resets: FAIL, $$arguments with the locked testbench did not fail on the ID's lane count alone"; \
+	        tail -n 5 $$locked; status=1; \
+	    fi; \
+	done < $(LANES5_RESETS_DIR)/runs.txt; \
+	if python3 scripts/lanes_compare.py --id-misses tests/cases/lanes5_compare_bad/resets_other_error.log; then \
+	    echo "lanes5-locked-resets: FAIL, a log with another error was taken for an ID miss"; status=1; \
+	else \
+	    echo "lanes5-locked-resets: a log with another error is not taken for an ID miss, as expected"; \
+	fi; \
+	exit $$status

@@ -2,12 +2,14 @@
 # with ACX_VQ_LANES = 5 passed by the design description and to synthesis, laid out on its own outline by the
 # shared stage scripts with the level's own settings (flow/levels/acx_lanes5.tcl), which flow/settings.tcl reads
 # after its own through LEVEL_SETTINGS. A timing fix that needs RTL would go into lanes5/rtl.patch on the copy.
+# lanes5/tb.patch gives the copy of the top testbench the lane count of the build before its ID read.
 LANES5 := $(TOP)_lanes5
 LANES5_BUILD := build/$(LANES5)
 # the copy and its synthesis stay in the level's folder when a floorplan candidate lays out in another
 LANES5_COPY_BUILD := build/$(LANES5)
 LANES5_SETTINGS := flow/levels/$(LANES5).tcl
 LANES5_PATCH := lanes5/rtl.patch
+LANES5_TB_PATCH := lanes5/tb.patch
 LANES5_DEFINES := ACX_VQ_LANES=5
 LANES5_NETLIST := $(LANES5_COPY_BUILD)/synth/$(TOP).v
 LANES5_RTL_FILES := $(RTL_FILES:rtl/%=$(LANES5_COPY_BUILD)/rtl/%)
@@ -17,9 +19,10 @@ LANES5_PIN_TABLE := $(shell sed -n 's/^set pin_table \(flow\/[^ ]*\)$$/\1/p' $(L
 LANES5_LAYOUT_FILES := $(LAYOUT_FILES) $(LANES5_SETTINGS)
 
 LANES5_COPY_STAMP := $(call lanes5_copy_stamp,copy,$(ECO_COPY_STAMP) $(LANES5_DEFINES),$(wildcard $(LANES5_PATCH)) \
-	scripts/design_defines.py)
-LANES5_SYNTH_STAMP := $(call lanes5_copy_stamp,synth,$(LANES5_COPY_STAMP) threads $(LAYOUT_THREADS),$(SDC_FILES) \
-	tools/synth.tcl tools/unit_cells.tcl)
+	$(LANES5_TB_PATCH) scripts/design_defines.py)
+# synthesis follows the RTL of the copy alone, so that a change of the testbench patch leaves it
+LANES5_SYNTH_STAMP := $(call lanes5_copy_stamp,synth,$(ECO_COPY_STAMP) $(LANES5_DEFINES) threads $(LAYOUT_THREADS),\
+	$(wildcard $(LANES5_PATCH)) $(SDC_FILES) tools/synth.tcl tools/unit_cells.tcl)
 LANES5_FLOORPLAN_STAMP := $(call lanes5_stamp,floorplan,$(LANES5_SYNTH_STAMP),$(LANES5_LAYOUT_FILES) \
 	$(call stage_files,$(FLOORPLAN_STEPS)) flow/floorplan_lanes5.tcl flow/pins_derive.tcl flow/pins.tsv $(LANES5_PIN_TABLE))
 LANES5_PLACE_STAMP := $(call lanes5_stamp,place,$(LANES5_FLOORPLAN_STAMP),$(call stage_files,$(PLACE_STEPS)) \
@@ -46,6 +49,7 @@ $(LANES5_COPY_STAMP): $(ECO_COPY_STAMP)
 	cp -r $(ECO_BUILD)/rtl $(LANES5_COPY_BUILD)/rtl
 	cp $(ECO_BUILD)/tb/* $(LANES5_COPY_BUILD)/tb/
 	$(if $(wildcard $(LANES5_PATCH)),patch -p1 --no-backup-if-mismatch -d $(LANES5_COPY_BUILD) < $(LANES5_PATCH))
+	patch -p1 --no-backup-if-mismatch -d $(LANES5_COPY_BUILD) < $(LANES5_TB_PATCH)
 	sed -i 's|^$(ECO_BUILD)/tb/|$(LANES5_COPY_BUILD)/tb/|' $(LANES5_COPY_BUILD)/tb/acx_tb.f
 	sed -i 's|^$(ECO_BUILD)/rtl/|$(LANES5_COPY_BUILD)/rtl/|' $(LANES5_COPY_BUILD)/rtl/acx.f
 	sed 's|^-f $(ECO_BUILD)/rtl/acx.f$$|-f $(LANES5_COPY_BUILD)/rtl/acx.f|' $(ECO_BUILD)/x_after_reset.f \
@@ -58,7 +62,7 @@ $(LANES5_COPY_STAMP): $(ECO_COPY_STAMP)
 	touch $@
 
 # synthesis of the copy at five lanes with the release's script and constraints
-$(LANES5_SYNTH_STAMP): $(LANES5_COPY_STAMP)
+$(LANES5_SYNTH_STAMP): | $(LANES5_COPY_STAMP)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	SYNTH_DEFINES="$(LANES5_DEFINES)" $(SYNTH) tools/synth.tcl $(TOP) $(FUNC_SDC) $(@D) $(LAYOUT_THREADS) "$(RESETS)" \
@@ -149,14 +153,15 @@ lanes5-paths-stage: $(LANES5_$(shell echo $(LANES5_PATHS_STAGE) | tr a-z A-Z)_ST
 	    scripts/report_paths.tcl > /dev/null || { tail -n 20 $(LANES5_BUILD)/paths-$(LANES5_PATHS_STAGE)/paths.log; exit 1; }
 	grep '^paths:' $(LANES5_BUILD)/paths-$(LANES5_PATHS_STAGE)/paths.log
 
-# the level in CI: its flow through global placement, the early sign-off, the floorplan check and the result
-# comparison with the four-lane RTL
+# the level in CI: its flow through global placement, the early sign-off, the floorplan check, the result
+# comparison with the four-lane RTL and the locked testbench's resets runs
 .PHONY: lanes5
 lanes5: $(LANES5_PLACE_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory lanes5-early || status=1; \
 	$(MAKE) --no-print-directory lanes5-check || status=1; \
 	$(MAKE) --no-print-directory lanes5-compare || status=1; \
+	$(MAKE) --no-print-directory lanes5-locked-resets || status=1; \
 	exit $$status
 
 # sign-off of the level and the project's checks on its final layout: equivalence of the final netlist,
@@ -180,6 +185,7 @@ signoff-lanes5: lanes5-gds
 	signoff run signoff/$(LANES5).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory lanes5-checks || status=1; \
 	$(MAKE) --no-print-directory lanes5-compare || status=1; \
+	$(MAKE) --no-print-directory lanes5-locked-resets || status=1; \
 	exit $$status
 
 # the project's checks on the level's final layout, after a sign-off run has extracted it
