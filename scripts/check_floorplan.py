@@ -623,31 +623,18 @@ def main():
                          " above the east end of the codebook column")
 
         band = (core[0], boxes[column[1]][3] + halo, column_east, boxes[column[2]][1] - halo)
-        band_patterns = tcl_list(settings["band_cells"])
-        shared_patterns = tcl_list(settings["search_shared_cells"])
-        in_band = lambda c: band[0] <= c["x"] < band[2] and band[1] <= c["y"] < band[3]
-        matches = lambda name, patterns: any(fnmatch.fnmatchcase(name, p) for p in patterns)
-        band_cells = [name for name, c in cells.items() if c["x"] is not None and in_band(c)]
-        strangers = sorted(name for name in band_cells if "." in name and not matches(name, band_patterns))
-        shared = [c for name, c in cells.items() if c["x"] is not None and matches(name, shared_patterns)
-                  and not matches(name, band_patterns) and not fnmatch.fnmatchcase(name, lane_pattern)]
-        west = [c for c in shared if c["x"] < column_east]
         if args.routed:
             print("SKIP central_band, search_shared: rules of the placed DEF, and repair buffers after placement "
                   "take their unit's name")
         elif compact:
             # a suggested region, so other units may use the band, but the band units must stay in it
+            band_patterns = tcl_list(settings["band_cells"])
             members = [c for name, c in cells.items() if matches(name, band_patterns)]
-            inside = [c for c in members if c["x"] is not None and in_band(c)]
+            inside = [c for c in members if c["x"] is not None and in_box(c, band)]
             results.rule("central_band", members and len(inside) >= 0.99 * len(members),
                          f"{len(inside)} of {len(members)} cells of the band units in the band, at least 99%")
         else:
-            results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
-                         f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
-                         + (f", first {strangers[0]}" if strangers else ""))
-            results.rule("search_shared", shared and len(west) <= 0.02 * len(shared),
-                         f"{len(west)} of {len(shared)} shared search cells west of the column's east end, "
-                         f"at most 2%")
+            check_band(results, cells, settings, band, column_east, lane_pattern)
 
     # pin sides
     side_of = {}
@@ -732,6 +719,31 @@ def main():
 
     print(f"{len(results.failed)} rules failed" if results.failed else "all floorplan rules pass")
     return 1 if results.failed else 0
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def in_box(cell, box):
+    return box[0] <= cell["x"] < box[2] and box[1] <= cell["y"] < box[3]
+
+
+def check_band(results, cells, settings, band, column_east, lane_pattern):
+    """The central band holds almost only its own units' cells, and the shared search cells stay east of the
+    codebook column."""
+    band_patterns = tcl_list(settings["band_cells"])
+    shared_patterns = tcl_list(settings["search_shared_cells"])
+    band_cells = [name for name, c in cells.items() if c["x"] is not None and in_box(c, band)]
+    strangers = sorted(name for name in band_cells if "." in name and not matches(name, band_patterns))
+    shared = [c for name, c in cells.items() if c["x"] is not None and matches(name, shared_patterns)
+              and not matches(name, band_patterns) and not fnmatch.fnmatchcase(name, lane_pattern)]
+    west = [c for c in shared if c["x"] < column_east]
+    results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
+                 f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
+                 + (f", first {strangers[0]}" if strangers else ""))
+    results.rule("search_shared", shared and len(west) <= 0.02 * len(shared),
+                 f"{len(west)} of {len(shared)} shared search cells west of the column's east end, at most 2%")
 
 
 def covered_area(box, rects):
@@ -1076,24 +1088,11 @@ def check_lanes5_macros(results, args, layout, masters, settings, boxes, cells, 
 
     # central band and shared search cells, as in the released block
     band = (core[0], boxes[bank[1]][3] + halo, column_east, boxes[bank[2]][1] - halo)
-    band_patterns = tcl_list(settings["band_cells"])
-    shared_patterns = tcl_list(settings["search_shared_cells"])
-    in_band = lambda c: band[0] <= c["x"] < band[2] and band[1] <= c["y"] < band[3]
-    matches = lambda name, patterns: any(fnmatch.fnmatchcase(name, p) for p in patterns)
-    band_cells = [name for name, c in cells.items() if c["x"] is not None and in_band(c)]
-    strangers = sorted(name for name in band_cells if "." in name and not matches(name, band_patterns))
-    shared = [c for name, c in cells.items() if c["x"] is not None and matches(name, shared_patterns)
-              and not matches(name, band_patterns) and not fnmatch.fnmatchcase(name, lane_pattern)]
-    west = [c for c in shared if c["x"] < column_east]
     if args.routed:
         print("SKIP central_band, search_shared, north_middle: rules of the placed DEF, and repair buffers after "
               "placement take their unit's name")
         return
-    results.rule("central_band", len(strangers) <= 0.01 * len(band_cells),
-                 f"{len(strangers)} of {len(band_cells)} cells in the band belong to other units, at most 1%"
-                 + (f", first {strangers[0]}" if strangers else ""))
-    results.rule("search_shared", shared and len(west) <= 0.02 * len(shared),
-                 f"{len(west)} of {len(shared)} shared search cells west of the column's east end, at most 2%")
+    check_band(results, cells, settings, band, column_east, lane_pattern)
 
     # ring node, core registers and BIST controller along the north edge of the middle, under their pins
     box = (column_east + halo, middle_south + halo, frame_west - halo, core[3])

@@ -2,12 +2,17 @@
 """Compare the host results and output packets of the top testbench's runs at two lane counts.
 
 usage: lanes_compare.py [--miss RUN] [--show N] REF_DIR REF_LANES DIR LANES RUN [RUN ...]
+       lanes_compare.py --id-misses LOG
 
 Each folder holds RUN.trace (the lane monitor's lines), RUN.log (the testbench's output) and RUN.status (the
 simulator's exit code and seconds). A result of the ID function that differs only in its lane count field,
 REF_LANES against LANES, is the expected difference. Every other difference fails the run, as do a missing or
 unreadable file, a nonzero exit, a testbench that did not end with BENCH PASS and a trace without its end line.
 A run named by --miss is reported but does not fail the comparison.
+
+With --id-misses the testbench's log of a five-lane run must have failed on ID results alone: every error gives a
+returned and an expected word that differ only in a lane count field of 5 against 4, and the error count of the
+last line matches them.
 """
 import argparse
 import re
@@ -193,5 +198,28 @@ def main():
     return 0
 
 
+def id_misses(path):
+    """True when every error of a testbench log is an ID word with 5 lanes where the testbench expected 4."""
+    text = Path(path).read_text()
+    errors = re.findall(r'^BENCH FAIL [0-9.]+ ns: .*$', text, re.M)
+    summary = re.search(r'^BENCH FAIL \((\d+) errors?, \d+ checks\)$', text, re.M)
+    if not errors or not summary or int(summary.group(1)) != len(errors):
+        print(f'lanes_compare: {path}: {len(errors)} errors against the summary {summary and summary.group(0)}')
+        return False
+    for line in errors:
+        found = re.search(r'returned (?:as )?0x([0-9a-f]+), expected 0x([0-9a-f]+)', line)
+        if not found or len(found.group(1)) != len(found.group(2)):
+            print(f'lanes_compare: {path}: another error: {line}')
+            return False
+        returned, expected = found.groups()
+        differing = [index for index in range(len(returned)) if returned[index] != expected[index]]
+        if not differing or any(returned[index] != '5' or expected[index] != '4' for index in differing):
+            print(f'lanes_compare: {path}: not the lane count alone: {line}')
+            return False
+    return True
+
+
 if __name__ == '__main__':
+    if len(sys.argv) == 3 and sys.argv[1] == '--id-misses':
+        sys.exit(0 if id_misses(sys.argv[2]) else 1)
     sys.exit(main())

@@ -2,73 +2,22 @@
 """Writes a copy of the compact floorplan's placed DEF, global placement, settings or derived pin table with one
 fault in it."""
 
-import argparse
-import fnmatch
 import math
 import re
-import shutil
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "scripts"))
-from check_floorplan import (covered_area, density_regions, macro_boxes, placed_box, read_def, read_lef,
-                             read_settings, tcl_list, unit_macros)
+sys.path[:0] = [str(Path(__file__).resolve().parents[3] / "scripts"), str(Path(__file__).resolve().parents[1])]
+from check_floorplan import density_regions, read_def, tcl_list, unit_macros
+from floorplan_bad_edits import Def, core_of, fill_band, make_case, parse_args, read_placed
 
 CASES = ["flipped_macro", "pin_order", "host_pin", "dense_region", "small_core", "doubled_cells",
          "coefficient_moved", "band_moved", "frozen_moved"]
-COMPONENT = re.compile(r"^(\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED|FIRM) \( )"
-                       r"(-?\d+) (-?\d+)( \) (\S+) ;)$")
-
-
-class Def:
-    """The component lines and pin statements of a DEF, edited in place."""
-
-    def __init__(self, path):
-        self.lines = Path(path).read_text().splitlines(keepends=True)
-        self.units = next(float(line.split()[3]) for line in self.lines if line.startswith("UNITS"))
-
-    def components(self):
-        for k, line in enumerate(self.lines):
-            found = COMPONENT.match(line.rstrip("\n"))
-            if found:
-                yield k, found
-
-    def place(self, k, x, y, orient=None):
-        found = COMPONENT.match(self.lines[k].rstrip("\n"))
-        tail = found.group(6) if orient is None else f" ) {orient} ;"
-        self.lines[k] = f"{found.group(1)}{x} {y}{tail}\n"
-
-    def pins(self):
-        """Signal pin name, the line of its placement and its port text."""
-        start = next(k for k, line in enumerate(self.lines) if line.startswith("PINS "))
-        name, port, supply = None, "", False
-        for k in range(start + 1, len(self.lines)):
-            words = self.lines[k].split()
-            if words[:1] == ["END"]:
-                return
-            if words[:1] == ["-"]:
-                name, port, supply = words[1], "", bool({"SPECIAL", "POWER", "GROUND"} & set(words))
-            elif "LAYER" in words:
-                port += self.lines[k].strip()
-            elif words[:2] in (["+", "FIXED"], ["+", "PLACED"]) and not supply:
-                yield name, k, port
-
-    def pin_origin(self, k):
-        x, y = re.search(r"\( (-?\d+) (-?\d+) \)", self.lines[k]).groups()
-        return int(x), int(y)
-
-    def move_pin(self, k, x, y):
-        self.lines[k] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y} )", self.lines[k], count=1)
-
-    def write(self, path):
-        Path(path).write_text("".join(self.lines))
 
 
 def break_files(case, args, settings, masters, out):
-    layout = Def(args.placed_def)
+    layout, placed, boxes = read_placed(args.placed_def, masters)
     units = layout.units
-    placed = read_def(args.placed_def)
-    boxes = macro_boxes(placed["components"], masters)
     halo = float(settings["macro_halo"])
     site = min(row[3] for row in placed["rows"])
 
@@ -111,33 +60,7 @@ def break_files(case, args, settings, masters, out):
         placement = Def(args.global_def)
         components = read_def(args.global_def)["components"]
         regions = density_regions(settings, core_of(settings), boxes)
-        band, middle = regions["central_band"], regions["middle"]
-        keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in boxes.values()]
-        free = (band[2] - band[0]) * (band[3] - band[1]) - covered_area(band, keepouts)
-        inside = lambda box, region: region[0] <= (box[0] + box[2]) / 2 < region[2] and \
-            region[1] <= (box[1] + box[3]) / 2 < region[3]
-        area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
-        taken = 0.0
-        for c in components.values():
-            if c["status"] is not None and masters[c["master"]]["class"] != "BLOCK":
-                box = placed_box(c, masters)
-                taken += area(box) if inside(box, band) else 0.0
-        lx, ly, ux, uy = band[0] + halo, band[1] + halo, band[2] - halo, band[3] - halo
-        step = 8.0
-        columns = math.floor((ux - lx) / step)
-        spot = 0
-        for k, found in placement.components():
-            if taken > 0.75 * free:
-                break
-            c = components[found.group(2).replace("\\", "")]
-            if masters[c["master"]]["class"] == "BLOCK" or not inside(placed_box(c, masters), middle):
-                continue
-            x, y = lx + (spot % columns) * step, ly + (spot // columns % math.floor((uy - ly) / step)) * step
-            placement.place(k, round(x * units), round(y * units))
-            taken += area(placed_box(c, masters))
-            spot += 1
-        if taken <= 0.75 * free:
-            raise ValueError("the middle holds too few cells to fill the central band")
+        fill_band(placement, components, masters, regions, boxes, halo, units)
         placement.write(out / "global.def")
         return
 
@@ -187,16 +110,10 @@ def break_files(case, args, settings, masters, out):
         patterns = tcl_list(settings["band_cells"])
         west = float(settings["core_margin_x"])
         column_east = max(boxes[name][2] for name in unit_macros(boxes, settings["codebook_unit"]))
-        moved = 0
-        for k, found in layout.components():
-            name = found.group(2).replace("\\", "")
-            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) and \
-                    masters[found.group(3)]["class"] != "BLOCK":
-                x = column_east + halo + 5.0 + (int(found.group(4)) / units - west) * 0.6
-                layout.place(k, round(x / site) * round(site * units), found.group(5))
-                moved += 1
-        if not moved:
-            raise ValueError("no cell of the band units")
+        squeezed_x = lambda found: column_east + halo + 5.0 + (int(found.group(4)) / units - west) * 0.6
+        moves = [(k, round(squeezed_x(found) / site) * round(site * units), found.group(5))
+                 for k, found in layout.matching(patterns) if masters[found.group(3)]["class"] != "BLOCK"]
+        layout.place_all(moves, "no cell of the band units")
         layout.write(out / "acx.def")
         return
 
@@ -224,28 +141,8 @@ def break_files(case, args, settings, masters, out):
     raise ValueError(f"unknown case {case}")
 
 
-def core_of(settings):
-    x, y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
-    return (x, y, x + float(settings["core_width"]), y + float(settings["core_height"]))
-
-
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("case", choices=CASES)
-    parser.add_argument("placed_def")
-    parser.add_argument("global_def")
-    parser.add_argument("out_dir", type=Path)
-    parser.add_argument("--settings", action="append", required=True)
-    args = parser.parse_args()
-
-    try:
-        settings = read_settings(args.settings)
-        masters = read_lef([settings["cell_lef"]] + [f"{settings['sram_dir']}/lef/{name}.lef"
-                                                     for name in tcl_list(settings["sram_macros"])])
-        args.out_dir.mkdir(parents=True, exist_ok=True)
-        break_files(args.case, args, settings, masters, args.out_dir)
-    except (OSError, KeyError, ValueError, RuntimeError, StopIteration) as error:
-        sys.exit(f"break_floorplan: {args.case}: {error}")
+    make_case(parse_args(__doc__.splitlines()[0], CASES), break_files)
 
 
 if __name__ == "__main__":
