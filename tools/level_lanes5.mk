@@ -52,8 +52,8 @@ $(LANES5_COPY_STAMP): $(ECO_COPY_STAMP)
 	patch -p1 --no-backup-if-mismatch -d $(LANES5_COPY_BUILD) < $(LANES5_TB_PATCH)
 	sed -i 's|^$(ECO_BUILD)/tb/|$(LANES5_COPY_BUILD)/tb/|' $(LANES5_COPY_BUILD)/tb/acx_tb.f
 	sed -i 's|^$(ECO_BUILD)/rtl/|$(LANES5_COPY_BUILD)/rtl/|' $(LANES5_COPY_BUILD)/rtl/acx.f
-	sed 's|^-f $(ECO_BUILD)/rtl/acx.f$$|-f $(LANES5_COPY_BUILD)/rtl/acx.f|' $(ECO_BUILD)/x_after_reset.f \
-	    > $(LANES5_COPY_BUILD)/x_after_reset.f
+	{ echo '$(LANES5_DEFINES:%=+define+%)'; sed 's|^-f $(ECO_BUILD)/rtl/acx.f$$|-f $(LANES5_COPY_BUILD)/rtl/acx.f|' \
+	    $(ECO_BUILD)/x_after_reset.f; } > $(LANES5_COPY_BUILD)/x_after_reset.f
 	grep -qx -- '-f $(LANES5_COPY_BUILD)/rtl/acx.f' $(LANES5_COPY_BUILD)/x_after_reset.f
 	! grep -rq '$(ECO_BUILD)' $(LANES5_COPY_BUILD)/rtl $(LANES5_COPY_BUILD)/tb/acx_tb.f
 	python3 scripts/eco_design.py design.json $(LANES5_COPY_BUILD) $(@D)/design.json

@@ -28,9 +28,13 @@ resets-starts:
 	grep -E '(^|\s)\+test=resets(\s|$$)' tb/acx_tb_runs.txt > $(RESETS_OUT)/runs.txt
 	python3 -c 'import json; print(json.load(open("$(RESETS_DESIGN)"))["clocks"][0]["period_ns"])' > $(RESETS_OUT)/period_ns
 
-# file lists
-	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL $(RESETS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(MACROS:%=$(RESETS_SRAM_MODELS)/%.v) > $(RESETS_OUT)/models.f
+# file lists, with the defines of the design description's design and bench (the lane count of a derivative)
+	python3 -c 'import json; design = json.load(open("$(RESETS_DESIGN)")); \
+	    defines = {**(design.get("defines") or {}), **(design["bench"].get("defines") or {})}; \
+	    print(*[f"-D{name}={value}" for name, value in defines.items()], sep="\n")' > $(RESETS_OUT)/defines.f
+	{ cat $(RESETS_OUT)/defines.f; printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL \
+	    $(RESETS_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(MACROS:%=$(RESETS_SRAM_MODELS)/%.v); } \
+	    > $(RESETS_OUT)/models.f
 	{ cat $(RESETS_OUT)/models.f; printf '%s\n' tb/model/sg13g2_slgcp_1.v tb/model/sg13g2_mux2_1.v -f $(RESETS_RTL) \
 	    -f $(RESETS_BENCH); } > $(RESETS_OUT)/rtl.f
 	{ cat $(RESETS_OUT)/models.f; printf '%s\n' -nospecify $(RESETS_CELL_MODELS)/sg13g2_udp.v \
