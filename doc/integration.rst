@@ -897,3 +897,184 @@ to 798.21 um. No feed point lies on them. ``make fast-pins`` holds the grade's
 table to ``flow/pins.tsv`` in outline, signal pins and straps, and allows a
 short supply piece only to move with its macro.
 
+
+
+Five-lane derivative
+--------------------
+
+Release 1.6 adds a derivative with other memories, level ``acx_lanes5``, for
+a chip that searches a larger share of each frame. It has the function and
+the ports of release 1.3 with five search lanes, so a full search of the
+codebook takes about 410 cycles instead of 512 (Interface, Five-lane
+derivative), at 115 MHz like the released block. It needs a slot of its own:
+its ten macros (four 512x32 frame-buffer banks, five 256x64 codebook banks and
+one 256x32 coefficient memory) stand on a rectangle of 2,186.40 by
+1,466.64 um, against the released 2,112.48 by 1,417.50 um, at the
+requirements' 52% starting utilization. A chip takes one of the levels,
+because every view carries the cell name ``acx``.
+
+``make handoff`` writes the derivative's views into
+``build/acx_lanes5/handoff`` with the same files as under Hand-off views, and
+``make handoff-check`` reads them back against its pin table
+``flow/levels/acx_lanes5_pins.tsv``, with the released block's clocks,
+uncertainties and budgets. Its sign-off gives 0.067% of static drop at the
+feed points below.
+
+What differs from ``acx``:
+
+=========================== ==================================================
+Item                        Five-lane derivative
+=========================== ==================================================
+Outline                     2,186.40 x 1,466.64 um (3,206,662 um2), 7.1% more
+                            area
+Macros                      ten; codebook bank 4 on BIST select 9
+``ID`` result               lane count 5 (``0xAC580105``)
+Full search                 results 409 and 411 cycles apart, a lone search
+                            424 cycles (512 and 525 on ``acx``)
+BIST entry with searches    at most 872 cycles
+in flight
+Pins                        same edges, layers, sizes and order, moved with
+                            the floorplan (below)
+Workload power              32.5 mW (30.6 mW on ``acx_eco1``)
+=========================== ==================================================
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The 438 signal pins lie on the same edges, on the same layers, with the same
+size, order and pitch as the released block's, and the east edge has none.
+Each edge's pins have moved together by whole track pitches to suit the
+floorplan:
+
+====== ===== ====== ============================== ======================================
+Edge   Pins  Layer  Pin centres (um)               Placed
+====== ===== ====== ============================== ======================================
+West   116   Metal3 y = 784.98 to 913.50           centred on the central band (727.36 to
+                                                   971.46 um), 16.80 um north of the
+                                                   released pins
+North  248   Metal4 x = 710.40 to 1,407.36         centred on the middle between the
+                                                   codebook column (east end at 834.88 um)
+                                                   and frame-buffer bank 0 (west edge at
+                                                   1,283.04 um), 177.12 um east of the
+                                                   released pins
+South  74    Metal4 x = 1,029.60 to 1,495.20 for   at the released distance from the
+                    the streams, 2,116.32 and      south-east corner, 73.92 um east of
+                    2,117.28 for ``core_clk`` and  the released pins
+                    ``core_rst_n``
+====== ===== ====== ============================== ======================================
+
+Along the north edge the ring pins (with ``ring_clk`` at x = 724.80 um and
+``ring_rst_n``) come first from the west, then the BIST bus and last the scan
+and test pins, and on the south edge the coefficient output stream lies west
+of the PCM input stream, as on the released block. Up to the derivative's
+first routed layout the layout derived these pins from ``flow/pins.tsv``;
+from that layout they are frozen in ``flow/levels/acx_lanes5_pins.tsv``, and
+``make lanes5-pins`` holds every signal pin to the released table's edge,
+layer, size and order.
+
+Clock
+~~~~~
+
+``core_clk`` enters at the south-east corner, on Metal4 from x = 2,116.22 to
+2,116.42 um, with its centre 70.08 um from the east edge as on the released
+block. The trunk runs from the pin to the centre of the core and on to the
+four quadrant taps, and the insertion delay stays at or below 2.7 ns at every
+corner (2.513 ns at the slow corner).
+
+Memory BIST
+~~~~~~~~~~~
+
+The chip's BIST controller reaches ten macros, selects 0 to 9 as under Memory
+BIST, with codebook bank 4 on select 9. At five lanes codeword ``i`` lies in
+codebook bank ``i mod 5`` at row ``i div 5``: banks 0 to 3 hold 205 codewords
+and bank 4 holds 204 (Interface, Five-lane derivative). The bound on the
+entry with two searches in flight is the five-lane row of the table under
+Memory BIST, 872 cycles.
+
+Power
+~~~~~
+
+The supply pins are vertical TopMetal1 straps, 4 um wide, at the released
+pitch and offsets. The chip's horizontal TopMetal2 straps keep the released
+100.8 um pitch, with the first 50.4 um above the core's south edge. Measured
+from the die's south-west corner, the feed points are:
+
+======= ===================== ==================== ===========
+Net     Block straps, x (um)  Chip straps, y (um)  Feed points
+======= ===================== ==================== ===========
+``VDD`` 35.28 + 100.8 i,      61.74 + 100.8 j,     308
+        i = 0 to 21           j = 0 to 13
+``VSS`` 85.68 + 100.8 i,      61.74 + 100.8 j,     294
+        i = 0 to 20           j = 0 to 13
+======= ===================== ==================== ===========
+
+``signoff/acx_lanes5.toml`` holds these points as the sources of the static
+drop analysis, written by ``scripts/feed_points.py``. The routing over the
+block and the fill follow the released block's rules.
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+``make handoff-lanes5`` wrote the views from the final database
+(``build/acx_lanes5/final``, DEF md5 ``dd6109e2``), and ``make
+handoff-check-lanes5`` wrote the tables below, with every margin within 2 ps
+of the slack that the router's timer finds for the same models under the
+budgets.
+
+================== ======== =========== ====== ========== ========= ================= ================
+Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ========== ========= ================= ================
+Host port          core_clk 3.5         slow   1.271      1.568     1.359             0.687
+PCM stream in      core_clk 4.7         slow   0.252      1.886     1.178             0.369
+Stream out         core_clk 4.7         slow   0.033      1.687     1.397             0.568
+Register ring      ring_clk 16          slow   2.536      -0.176    20.514            0.816
+Memory BIST        core_clk 3.5         slow   -0.040     1.676     2.670             0.579
+Scan chains 0 to 6 core_clk 3.478       slow   -0.372     1.742     3.024             0.513
+Scan chain 7       ring_clk 16          slow   0.479      -0.173    22.571            0.813
+Core reset         core_clk none        slow   -0.933
+Ring reset         ring_clk none        slow   -0.215
+Host port          core_clk 3.5         fast   0.329      0.832     3.558             0.166
+PCM stream in      core_clk 4.7         fast   -0.016     0.897     2.703             0.101
+Stream out         core_clk 4.7         fast   -0.092     0.791     2.779             0.207
+Register ring      ring_clk 16          fast   0.920      -0.014    22.520            0.264
+Memory BIST        core_clk 3.5         fast   -0.195     0.821     4.082             0.177
+Scan chains 0 to 6 core_clk 3.478       fast   -0.352     0.869     4.261             0.129
+Scan chain 7       ring_clk 16          fast   0.101      0.019     23.339            0.231
+Core reset         core_clk none        fast   -0.457
+Ring reset         ring_clk none        fast   -0.115
+================== ======== =========== ====== ========== ========= ================= ================
+
+================== ======== =========== ====== ==================== ================= ================
+Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
+================== ======== =========== ====== ==================== ================= ================
+Host port          core_clk 3.9         slow   2.945 to 3.096       3.744             0.590
+PCM stream in      core_clk 4.7         slow   3.490 to 3.499       2.541             1.135
+Stream out         core_clk 4.7         slow   2.994 to 3.151       2.889             0.639
+Register ring      ring_clk 16          slow   1.408 to 1.644       22.786            0.668
+Memory BIST        core_clk 3.9         slow   3.007 to 3.413       3.427             0.652
+Scan chains 0 to 6 core_clk 3.478       slow   3.086 to 4.460       2.802             0.731
+Scan chain 7       ring_clk 16          slow   1.439 to 1.482       22.948            0.699
+Host port          core_clk 3.9         fast   1.342 to 1.401       4.182             0.244
+PCM stream in      core_clk 4.7         fast   1.489 to 1.493       3.290             0.391
+Stream out         core_clk 4.7         fast   1.321 to 1.382       3.401             0.223
+Register ring      ring_clk 16          fast   0.595 to 0.671       23.369            0.245
+Memory BIST        core_clk 3.9         fast   1.334 to 1.473       4.110             0.236
+Scan chains 0 to 6 core_clk 3.478       fast   1.350 to 1.819       4.186             0.252
+Scan chain 7       ring_clk 16          fast   0.604 to 0.618       23.422            0.254
+================== ======== =========== ====== ==================== ================= ================
+
+======== =========== ====== ============= ========= =========== ===================== =================
+Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
+======== =========== ====== ============= ========= =========== ===================== =================
+core_clk func, shift slow   2.097         2.305     2.513       2.305                 2.104 to 2.421
+core_clk func, shift typ    1.358         1.497     1.673       1.497                 1.393 to 1.622
+core_clk func, shift fast   0.944         1.048     1.195       1.048                 0.967 to 1.159
+ring_clk func, shift slow   0.652         0.690     0.732       0.690                 0.680 to 0.708
+ring_clk func, shift typ    0.414         0.438     0.465       0.438                 0.449 to 0.473
+ring_clk func, shift fast   0.284         0.301     0.319       0.300                 0.316 to 0.330
+======== =========== ====== ============= ========= =========== ===================== =================
+
+Every margin is positive at both corners. The least are 1.178 ns of setup at
+the PCM stream inputs at the slow corner and 0.101 ns of hold there at the
+fast corner. The latest output is a scan chain's at 4.460 ns at the slow
+corner.

@@ -75,3 +75,22 @@ acx_fast,synth_cells,39541
 acx_fast,timed_endpoints,31809
 acx_fast,vq_cycles_per_lane_codeword,2
 acx_fast,wire_length_um,4.52975e+06
+acx_lanes5,bench_mdct_cycles,740
+acx_lanes5,bench_vq_abort_cycles,220
+acx_lanes5,bench_vq_full_cycles,424
+acx_lanes5,bench_vq_lane_codewords,205
+acx_lanes5,bench_vq_search_cycles,409
+acx_lanes5,cell_area_um2,969120
+acx_lanes5,core_area_um2,3.12796e+06
+acx_lanes5,die_area_um2,3.20666e+06
+acx_lanes5,excepted_endpoints,1906
+acx_lanes5,exceptions,12
+acx_lanes5,hold_slack_ns,0.07151
+acx_lanes5,max_delays_ns,28.695
+acx_lanes5,period_ns,8.695
+acx_lanes5,power_mw,32.4936
+acx_lanes5,setup_slack_ns,0.688424
+acx_lanes5,synth_cells,41967
+acx_lanes5,timed_endpoints,32274
+acx_lanes5,vq_cycles_per_lane_codeword,1.99512
+acx_lanes5,wire_length_um,5.33206e+06
