@@ -8,8 +8,9 @@ SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 SLOW_LIBS := $(KIT_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_LIBS)/$(macro)_slow_1p08V_125C.lib)
 
 # synthesis at another lane count for sizing (make synth VQ_LANES=N): the count reaches the RTL as
-# ACX_VQ_LANES and names the stamp, and three lanes add the 512x64 codebook macro. The floorplan holds four
-# codebook banks, so no layout stage is built from it.
+# ACX_VQ_LANES and names the stamp, and three lanes add the 512x64 codebook macro. The stages of the released
+# level are built at four lanes, so no layout stage is built from it; the five-lane derivative is a level of its
+# own (level_lanes5.mk).
 ifneq ($(VQ_LANES),)
 ifneq ($(filter-out synth,$(MAKECMDGOALS)),)
 $(error VQ_LANES=$(VQ_LANES) is for synthesis alone, as the layout is built at four lanes)
