@@ -771,3 +771,17 @@ south end of the column. The rows give the figures.
        search of 424 cycles from its acceptance at the host port to its
        result, 417 of them inside the search unit. :doc:`interface` gives
        these figures
+
+One more case came up at the level's first sign-off, outside the review. The
+locked top testbench's two ``resets`` runs check the first accesses after the
+first reset, among them an ``ID`` request and a ring read of ``ID``, against
+the testbench's default of four lanes, because that run reads the lane count
+only after them. At five lanes both runs failed on a correct block, in
+sign-off's bench and gate simulation and in every random start of ``make
+resets-starts``, on the lane count field alone. The locked files stay as they
+are. The level's copy of the testbench takes ``lanes5/tb.patch``, which sets
+the default to ``ACX_VQ_LANES`` where the build defines it, and the level is
+signed off with that copy. ``make lanes5-locked-resets`` runs the locked
+testbench's two runs at five lanes, passes only while each fails on the lane
+count field and nothing else, and keeps them as a listed miss
+(``signoff/pending``, row ``lanes5-locked-resets``).
