@@ -375,23 +375,23 @@ its path families and the release itself.
      -
      -
      - ``lanes5-floorplan.rst``
-   * - 1.6 paths
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - 1.6 derivative
+     - ``3ae6ed4``, working tree
+     - five-lane derivative to GDS and sign-off: ``SIGNOFF PASS`` (29 checks, recorded with ``--record``); ``make clock-tree``, ``scan-shift``, ``reset-x``, ``paths``, ``idle-power``, ``resets-starts`` PASS; ``make handoff-check-lanes5`` PASS; ``make drc-full`` 0 markers (862 rules)
+     - +0.688
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 969,120
      - ``lanes5-paths.rst``
    * - release 1.6
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - ``434635b``
+     - all five levels, ``make signoff LEVEL_JOBS=3``: released levels equal to their releases' digests, ``acx_fast`` now among them; ``SIGNOFF PASS`` at ``acx``, ``acx_eco1``, ``acx_compact``, ``acx_fast`` and ``acx_lanes5``; ``--release`` PASS on ``acx_lanes5``; ``make handoff-check`` PASS at every level
+     - +0.688
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 969,120
      - ``release-1.6.rst``
