@@ -125,11 +125,12 @@ Clock        Pin                             Functional mode    Shift mode
 
 ``core_clk`` is expected from the chip clock generator beside the radio. The
 two clocks are asynchronous, and both must run while a reset is held, because
-the reset lengths are counted in their cycles. The block was timed with
-260 ps of setup and 50 ps of hold uncertainty on each clock, which must cover
-the jitter of the clock at the pin. The block's insertion delay on
-``core_clk`` is at most 2.7 ns at every corner, which the chip's tree must
-allow for at the block's port registers.
+the reset lengths are counted in their cycles. Outside a reset ``ring_clk``
+may stop. The core is unaffected, and the ring node answers again once the
+clock runs. The block was timed with 260 ps of setup and 50 ps of hold
+uncertainty on each clock, which must cover the jitter of the clock at the
+pin. The block's insertion delay on ``core_clk`` is at most 2.7 ns at every
+corner, which the chip's tree must allow for at the block's port registers.
 
 Both resets are active low. Each may be asserted asynchronously at any time,
 alone or with the other, and is released through a two-flop synchronizer in

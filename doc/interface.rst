@@ -126,7 +126,8 @@ Code       Name             Operands                                       Resul
 ``0x16``   ``STATUS``       none                                           stream status                     8
 ========== ================ ============================================== ================================= ===========
 
-Operand bits that the table does not name are ignored. While PCM arrives,
+Operand bits that the table does not name are ignored. Result bits that the
+table does not name read 0. While PCM arrives,
 each frame-buffer or coefficient-memory access of a request can wait one cycle
 for the PCM input, so a ``SEND_FB`` of ``n`` words can take up to ``n``
 cycles longer. ``SEND_FB`` and
@@ -187,10 +188,12 @@ Transform
 and writes them to that channel's output area, coefficient ``2k`` in bits
 ``[15:0]`` and coefficient ``255 - 2k`` in bits ``[31:16]`` of word ``k``. The
 current frame is the MDCT of the last complete block and the block before it.
-The result is the block exponent in bits ``[4:0]``: coefficient ``X[k]``, in
-the scale that the transform section of the specification defines, is the
-stored value times ``2`` to that power. The arithmetic is bit-exact to the
-reference model.
+This holds while a frame is pending on either channel. Once neither is
+pending, the next block's fold writes may replace the older block's fold
+words, and the result of an ``MDCT`` is then unspecified. The result is the
+block exponent in bits ``[4:0]``: coefficient ``X[k]``, in the scale that the
+transform section of the specification defines, is the stored value times
+``2`` to that power. The arithmetic is bit-exact to the reference model.
 
 An ``MDCT`` of channel ``c`` clears the channel's frame-pending flag when its
 pre-twiddle pass completes. While a transform pass runs, the PCM input and all
@@ -419,22 +422,24 @@ Address  Name             Access  Contents
 ``0x1``  ``RING_STATUS``  read,   ``[0]`` core reset seen (sticky, write 1 to clear),
                           write   ``[1]`` core in reset
 ``0x8``  ``CONFIG``       read,   ``[0]`` early termination enable (1 after a core
-                          write   reset)
+                          write   reset), ``[31:1]`` read 0 and ignore writes
 ``0x9``  ``STATUS``       read    the stream status word
 ``0xA``  ``OP_COUNT``     read    requests completed since the core reset, modulo 2^32
 ======== ================ ======= =================================================
 
 Registers ``0x0`` and ``0x1`` live in the ring domain. Registers ``0x8`` and
 above live in the core domain and are reached over a request and acknowledge
-handshake with held data. While the core is in reset, an access to them sets
+handshake with held data. ``RING_STATUS`` bit 0 is set on the ring edge that
+ends each cycle in which bit 1 is high, so one read can show bit 1 alone
+(``0x2``). While the core is in reset, an access to them sets
 status bit 1, reads 0 and writes nothing. Other addresses read 0 and ignore
 writes, with status bit 0 set.
 
 Memory BIST
 -----------
 
-The chip's BIST controller raises ``bist_en`` to take the memories. From the
-edge that samples ``bist_en`` high the block starts no request. One more PCM
+The chip's BIST controller raises ``bist_en`` to take the memories. After the
+edge that samples ``bist_en`` high, the block starts no request. One more PCM
 word can be transferred on the next edge, because ``s_axis_tready`` is
 registered, and from the edge after that ``s_axis_tready`` stays low until
 BIST ends. Work already under way runs to completion, and the rest waits:
@@ -465,7 +470,9 @@ memory access of the request takes place before ``bist_ready`` rises, or every
 one takes place after it falls. A request with nothing ahead of it starts on
 the second edge after the edge that accepts it. If ``bist_en`` is first
 sampled high on that edge or later, the request runs before BIST, and if it is
-sampled high earlier, the request waits.
+sampled high earlier, the request waits. A lone ``VQ_SEARCH`` runs before BIST
+only if ``bist_en`` is first sampled high on the fourth edge after the
+accepting edge or later.
 
 The entry takes at most the cycles below, counted from the edge that samples
 ``bist_en`` high to the edge on which ``bist_ready`` rises.
@@ -475,10 +482,10 @@ Work when ``bist_en`` is sampled                                 Cycles
 ================================================================ ==========
 none                                                             20
 an ``MDCT``                                                      1,000
-any other request, with ``m_axis_tready`` high                   280
-two searches in flight, ``VQ_LANES`` = 3                         1,420
-two searches in flight, ``VQ_LANES`` = 4                         1,076
-two searches in flight, ``VQ_LANES`` = 5                         872
+any other request but a search, with ``m_axis_tready`` high      280
+one or two searches in flight, ``VQ_LANES`` = 3                  1,420
+one or two searches in flight, ``VQ_LANES`` = 4                  1,076
+one or two searches in flight, ``VQ_LANES`` = 5                  872
 ================================================================ ==========
 
 The longest request other than an ``MDCT`` is a ``SEND_FB`` of 256 words that
@@ -499,7 +506,9 @@ sent, even if ``m_axis_tready`` then stays low.
 
 While ``bist_ready`` is high the BIST bus is sampled on every edge. The macro
 that ``bist_sel`` names performs the operation that ``bist_men``, ``bist_wen``
-and ``bist_ren`` give on the next edge. Narrow macros use the low bits of
+and ``bist_ren`` give on the next edge. ``bist_men`` with neither ``bist_wen``
+nor ``bist_ren``, or either without ``bist_men``, does nothing. ``bist_wen`` and
+``bist_ren`` must not be high together. Narrow macros use the low bits of
 ``bist_addr``, ``bist_din`` and ``bist_bm``.
 
 ============ ========================================= ========== ==========

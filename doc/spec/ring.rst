@@ -180,8 +180,9 @@ Each synchronizer of the handshake resets to 1:
 
 ``core_running`` is a core-domain flop that the core reset clears at once and
 that is set on the first edge after the synchronized reset is released.
-``RING_STATUS`` bit 1 is its synchronized inverse, and bit 0 is set in every
-cycle in which bit 1 is high.
+``RING_STATUS`` bit 1 is its synchronized inverse, and bit 0 is set on the
+ring edge that ends each cycle in which bit 1 is high, so one read can show
+bit 1 alone (``0x2``).
 
 The crossings are these:
 

@@ -159,12 +159,12 @@ result register.
 Search time
 -----------
 
-Without abandoned codewords each lane spends two cycles per row, so a
-search takes ``2 * ceil(1024 / VQ_LANES)`` cycles of the unit. The result of a
-lone search is valid 6 cycles later than that, counted from the accepting
-edge. The first codeword is in the compute step three cycles after that edge,
-and the decide step, the running best and the result register follow the
-last compute step.
+Without abandoned codewords each lane spends two cycles per row, so a search
+takes ``2 * ceil(1024 / VQ_LANES)`` cycles of the unit. The result of a lone
+search is valid 6 cycles later than that at three and four lanes and 7 cycles
+later at five, counted from the accepting edge. The first codeword is in the
+compute step three cycles after that edge, and the decide step, the running
+best and the result register follow the last compute step.
 
 ====== ================ ================ ========================
 Lanes  Rows per lane    Search cycles    Lone search latency

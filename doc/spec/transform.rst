@@ -91,7 +91,7 @@ The even window entries are the sines of the pre-twiddle angles
 (``w[2n] = sin(pi (4n+1) / 1024)``) and ``w[255 - 2n]`` their cosines. An FFT
 twiddle word is the complex number ``exp(-j 2 pi k / 128)`` in the register
 layout, so ``VBFLY`` can use it as it is. The twiddle passes read one word per
-step, and exchange its halves where the word holds the cosine in ``[15:0]``:
+step, and exchange its halves where the word holds the sine in ``[15:0]``:
 
 ============================== ============================ ===================
 Step                           Word                         Halves exchanged
