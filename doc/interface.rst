@@ -252,8 +252,12 @@ Bits    Meaning
 ``STREAM_CTRL`` first applies ``restart`` and ``clear framing error``, then
 sets the enable. Restart makes the next sample sample 0 of block 0, clears
 the frame-pending flags and the block count, and empties the input queue. It
-returns the status from before the request. ``FRAME_DONE`` clears the
-frame-pending flags of both channels.
+returns the status from before the request: the status word as it stands
+just before the edge on which the request acts, with bit 0 as it was before
+the request, so every event of the PCM input before that edge shows in it.
+``STATUS`` returns the status word as it stands just before the edge from which
+its result is presented. ``FRAME_DONE`` clears the frame-pending flags of both
+channels.
 
 Either request acts on the PCM input on a single edge. That edge is the one
 from which its result is presented when no earlier result is waiting, and
@@ -536,18 +540,6 @@ Frame-buffer bank ``b`` row ``r`` holds the word whose address has bits
 address[0]}``, equals ``b``. Codebook bank ``l`` row ``r`` holds codeword
 ``r * VQ_LANES + l``, dimension ``i`` in bits ``[8i+7:8i]``.
 
-Releases
-~~~~~~~~
-
-Release 1.2 (the RTL of ``rtl/``, commit ``c747286``) does not finish a
-started request at BIST entry. It stops granting the memories to requests
-once it has sampled ``bist_en``, so a started request is cut and its remaining
-accesses run after BIST on the BIST patterns. For example, a ``SEND_FB`` of 128
-words whose first ten words have been read sends words 10 to 127 from the BIST
-patterns, with ``tlast`` on word 127 and nothing flagged (case F1 of the design
-review). Release 1.3, the metal-only ECO of the 1.2 database, behaves as this
-section states.
-
 Resets
 ------
 
@@ -686,3 +678,24 @@ and three of 411 give 409.86, so the figure reads 409. It must not exceed 410.
 A lone search takes 424 cycles, within the bound of 426 in `Searches`_. The
 search unit takes it four cycles after the accepting edge and loads its
 result 417 cycles later, and the result is valid three cycles after that.
+
+Releases
+--------
+
+Release 1.2 (the RTL of ``rtl/``, commit ``c747286``) does not finish a
+started request at BIST entry. It stops granting the memories to requests once
+it has sampled ``bist_en``, so a started request is cut and its remaining
+accesses run after BIST on the BIST patterns. For example, a ``SEND_FB`` of
+128 words whose first ten words have been read sends words 10 to 127 from the
+BIST patterns, with ``tlast`` on word 127 and nothing flagged (case F1 of the
+design review). Release 1.3, the metal-only ECO of the 1.2 database, and every
+later release enter BIST as `Memory BIST`_ states.
+
+Releases 1.0 to 1.6 return with ``STATUS`` and ``STREAM_CTRL`` the status word
+as it stood before the start edge, one edge before the edge on which the
+request acts. An event of the PCM input on that start edge is therefore not
+returned, and a framing error set there is lost when the request clears the
+flag. Release 1.6.1 returns the status as `Stream control`_ states, at the
+levels ``acx_eco1``, ``acx_compact``, ``acx_fast`` and ``acx_lanes5``. The
+release 1.2 database (``acx``, the RTL of ``rtl/``) keeps the earlier
+behaviour.

@@ -126,12 +126,22 @@ the tag queue cannot overflow.
 Stream control
 --------------
 
-``STREAM_CTRL`` returns the status word as it was before the request and, at
-its start, loads ``stream_enable`` from operand bit 0 and pulses
-``stream_restart`` and ``stream_clear_error`` for one cycle as operand bits 1
-and 2 ask. ``FRAME_DONE`` pulses ``frame_done``. While an ``MDCT`` of channel
-``c`` runs, ``xform_pretwiddle_done`` is registered into a one-cycle pulse on
-``pending_clear[c]``.
+At its start, ``STREAM_CTRL`` loads ``stream_enable`` from operand bit 0 and
+pulses ``stream_restart`` and ``stream_clear_error`` for one cycle as operand
+bits 1 and 2 ask. ``FRAME_DONE`` pulses ``frame_done``. The enable and the
+pulses are registers loaded on the start edge, so they act on the next edge,
+which is also the edge on which the host interface takes the result. While an
+``MDCT`` of channel ``c`` runs, ``xform_pretwiddle_done`` is registered into a
+one-cycle pulse on ``pending_clear[c]``.
+
+``STATUS`` and ``STREAM_CTRL`` return the status word of the cycle before that
+edge. The result register loads the word on the start edge. In the cycle in
+which it drives ``res_valid`` for one of these requests (``status_q`` set and
+no request waiting), ``res_data`` takes bits 1 to 4 and 8 to 20 from the
+current status word, and the enable (bit 0) and the bits held at 0 from the
+result register. The enable is thus the one from before the request, and an
+event of the PCM input on any edge up to the start edge shows in the result.
+Only an event on the acting edge itself is not returned.
 
 The status word that ``STATUS`` returns, and that ``acx_core_regs`` shows as
 the ring's ``STATUS`` register, is ``stream_status`` with two bits added:
