@@ -1,12 +1,13 @@
-# release 1.3, a metal-only ECO of the BIST entry on the rebuilt 1.2 database. The RTL and the top testbench
-# stay as released; eco/rtl.patch and eco/tb.patch are applied to copies, which are synthesized and
-# simulated, and the patch for the routed database is derived from the 1.2 final netlist and the new one.
+# the metal-only ECO on the rebuilt 1.2 database: the BIST entry of release 1.3 (eco/rtl.patch) and the stream
+# status of release 1.7 (eco/status.patch). The RTL and the top testbench stay as released; the patches and
+# eco/tb.patch are applied to copies, which are synthesized and simulated, and the patch for the routed
+# database is derived from the 1.2 final netlist and the new one.
 ECO := $(TOP)_eco1
 ECO_BUILD := build/$(ECO)
 ECO_BENCH_FILES := $(wildcard tb/acx_tb*.sv) tb/acx_tb.f tb/acx_tb_runs.txt
 eco_stamp = $(ECO_BUILD)/$(1)/stamp.$(shell (echo '$(2)'; cat $(3) /dev/null) | sha256sum | cut -c1-16)
 
-ECO_COPY_STAMP := $(call eco_stamp,copy,copy,$(RTL_FILES) $(ECO_BENCH_FILES) eco/rtl.patch eco/tb.patch design.json tools/eco.mk \
+ECO_COPY_STAMP := $(call eco_stamp,copy,copy,$(RTL_FILES) $(ECO_BENCH_FILES) eco/rtl.patch eco/status.patch eco/tb.patch design.json tools/eco.mk \
 	scripts/eco_design.py)
 ECO_SYNTH_STAMP := $(call eco_stamp,synth,$(ECO_COPY_STAMP) threads $(LAYOUT_THREADS),$(SDC_FILES) tools/synth.tcl)
 ECO_PATCH_STAMP := $(call eco_stamp,patch,$(ECO_SYNTH_STAMP) $(FINAL_STAMP),scripts/eco_patch.py scripts/eco_map.py)
@@ -24,6 +25,7 @@ $(ECO_COPY_STAMP):
 	cp -r rtl $(ECO_BUILD)/rtl
 	cp $(ECO_BENCH_FILES) $(ECO_BUILD)/tb/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/rtl.patch
+	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/status.patch
 	patch -p1 --no-backup-if-mismatch -d $(ECO_BUILD) < eco/tb.patch
 	sed -i 's|^tb/|$(ECO_BUILD)/tb/|' $(ECO_BUILD)/tb/acx_tb.f
 	sed -i 's|^rtl/|$(ECO_BUILD)/rtl/|' $(ECO_BUILD)/rtl/acx.f
