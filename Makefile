@@ -113,7 +113,7 @@ check: place
 	test $$failed = 0
 
 # all five levels: release 1.2's database, the metal-only ECO made on it, the compact derivative, the 130 MHz
-# grade and the five-lane derivative, after the released levels are compared with their releases' digests.
+# grade and the five-lane derivative, after the release 1.2 database is compared with its release's digests.
 # The layouts and then the sign-offs run LEVEL_JOBS at a time, each at its own pinned thread count, so that the
 # whole run stays within about two hours. Idle power reads the parasitics that the sign-off run extracts, so it
 # follows that run.
@@ -130,12 +130,12 @@ signoff:
 	$(MAKE) --no-print-directory lanes5-pins || status=1; \
 	exit $$status
 
-# the released levels' final DEF and netlist by md5, and their GDS by a digest of its layout, against the
-# digests of release 1.3 (acx, acx_eco1), release 1.4 (acx_compact) and release 1.5 (acx_fast); the comparison
-# must fail on a changed DEF and on a GDS with a shape moved
+# the final DEF and netlist of the release 1.2 database by md5, and its GDS by a digest of its layout, against
+# the digests of release 1.3; the comparison must fail on a changed DEF, netlist and GDS. The other levels
+# carry the stream status of release 1.6.1, so they are not compared with earlier releases.
 RELEASED := tests/fixtures/released/digests.txt
 .PHONY: released-compare
-released-compare: gds eco-gds compact-gds fast-gds
+released-compare: gds
 	bash scripts/released_compare.sh $(RELEASED) . build/released-compare.txt
 	bash tests/cases/released_bad/run.sh $(RELEASED) . build/released-bad
 

@@ -17,15 +17,8 @@ link() {
 # changed copies
 changed=$out/changed
 link acx "$changed" acx.v
-link acx "$changed" acx.gds
-link acx_eco1 "$changed" acx.def
-link acx_eco1 "$changed" acx.v
-link acx_compact "$changed" acx.def
-link acx_compact "$changed" acx.v
-link acx_fast "$changed" acx.def
-link acx_fast "$changed" acx.gds
 
-# one component of acx placed 0.48 um (96 database units) further east
+# one component placed 0.48 um (96 database units) further east
 awk 'BEGIN { done = 0 } !done && /^    - .* \+ PLACED \( [0-9]+ [0-9]+ \)/ {
         match($0, /\+ PLACED \( [0-9]+/); head = substr($0, 1, RSTART + RLENGTH - 1); rest = substr($0, RSTART + RLENGTH)
         n = split(head, words, " "); x = words[n]; sub(/[0-9]+$/, x + 96, head); $0 = head rest; done = 1 }
@@ -35,18 +28,20 @@ if cmp -s "$root/build/acx/final/acx.def" "$changed/build/acx/final/acx.def"; th
     exit 1
 fi
 
-# one cell of the acx_fast netlist given another drive strength
+# one shape moved 0.48 um
+"$python" "$here/move_shape.py" "$root/build/acx/final/acx.gds" "$changed/build/acx/final/acx.gds"
+
+# one cell of the netlist given another drive strength, beside the DEF and GDS written again unchanged
+rewritten=$out/rewritten
+link acx "$rewritten" acx.def
 awk '!done && /^ *sg13g2_buf_2 / { sub(/sg13g2_buf_2/, "sg13g2_buf_4"); done = 1 } { print }' \
-    "$root/build/acx_fast/final/acx.v" > "$changed/build/acx_fast/final/acx.v"
-if cmp -s "$root/build/acx_fast/final/acx.v" "$changed/build/acx_fast/final/acx.v"; then
+    "$root/build/acx/final/acx.v" > "$rewritten/build/acx/final/acx.v"
+if cmp -s "$root/build/acx/final/acx.v" "$rewritten/build/acx/final/acx.v"; then
     echo "released_bad: the netlist copy is unchanged"
     exit 1
 fi
-
-# one shape of acx_eco1 moved 0.48 um, and acx_compact written again unchanged
-"$python" "$here/move_shape.py" "$root/build/acx_eco1/final/acx.gds" "$changed/build/acx_eco1/final/acx.gds"
-"$python" "$here/move_shape.py" "$root/build/acx_compact/final/acx.gds" "$changed/build/acx_compact/final/acx.gds" 0
-if cmp -s "$root/build/acx_compact/final/acx.gds" "$changed/build/acx_compact/final/acx.gds"; then
+"$python" "$here/move_shape.py" "$root/build/acx/final/acx.gds" "$rewritten/build/acx/final/acx.gds" 0
+if cmp -s "$root/build/acx/final/acx.gds" "$rewritten/build/acx/final/acx.gds"; then
     echo "released_bad: the rewritten GDS has the same bytes, so write-time independence is not tested"
     exit 1
 fi
@@ -60,10 +55,15 @@ if bash scripts/released_compare.sh "$list" "$changed" "$out/changed.txt" > /dev
     failed=1
 fi
 expect "$out/changed.txt" '^FAIL build/acx/final/acx.def: md5' "the changed DEF is not found"
-expect "$out/changed.txt" '^FAIL build/acx_eco1/final/acx.gds: layout' "the moved shape is not found"
-expect "$out/changed.txt" '^FAIL build/acx_fast/final/acx.v: md5' "the changed netlist is not found"
-expect "$out/changed.txt" '^PASS build/acx_compact/final/acx.gds: layout' "a GDS written again is not passed"
-[ "$(grep -c '^PASS' "$out/changed.txt")" = 9 ] || { echo "released_bad: FAIL, not 9 unchanged files passed"; failed=1; }
+expect "$out/changed.txt" '^FAIL build/acx/final/acx.gds: layout' "the moved shape is not found"
+expect "$out/changed.txt" '^PASS build/acx/final/acx.v: md5' "an unchanged netlist is not passed"
+if bash scripts/released_compare.sh "$list" "$rewritten" "$out/rewritten.txt" > /dev/null; then
+    echo "released_bad: FAIL, the comparison passes a changed netlist"
+    failed=1
+fi
+expect "$out/rewritten.txt" '^FAIL build/acx/final/acx.v: md5' "the changed netlist is not found"
+expect "$out/rewritten.txt" '^PASS build/acx/final/acx.gds: layout' "a GDS written again is not passed"
+expect "$out/rewritten.txt" '^PASS build/acx/final/acx.def: md5' "an unchanged DEF is not passed"
 
 # unreadable files: a cut-off GDS and a missing netlist
 unreadable=$out/unreadable
@@ -78,8 +78,8 @@ expect "$out/unreadable.txt" '^FAIL build/acx/final/acx.v: missing' "the missing
 expect "$out/unreadable.txt" '^FAIL build/acx/final/acx.gds: no layout digest' "the cut-off GDS is not found"
 
 if [ "$failed" != 0 ]; then
-    cat "$out/changed.txt" "$out/unreadable.txt"
+    cat "$out/changed.txt" "$out/rewritten.txt" "$out/unreadable.txt"
     exit 1
 fi
 echo "released_bad: PASS, the comparison fails on a changed DEF, a changed netlist, a moved shape, a cut-off GDS and a missing file"
-grep -h '^FAIL' "$out/changed.txt" "$out/unreadable.txt"
+grep -h '^FAIL' "$out/changed.txt" "$out/rewritten.txt" "$out/unreadable.txt"
