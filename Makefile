@@ -51,7 +51,7 @@ EQUIV_NETLIST_STAMP := $($(shell echo $(EQUIV_STAGE) | tr a-z A-Z)_STAMP)
 EQUIV_STAMP := $(call stamp,equiv-$(EQUIV_STAGE),$(EQUIV_NETLIST_STAMP),$(RTL_FILES) $(wildcard tools/*.tcl))
 
 UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
-CI_STEPS := bench unit lockstep eco-bench lockstep-eco fast-unit lockstep-fast fast-mutants synth place equiv early check
+CI_STEPS := bench unit lockstep eco-bench status-bench lockstep-eco fast-unit lockstep-fast fast-mutants synth place equiv early check
 # the derivatives' and the grade's layouts run beside the others, since they share nothing with theirs but the
 # patched copies
 CI_BACKGROUND_STEPS := compact fast lanes5
