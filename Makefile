@@ -147,11 +147,14 @@ signoff-base: gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-tree scan-shift check-tests reset-x paths idle-power || status=1; \
+	$(MAKE) --no-print-directory resets-starts RESETS_NETLIST=$(BUILD)/final/$(TOP).v RESETS_RTL=rtl/acx.f \
+	    RESETS_BENCH=tb/acx_tb.f RESETS_DESIGN=design.json RESETS_OUT=$(BUILD)/resets-starts || status=1; \
 	exit $$status
 
 # the ECO's layout: its netlist proved against the patched RTL, the SRAM release and floorplan rules (the
-# spares that the ECO uses excepted, and the check must fail without that list), sign-off, and the clock,
-# scan, reset, path and idle-power checks on the ECO's files
+# spares that the ECO uses excepted, and the check must fail without that list), sign-off, the clock, scan,
+# reset, path and idle-power checks on the ECO's files, and the resets runs from random starts on its RTL and
+# netlist
 ECO_CHECKS := CHECK_DIR=$(ECO_BUILD) CHECK_STAMP=$(ECO_FINAL_STAMP) RESET_X_FILES=$(ECO_BUILD)/x_after_reset.f \
 	SIGNOFF_DIR=build/signoff/$(ECO) IDLE_NETLIST=$(ECO_BUILD)/final/$(TOP).v IDLE_DEF=$(ECO_BUILD)/final/$(TOP).def \
 	IDLE_SPEF=build/signoff/$(ECO)/parasitics/typ_1p20V_25C.spef OUT=$(ECO_BUILD)/idle-power
@@ -169,6 +172,9 @@ signoff-eco: eco-gds
 	status=0; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-tree scan-shift reset-x paths idle-power $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory resets-starts RESETS_NETLIST=$(ECO_BUILD)/final/$(TOP).v \
+	    RESETS_RTL=$(ECO_BUILD)/rtl/acx.f RESETS_BENCH=$(ECO_BUILD)/tb/acx_tb.f RESETS_DESIGN=$(ECO_BUILD)/design.json \
+	    RESETS_OUT=$(ECO_BUILD)/resets-starts || status=1; \
 	$(MAKE) --no-print-directory -k eco-busy lockstep-eco || status=1; \
 	exit $$status
 

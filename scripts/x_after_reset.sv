@@ -49,6 +49,9 @@ module x_after_reset;
 
   acx dut (.*);
 
+  // block assertions from the first reset on
+  reset_window u_reset_window (.*);
+
   localparam realtime CORE_PERIOD = 8.695ns;
   localparam realtime RING_PERIOD = 40ns;
 

@@ -605,11 +605,12 @@ fails.
 
 ``scripts/x_after_reset.sv`` runs the RTL in four states with the SRAM
 models. From power-up the resets are unknown while requests, PCM, ring bytes
-and ``bist_en`` are driven, and no assertion of the RTL may fire. The
-assertions are checked only from the first release of the core reset,
-because the flops are unknown before it. Both resets are then asserted
-together, then the core reset alone and the ring reset alone, each for the
-least time that the interface allows (139.1 ns and 160 ns). After each reset
+and ``bist_en`` are driven. The RTL's assertions are off until each reset has
+been low at a rising edge of its clock (``tb/reset_window.sv``), and they
+check only from the first release of the core reset, because the flops are
+unknown before it. Both resets are then asserted together, then the core
+reset alone and the ring reset alone, each for the least time that the
+interface allows (139.1 ns and 160 ns). After each reset
 the check writes every operand before its first use, and then runs every
 function code, one PCM block, a packet and a lone word on the output stream,
 seven ring accesses, and a BIST entry that writes every macro row and reads
@@ -626,7 +627,8 @@ Two bad inputs must fail the run. With ``+no_reset`` the resets are never
 asserted. With ``+unwritten_target`` the search target register is never
 written, and its unknown bits stop the search in four states. The same check
 then runs three times with the block in two states from random starts and
-``+unwritten_target``, without the RTL's assertions, which a random start can
-enable before the first reset. Each search of the unwritten register must
-complete within the search time and return the nearest codeword to the
-register's contents, which the check reads back after the search.
+``+unwritten_target``, with the RTL's assertions off until both resets have
+acted, since a random start can enable them before the first reset. Each
+search of the unwritten register must complete within the search time and
+return the nearest codeword to the register's contents, which the check reads
+back after the search.
