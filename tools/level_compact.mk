@@ -94,7 +94,8 @@ compact: $(COMPACT_PLACE_STAMP)
 
 # sign-off of the derivative and the project's checks on its final layout: equivalence of the final netlist,
 # released SRAMs, the floorplan rules on the placed and the routed layout, clock tree, scan shift through
-# its own chains, reset, paths, idle power, and the resets runs from random starts on its netlist
+# its own chains, reset, paths, idle power, and the resets runs from random starts on its RTL (the ECO's patched
+# copy) and netlist
 COMPACT_CHECKS := CHECK_DIR=$(COMPACT_BUILD) CHECK_STAMP=$(COMPACT_FINAL_STAMP) \
 	CHECK_CHAINS=$(COMPACT_BUILD)/place/chains.txt RESET_X_FILES=$(ECO_BUILD)/x_after_reset.f \
 	SIGNOFF_DIR=build/signoff/$(COMPACT) IDLE_NETLIST=$(COMPACT_BUILD)/final/$(TOP).v \
@@ -112,6 +113,7 @@ signoff-compact: compact-gds
 	signoff run signoff/$(COMPACT).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-tree scan-shift reset-x paths idle-power $(COMPACT_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory resets-starts RESETS_NETLIST=$(COMPACT_BUILD)/final/$(TOP).v \
+	    RESETS_RTL=$(ECO_BUILD)/rtl/acx.f RESETS_BENCH=$(ECO_BUILD)/tb/acx_tb.f RESETS_DESIGN=$(ECO_BUILD)/design.json \
 	    RESETS_OUT=$(COMPACT_BUILD)/resets-starts || status=1; \
 	exit $$status
 

@@ -117,8 +117,8 @@ CHECK_FUNC_SDC ?= constraints/func.sdc
 
 # four-state run from power-up through each reset: no control output may be unknown and every operation must
 # complete. Then runs of the block in two states from random starts, in which a search of a register that
-# was never written must complete in the search time. These drop the block's assertions, because a random
-# start can enable them before the first reset.
+# was never written must complete in the search time. The bench keeps the block's assertions off until both
+# resets have acted, because a random start can enable them before the first reset.
 reset-x:
 	mkdir -p $(CHECK_DIR)/reset-x
 	timeout 900 $(SIMULATOR) sim -f $(RESET_X_FILES) --top x_after_reset > $(CHECK_DIR)/reset-x/run.log \
@@ -126,7 +126,7 @@ reset-x:
 	tail -n 1 $(CHECK_DIR)/reset-x/run.log | grep '^X AFTER RESET PASS'
 	for seed in 1 2 3; do \
 	    log=$(CHECK_DIR)/reset-x/random_$$seed; \
-	    timeout 900 $(SIMULATOR) sim --two-state=random:$$seed --two-state-module $(TOP) --two-state-no-assert \
+	    timeout 900 $(SIMULATOR) sim --two-state=random:$$seed --two-state-module $(TOP) \
 	        -f $(RESET_X_FILES) --top x_after_reset +unwritten_target > $$log.log 2> $$log.messages \
 	        || { tail -n 20 $$log.log $$log.messages; exit 1; }; \
 	    grep 'search of' $$log.log; \
