@@ -54,7 +54,7 @@ UNIT_BENCHES := $(basename $(notdir $(wildcard tb/unit/*.f)))
 CI_STEPS := bench unit lockstep eco-bench status-bench lockstep-eco fast-unit lockstep-fast fast-mutants synth place equiv early check
 # the derivatives' and the grade's layouts run beside the others, since they share nothing with theirs but the
 # patched copies
-CI_BACKGROUND_STEPS := compact fast lanes5
+CI_BACKGROUND_STEPS := eco compact fast lanes5
 
 .PHONY: synth floorplan place cts route gds handoff equiv early bench unit check reset-x clock-tree scan-shift drc-full \
 	check-tests ci signoff FORCE
@@ -151,31 +151,28 @@ signoff-base: gds
 	    RESETS_BENCH=tb/acx_tb.f RESETS_DESIGN=design.json RESETS_OUT=$(BUILD)/resets-starts || status=1; \
 	exit $$status
 
-# the ECO's layout: its netlist proved against the patched RTL, the SRAM release and floorplan rules (the
-# spares that the ECO uses excepted, and the check must fail without that list), sign-off, the clock, scan,
-# reset, path and idle-power checks on the ECO's files, and the resets runs from random starts on its RTL and
-# netlist
-ECO_CHECKS := CHECK_DIR=$(ECO_BUILD) CHECK_STAMP=$(ECO_FINAL_STAMP) RESET_X_FILES=$(ECO_BUILD)/x_after_reset.f \
+# the ECO level, laid out as a new run of the patched copy: its final netlist proved against the patched RTL,
+# the SRAM release and floorplan rules on the placed and the routed layout, sign-off, the clock, scan, reset,
+# path and idle-power checks on its files, the resets runs from random starts on its RTL and netlist, the
+# bist_busy run on both releases, the 1.3 lockstep and the stream status testbench
+ECO_CHECKS := CHECK_DIR=$(ECO_BUILD) CHECK_STAMP=$(ECO_FINAL_STAMP) CHECK_CHAINS=$(ECO_BUILD)/place/chains.txt \
+	RESET_X_FILES=$(ECO_BUILD)/x_after_reset.f \
 	SIGNOFF_DIR=build/signoff/$(ECO) IDLE_NETLIST=$(ECO_BUILD)/final/$(TOP).v IDLE_DEF=$(ECO_BUILD)/final/$(TOP).def \
 	IDLE_SPEF=build/signoff/$(ECO)/parasitics/typ_1p20V_25C.spef OUT=$(ECO_BUILD)/idle-power
 signoff-eco: eco-gds
 	$(MAKE) eco-equiv
 	python3 scripts/check_sram_release.py $(ECO_BUILD)/final/$(TOP).v $(ECO_BUILD)/final/$(TOP).def \
 	    $(ECO_BUILD)/final/$(TOP).gds
-	awk '$$1 ~ /^eco_[0-9]+$$/ && $$2 ~ /^spare_/ {print $$2}' $(ECO_BUILD)/eco/eco.rpt > $(ECO_BUILD)/eco/spares_used.txt
-	test -s $(ECO_BUILD)/eco/spares_used.txt
-	python3 scripts/check_floorplan.py $(ECO_BUILD)/final/$(TOP).def --netlist $(NETLIST) --routed \
-	    --chains $(BUILD)/place/chains.txt --used-spares $(ECO_BUILD)/eco/spares_used.txt
-	! python3 scripts/check_floorplan.py $(ECO_BUILD)/final/$(TOP).def --netlist $(NETLIST) --routed \
-	    --chains $(BUILD)/place/chains.txt > $(ECO_BUILD)/floorplan_unlisted.log
-	grep '^FAIL spares: .* is not on a sg13g2_tie' $(ECO_BUILD)/floorplan_unlisted.log
+	python3 scripts/check_floorplan.py $(ECO_BUILD)/place/$(TOP).def --netlist $(ECO_NETLIST) $(ECO_SETTINGS_ARGS)
+	python3 scripts/check_floorplan.py $(ECO_BUILD)/final/$(TOP).def --netlist $(ECO_NETLIST) $(ECO_SETTINGS_ARGS) \
+	    --routed --chains $(ECO_BUILD)/place/chains.txt
 	status=0; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-tree scan-shift reset-x paths idle-power $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory resets-starts RESETS_NETLIST=$(ECO_BUILD)/final/$(TOP).v \
 	    RESETS_RTL=$(ECO_BUILD)/rtl/acx.f RESETS_BENCH=$(ECO_BUILD)/tb/acx_tb.f RESETS_DESIGN=$(ECO_BUILD)/design.json \
 	    RESETS_OUT=$(ECO_BUILD)/resets-starts || status=1; \
-	$(MAKE) --no-print-directory -k eco-busy lockstep-eco || status=1; \
+	$(MAKE) --no-print-directory -k eco-busy lockstep-eco status-bench || status=1; \
 	exit $$status
 
 # the ECO level's lock, design description and bench on the patched copies, the bist_busy run included
@@ -211,7 +208,7 @@ floorplan-image: $(FINAL_STAMP)
 # each step runs on its own, so one failure does not hide the others
 ci:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco-copy fast-copy lanes5-copy > $(BUILD)/ci/copies.log 2>&1 || { tail -n 30 $(BUILD)/ci/copies.log; exit 1; }
+	@$(MAKE) --no-print-directory eco-copy eco-synth fast-copy lanes5-copy > $(BUILD)/ci/copies.log 2>&1 || { tail -n 30 $(BUILD)/ci/copies.log; exit 1; }
 	@ci_step() { \
 	    start=$$SECONDS; \
 	    if $(MAKE) --no-print-directory $$1 > $(BUILD)/ci/$$1.log 2>&1; then \

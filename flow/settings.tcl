@@ -35,6 +35,7 @@ set coefficient_channel 100.0
 set central_band_min 150.0
 set band_cells {u_host_if.* u_vq.u_agu.*}
 set band_region_type EXCLUSIVE
+set fence_units_out 0
 set search_shared_cells {u_vq.*}
 set frame_buffer_channel 60.0
 set south_strip 150.0

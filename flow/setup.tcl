@@ -212,7 +212,8 @@ proc macro_box {inst} {
 
 # Buffers that placement and repair add belong to no group, and legalization moves them out of a fence
 # however far that is. Each one standing inside a fence or in the macro halo around it joins the fence's
-# group before legalization.
+# group before legalization. Where a level sets fence_units_out, a cell of another unit (a hierarchical
+# name) that placement left in an exclusive region does not join it, so legalization moves it out.
 proc join_fences {} {
   set block [ord::get_db_block]
   set margin [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
@@ -223,9 +224,13 @@ proc join_fences {} {
       continue
     }
     set group [lindex $groups 0]
+    set units_out [expr {$::fence_units_out && [$region getRegionType] eq "EXCLUSIVE"}]
     foreach box [$region getBoundaries] {
       foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+          continue
+        }
+        if {$units_out && [string first . [$inst getName]] >= 0} {
           continue
         }
         lassign [$inst getLocation] x y

@@ -2,34 +2,16 @@ include = "signoff/acx_eco1.limits.toml"
 # the patched copies of the RTL and of the top testbench, which make writes with the ECO (tools/eco.mk)
 design = "build/acx_eco1/design.json"
 
-# the synthesis of the patched copy, and the layout of the metal-only ECO on the rebuilt 1.2 database
+# the synthesis of the patched copy, laid out as a new run of the block's flow on the released outline and pins
 [files]
 synth = "build/acx_eco1/synth/acx.v"
 def = "build/acx_eco1/final/acx.def"
 gds = "build/acx_eco1/final/acx.gds"
 
-# The ECO rewires spare gates in metal, so every base layer, the pins, the outline and the clock tree stay
-# those of the rebuilt 1.2 database.
+# The new run keeps the abstract of the rebuilt 1.2 database, so the chip's floorplan takes it unchanged.
 [frozen]
 start = "build/acx/final/acx.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-
-# targets of the ECO: no cell of the 1.2 database added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+keep = ["pins", "pin_order", "outline"]
 
 # the first mode is the main one
 [[mode]]
@@ -41,7 +23,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The kit's extra rules take 53 minutes at this size, so routine runs leave them out; make drc-full runs
-# them on the ECO's GDS (runs/release-1.3.rst).
+# them on this level's GDS.
 [decks]
 extra_rules = false
 
