@@ -8,7 +8,7 @@ ECO_BENCH_FILES := $(wildcard tb/acx_tb*.sv) tb/acx_tb.f tb/acx_tb_runs.txt
 eco_stamp = $(ECO_BUILD)/$(1)/stamp.$(shell (echo '$(2)'; cat $(3) /dev/null) | sha256sum | cut -c1-16)
 
 ECO_COPY_STAMP := $(call eco_stamp,copy,copy,$(RTL_FILES) $(ECO_BENCH_FILES) eco/rtl.patch eco/status.patch eco/tb.patch design.json tools/eco.mk \
-	scripts/eco_design.py)
+	scripts/eco_design.py scripts/x_after_reset.f)
 ECO_SYNTH_STAMP := $(call eco_stamp,synth,$(ECO_COPY_STAMP) threads $(LAYOUT_THREADS),$(SDC_FILES) tools/synth.tcl)
 ECO_PATCH_STAMP := $(call eco_stamp,patch,$(ECO_SYNTH_STAMP) $(FINAL_STAMP),scripts/eco_patch.py scripts/eco_map.py)
 ECO_RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_BUILD)/rtl/%)

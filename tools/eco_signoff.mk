@@ -1,11 +1,24 @@
-# checks of the ECO's layout and bench that need its final stamp, so this file follows tools/eco_layout.mk
+# checks of the ECO level's layout and bench that need its stamps, so this file follows tools/eco_layout.mk
 
-# equivalence of the ECO's final netlist with the patched RTL, as the release's final netlist is proved
-ECO_EQUIV_STAMP := $(call eco_stamp,equiv-final,$(ECO_FINAL_STAMP),$(wildcard tools/*.tcl))
+# equivalence of a netlist of the ECO level (ECO_EQUIV_STAGE place or final) with the patched RTL
+ECO_EQUIV_STAGE ?= final
+ECO_EQUIV_LAYOUT_STAMP := $(ECO_$(shell echo $(ECO_EQUIV_STAGE) | tr a-z A-Z)_STAMP)
+ECO_EQUIV_STAMP := $(call eco_stamp,equiv-$(ECO_EQUIV_STAGE),$(ECO_EQUIV_LAYOUT_STAMP),$(wildcard tools/*.tcl))
 .PHONY: eco-equiv
 eco-equiv: $(ECO_EQUIV_STAMP)
-$(ECO_EQUIV_STAMP): $(ECO_FINAL_STAMP) $(ECO_SYNTH_STAMP)
-	$(call equiv_run,$(ECO_BUILD)/final/$(TOP).v,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
+$(ECO_EQUIV_STAMP): $(ECO_EQUIV_LAYOUT_STAMP) $(ECO_SYNTH_STAMP)
+	$(call equiv_run,$(ECO_BUILD)/$(ECO_EQUIV_STAGE)/$(TOP).v,$(ECO_RTL_FILES),$(ECO_BUILD)/synth/stages)
+
+# the ECO level in CI: its flow through global placement, the early sign-off, the floorplan check and the
+# equivalence of its placed netlist
+.PHONY: eco
+eco: $(ECO_PLACE_STAMP)
+	status=0; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) --early $(ECO_BUILD)/place/$(TOP).def || status=1; \
+	python3 scripts/check_floorplan.py $(ECO_BUILD)/place/$(TOP).def --netlist $(ECO_NETLIST) $(ECO_SETTINGS_ARGS) \
+	    || status=1; \
+	$(MAKE) --no-print-directory eco-equiv ECO_EQUIV_STAGE=place || status=1; \
+	exit $$status
 
 # the bist_busy run of the patched bench on the RTL and on the final netlist of both releases: it must end
 # BENCH FAIL with a request cut by BIST entry on release 1.2, and BENCH PASS on release 1.3

@@ -3,7 +3,7 @@
 # that loads its corner alone, because with three corners loaded the router gave the fast shift model the
 # slow corner's least clock periods. The shift session of a corner reads the parasitics that the functional
 # session wrote, and each model's session times its clock-to-output tables again.
-# From release 1.3 the views are those of the metal-only ECO's database.
+# The views are those of the ECO level's database (release 1.3 and later).
 HANDOFF_SOURCE := $(ECO_BUILD)
 HANDOFF_STAMP := $(ECO_FINAL_STAMP)
 HANDOFF := $(HANDOFF_SOURCE)/handoff

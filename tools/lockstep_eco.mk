@@ -1,7 +1,8 @@
-# the patched RTL in lockstep with release 1.2 at the ports
-LOCKSTEP_ECO_RTL ?= build/$(TOP)_eco1/rtl
-LOCKSTEP_ECO_BENCH ?= $(if $(wildcard build/$(TOP)_eco1/tb/acx_tb.f),build/$(TOP)_eco1/tb,tb)
+# the RTL of release 1.3 in lockstep with release 1.2 at the ports. The copy takes eco/rtl.patch alone, because
+# the stream status of eco/status.patch changes results that the testbench acts on.
 LOCKSTEP_ECO_DIR ?= $(BUILD)/lockstep-eco
+LOCKSTEP_ECO_RTL ?= $(LOCKSTEP_ECO_DIR)/release13/rtl
+LOCKSTEP_ECO_BENCH ?= $(if $(wildcard build/$(TOP)_eco1/tb/acx_tb.f),build/$(TOP)_eco1/tb,tb)
 LOCKSTEP_ECO_TIMEOUT := 1800
 RELEASE12_COMMIT := c747286
 
