@@ -13,3 +13,9 @@ set central_band_min 130.0
 # than its read registers' earliest, with 30 ps in hand for extraction.
 set macro_read_registers {u_fbuf.g_bank*.u_sram.u_macro u_guard.rdata*}
 set macro_read_margin 0.03
+# From release 1.6.1, with the stream status in the netlist, the north-east quadrant's tree reached 2.758 ns
+# at its tap at the slow corner at the block's tree settings, and the final tree had 2.827 ns of insertion,
+# over the 2.7 ns allowed. As on the compact and five-lane derivatives, buffers every 350 um and a balance
+# within 0.35 ns, of the 0.6 ns of skew allowed, gave 2.430 ns and 0.297 ns of skew on extracted wires.
+set tree_buffer_distance 350.0
+set tree_max_skew 0.35
