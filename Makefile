@@ -198,12 +198,17 @@ drc-full: $(DRC_STAGE)
 pin-map:
 	python3 scripts/pin_table.py $(HANDOFF)/$(TOP).lef doc/pin_map.rst
 
-# floorplan picture of the final layout, routing hidden
+# floorplan picture of a final layout, routing hidden: the release 1.2 database by default, the ECO level with
+# IMAGE_LEVEL=eco
+IMAGE_LEVEL ?= base
+IMAGE_SOURCE := $(if $(filter eco,$(IMAGE_LEVEL)),$(ECO_BUILD),$(BUILD))
+IMAGE_FILE := $(if $(filter eco,$(IMAGE_LEVEL)),doc/images/eco1-layout.png,doc/images/floorplan.png)
 .PHONY: floorplan-image
-floorplan-image: $(FINAL_STAMP)
-	$(PYTHON_EXE) scripts/floorplan_image.py $(BUILD)/final/$(TOP).def doc/images/floorplan.png \
+floorplan-image: $(if $(filter eco,$(IMAGE_LEVEL)),$(ECO_FINAL_STAMP),$(FINAL_STAMP))
+	$(PYTHON_EXE) scripts/floorplan_image.py $(IMAGE_SOURCE)/final/$(TOP).def $(IMAGE_FILE) \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+	    $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	    $(if $(filter eco,$(IMAGE_LEVEL)),--level $(ECO))
 
 # each step runs on its own, so one failure does not hide the others
 ci:
