@@ -351,8 +351,9 @@ and the second round repaired them.
 Metal-only ECO
 --------------
 
-From release 1.2 the base layers are frozen, so a later change of function is
-made in metal on the routed database. The ECO of release 1.3 reads the final
+From release 1.2 the base layers carry spare cells, so a later change of
+function can be made in metal on the routed database. The ECO of release 1.3
+(``make eco-metal-gds``, outside ``make signoff`` and CI) reads the final
 1.2 database and a patch derived from the netlists: ``scripts/eco_patch.py``
 simulates the 1.2 final netlist and the synthesis of the patched RTL on the
 same random values at their registers, macros and ports, rectifies the
@@ -362,7 +363,10 @@ spare gates of the DEF and holds every net to the fanout limit.
 master, takes a constant from a spare tie cell with room, rewires, destroys
 the wires of every touched net and routes them again incrementally, and
 stops if any cell was added, removed, moved or changed. The finish step then
-runs unchanged on the result. ``runs/eco-1.3.rst`` records the patch.
+runs unchanged on the result. ``runs/eco-1.3.rst`` records the patch. The
+stream status of release 1.6.1 derived the same way needed 81 spare cells up
+to 917 um from their pins and missed setup by 3.809 ns, so the ECO level is
+laid out as a new run from release 1.6.1 (``runs/repairs-1.6.1.rst``).
 
 Final layout
 ------------
@@ -391,8 +395,9 @@ Levels
 ------
 
 The flow builds five levels from the same stage scripts: ``acx``, the
-released block, ``acx_eco1``, the metal-only ECO of release 1.3 on the final
-``acx`` database, ``acx_compact``, the compact derivative of release 1.4,
+released block, ``acx_eco1``, the function of release 1.3 with the stream
+status of release 1.6.1 laid out on the released outline and pins,
+``acx_compact``, the compact derivative of release 1.4,
 ``acx_fast``, the 130 MHz grade of release 1.5, and ``acx_lanes5``, the
 five-lane derivative of release 1.6. The compact derivative lays out the
 synthesis of the RTL with the ECO's patch applied on an outline of its own
@@ -402,8 +407,9 @@ RTL with a timing patch of its own on top (``fast/rtl.patch``), with
 arrangement. The five-lane derivative lays out the synthesis of the same RTL
 at 8.695 ns with the define ``ACX_VQ_LANES`` = 5 and the released
 constraints, on an outline of its own with a die of 2,186.40 x 1,466.64 um
-(Floorplan, Five-lane derivative, in :doc:`../spec`). Each level builds into
-``build/LEVEL``.
+(Floorplan, Five-lane derivative, in :doc:`../spec`). The ECO level lays out
+the synthesis of the ECO's RTL with the released constraints, outline, pins
+and macro arrangement. Each level builds into ``build/LEVEL``.
 
 The grade's patch gives each search lane its own copy of both targets
 (``u_vq.g_lane[l].target_copy``, 2 x 64 flops without reset, as the released
@@ -430,16 +436,21 @@ none exists.
 
 The stage scripts find their macros, regions and cells by query and take
 every size, margin and option from the settings. ``flow/settings.tcl`` holds
-the settings of the released block, which ``acx`` and ``acx_eco1`` use. The
-derivatives and the grade name their own file in ``LEVEL_SETTINGS``
-(``flow/levels/acx_compact.tcl``, ``flow/levels/acx_fast.tcl``,
+the settings of the released block, which ``acx`` uses. The other levels name
+their own file in ``LEVEL_SETTINGS`` (``flow/levels/acx_eco1.tcl``,
+``flow/levels/acx_compact.tcl``, ``flow/levels/acx_fast.tcl``,
 ``flow/levels/acx_lanes5.tcl``), which ``flow/settings.tcl`` reads after its
-own, so that each overrides only what it names. The grade keeps every
-released setting but three. It lowers
+own, so that each overrides only what it names. The ECO level sets
+``fence_units_out``, so that legalization moves cells of other units out of
+the central band's fence instead of joining them to it, and the compact
+derivative's tree settings (``tree_buffer_distance`` of 350 um and
+``tree_max_skew`` of 0.35 ns). The grade keeps every released setting but
+five. It lowers
 ``central_band_min`` from 150 to 130 um, because the lane gaps take 38 um
 more each for the target copies and the central band gives that up, and it
 sets ``macro_read_registers`` and ``macro_read_margin`` for the clock tree
-(Clock structure). The five-lane derivative sets its outline, its
+(Clock structure) and takes the compact derivative's tree settings. The
+five-lane derivative sets its outline, its
 arrangement, routability-driven placement, its pin tables and the compact
 derivative's tree settings (``tree_buffer_distance`` of 350 um and
 ``tree_max_skew`` of 0.35 ns).
@@ -488,6 +499,19 @@ swapped, a pin on another layer and a pin on another edge.
 ==================================== ======================================================
 Make target                          Work
 ==================================== ======================================================
+``eco-place``                        the ECO level's floorplan (``eco-floorplan``) and
+                                     placement on the ECO copy's synthesis
+``eco-gds``                          the ECO level's clock tree, route and final layout,
+                                     stage by stage (``eco-cts``, ``eco-route``)
+``eco-equiv``                        equivalence of the ECO level's placed or final netlist
+                                     (``ECO_EQUIV_STAGE``) with the ECO's RTL
+``eco``                              the ECO level's part of CI
+``eco-metal-gds``,                   the metal-only route of release 1.3 on the final
+``eco-metal-record``                 ``acx`` database and its record, outside
+                                     ``make signoff`` and CI
+``status-bench``                     the stream status testbench, which must fail on the
+                                     release 1.2 RTL and pass on the ECO's and the grade's
+                                     RTL
 ``compact-place``                    the derivative's floorplan (``compact-floorplan``) and
                                      placement
 ``compact-gds``                      the derivative's clock tree, route and final layout,
@@ -549,36 +573,30 @@ Make target                          Work
 ``lanes5-search-time``               the search time at five lanes against the level's goal
 ``handoff-lanes5``,                  the five-lane views in ``build/acx_lanes5/handoff``,
 ``handoff-check-lanes5``             and their read-back against its frozen pin table
-``released-compare``                 the released levels' final files against their
-                                     releases' digests
+``released-compare``                 the final files of ``acx`` against the digests of
+                                     release 1.3
 ==================================== ======================================================
 
 A change to a shared script must leave the released levels exactly as they
 are. ``make released-compare`` compares the final DEF, netlist and GDS of
-``acx``, ``acx_eco1``, ``acx_compact`` and ``acx_fast`` with the digests in
-``tests/fixtures/released/digests.txt``. Those of ``acx`` and ``acx_eco1``
-come from the clean build of release 1.3 (commit ``638b004``) and those of
-``acx_compact`` from that of release 1.4 (commit ``b4db453``). The final DEF
-and netlist of ``acx_fast`` were rebuilt equal by md5 to those that the
-record of release 1.5 gives (``02da807d...`` and ``c94fc338...``), and its GDS
-digest was taken from the same rebuild. The DEF and netlist are compared by
-md5. The GDS bytes carry the time of writing, so the
+``acx`` with the digests in ``tests/fixtures/released/digests.txt``, which
+come from the clean build of release 1.3 (commit ``638b004``). The other
+levels carry the stream status of release 1.6.1, so their files differ from
+those of their releases. The DEF and netlist are compared by md5. The GDS bytes carry the time of writing, so the
 GDS is compared by a sha256 over its layout content
 (``scripts/gds_digest.py``). The digest covers the database unit and every
 cell with its shapes by layer and datatype and its instances, each group
 sorted, and reads neither the dates nor the record order. A missing file, an
 unreadable GDS or an unreadable line of the list fails. The DEF alone would
-not do, because the ECO level runs the finish step and the GDS merge again,
-so an edit to either could change the GDS and the 1.3 database while the 1.2
-DEF stays equal.
+not do, because an edit to the finish step or the GDS merge could change the
+GDS while the DEF stays equal.
 
 ``tests/cases/released_bad`` passes only if the comparison fails on a copy of
-the ``acx`` DEF with one component moved by 0.48 um, a copy of the
-``acx_eco1`` GDS with one shape moved by 0.48 um, a copy of the ``acx_fast``
-netlist with one cell of another drive strength, a missing netlist and a GDS
-cut off after 1 MB, and passes the nine unchanged files, among them the
-``acx_compact`` GDS written again (run record "Released files held by
-digests").
+the ``acx`` DEF with one component moved by 0.48 um, a copy of its GDS with
+one shape moved by 0.48 um, a copy of its netlist with one cell of another
+drive strength, a missing netlist and a GDS cut off after 1 MB, and passes
+the unchanged files beside them, among them the GDS written again (run record
+"Released files held by digests").
 
 ``make signoff`` builds the five layouts ``LEVEL_JOBS`` at a time (3 by
 default) with ``make -j LEVEL_JOBS layouts`` and runs the comparison. It then
