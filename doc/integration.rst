@@ -10,7 +10,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout of the released block,
-from release 1.3 those of the ECO's database, into ``build/acx_eco1/handoff``:
+those of the ECO level's database, into ``build/acx_eco1/handoff``:
 
 ======================= =======================================================
 View                    Contents
@@ -177,47 +177,47 @@ beside the pin's own capacitance. The scan budget is 40% of the period
 ================== ======== =========== ====== ========== ========= ================= ================
 Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ========== ========= ================= ================
-Host port          core_clk 3.5         slow   0.940      1.730     1.681             0.534
-PCM stream in      core_clk 4.7         slow   0.389      1.687     1.032             0.577
-Stream out         core_clk 4.7         slow   0.195      1.619     1.226             0.645
-Register ring      ring_clk 16          slow   2.521      -0.109    20.759            0.519
-Memory BIST        core_clk 3.5         slow   1.880      1.661     0.741             0.603
-Scan chains 0 to 6 core_clk 3.478       slow   -0.657     1.534     3.300             0.730
-Scan chain 7       ring_clk 16          slow   0.846      -0.537    22.434            0.947
-Core reset         core_clk none        slow   -0.691
-Ring reset         ring_clk none        slow   0.018
-Host port          core_clk 3.5         fast   0.265      0.811     3.618             0.191
-PCM stream in      core_clk 4.7         fast   0.029      0.821     2.654             0.181
-Stream out         core_clk 4.7         fast   -0.002     0.738     2.685             0.264
-Register ring      ring_clk 16          fast   0.947      -0.019    22.595            0.167
-Memory BIST        core_clk 3.5         fast   0.606      0.807     3.277             0.195
-Scan chains 0 to 6 core_clk 3.478       fast   -0.451     0.759     4.356             0.243
-Scan chain 7       ring_clk 16          fast   0.251      -0.131    23.291            0.279
-Core reset         core_clk none        fast   -0.382
-Ring reset         ring_clk none        fast   -0.011
+Host port          core_clk 3.5         slow   1.112      1.531     1.542             0.700
+PCM stream in      core_clk 4.7         slow   0.362      1.571     1.092             0.660
+Stream out         core_clk 4.7         slow   0.232      1.500     1.222             0.731
+Register ring      ring_clk 16          slow   2.810      -0.314    20.476            0.718
+Memory BIST        core_clk 3.5         slow   1.050      1.710     1.604             0.521
+Scan chains 0 to 6 core_clk 3.478       slow   -0.711     1.622     3.387             0.609
+Scan chain 7       ring_clk 16          slow   0.908      -0.594    22.378            0.998
+Core reset         core_clk none        slow   -0.476
+Ring reset         ring_clk none        slow   0.029
+Host port          core_clk 3.5         fast   0.319      0.754     3.573             0.239
+PCM stream in      core_clk 4.7         fast   0.012      0.769     2.680             0.224
+Stream out         core_clk 4.7         fast   -0.021     0.724     2.713             0.269
+Register ring      ring_clk 16          fast   1.032      -0.084    22.512            0.230
+Memory BIST        core_clk 3.5         fast   0.222      0.843     3.670             0.150
+Scan chains 0 to 6 core_clk 3.478       fast   -0.492     0.793     4.406             0.200
+Scan chain 7       ring_clk 16          fast   0.269      -0.147    23.275            0.293
+Core reset         core_clk none        fast   -0.298
+Ring reset         ring_clk none        fast   -0.010
 ================== ======== =========== ====== ========== ========= ================= ================
 
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 3.9         slow   3.028 to 3.566       3.283             0.664
-PCM stream in      core_clk 4.7         slow   3.352 to 3.446       2.603             0.988
-Stream out         core_clk 4.7         slow   3.249 to 3.470       2.579             0.885
-Register ring      ring_clk 16          slow   1.016 to 1.094       23.106            0.506
-Memory BIST        core_clk 3.9         slow   3.412 to 4.294       2.555             1.048
-Scan chains 0 to 6 core_clk 3.478       slow   3.137 to 4.632       2.639             0.773
-Scan chain 7       ring_clk 16          slow   1.605 to 1.696       22.504            1.095
-Host port          core_clk 3.9         fast   1.322 to 1.508       4.079             0.220
-PCM stream in      core_clk 4.7         fast   1.436 to 1.471       3.316             0.334
-Stream out         core_clk 4.7         fast   1.424 to 1.502       3.285             0.322
-Register ring      ring_clk 16          fast   0.434 to 0.465       23.473            0.186
-Memory BIST        core_clk 3.9         fast   1.482 to 1.779       3.808             0.380
-Scan chains 0 to 6 core_clk 3.478       fast   1.423 to 1.892       4.117             0.321
-Scan chain 7       ring_clk 16          fast   0.635 to 0.665       23.273            0.387
+Host port          core_clk 3.9         slow   3.313 to 3.584       3.232             0.982
+PCM stream in      core_clk 4.7         slow   3.328 to 3.417       2.599             0.997
+Stream out         core_clk 4.7         slow   3.120 to 3.380       2.636             0.789
+Register ring      ring_clk 16          slow   0.992 to 1.736       22.458            0.488
+Memory BIST        core_clk 3.9         slow   3.388 to 4.305       2.511             1.057
+Scan chains 0 to 6 core_clk 3.478       slow   3.179 to 4.810       2.428             0.848
+Scan chain 7       ring_clk 16          slow   1.654 to 1.761       22.433            1.150
+Host port          core_clk 3.9         fast   1.421 to 1.502       4.076             0.328
+PCM stream in      core_clk 4.7         fast   1.429 to 1.460       3.318             0.336
+Stream out         core_clk 4.7         fast   1.382 to 1.464       3.314             0.289
+Register ring      ring_clk 16          fast   0.429 to 0.669       23.267            0.183
+Memory BIST        core_clk 3.9         fast   1.509 to 1.791       3.787             0.416
+Scan chains 0 to 6 core_clk 3.478       fast   1.389 to 2.015       3.985             0.296
+Scan chain 7       ring_clk 16          fast   0.651 to 0.687       23.249            0.405
 ================== ======== =========== ====== ==================== ================= ================
 
-Every margin is positive at both corners. The least are 0.741 ns of setup at
-the BIST inputs at the slow corner and 0.167 ns of hold at the register ring
+Every margin is positive at both corners. The least are 1.092 ns of setup at
+the PCM stream inputs at the slow corner and 0.150 ns of hold at the BIST
 inputs at the fast corner.
 
 The clock arrivals below come from the constraint sessions of the hand-off
@@ -233,12 +233,12 @@ timer adds at the clock pin when it reports the latency into the block.
 ======== =========== ====== ============= ========= =========== ===================== =================
 Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
 ======== =========== ====== ============= ========= =========== ===================== =================
-core_clk func, shift slow   2.116         2.314     2.576       2.314                 2.177 to 2.457
-core_clk func, shift typ    1.363         1.503     1.685       1.503                 1.446 to 1.622
-core_clk func, shift fast   0.955         1.053     1.190       1.052                 1.006 to 1.152
-ring_clk func, shift slow   0.431         0.460     0.488       0.460                 0.416 to 0.441
-ring_clk func, shift typ    0.272         0.290     0.308       0.290                 0.285 to 0.296
-ring_clk func, shift fast   0.185         0.198     0.210       0.198                 0.202 to 0.212
+core_clk func, shift slow   2.018         2.282     2.553       2.281                 2.125 to 2.434
+core_clk func, shift typ    1.304         1.485     1.654       1.486                 1.390 to 1.599
+core_clk func, shift fast   0.906         1.042     1.172       1.043                 0.972 to 1.136
+ring_clk func, shift slow   0.426         0.454     0.483       0.454                 0.410 to 0.434
+ring_clk func, shift typ    0.270         0.287     0.306       0.287                 0.279 to 0.299
+ring_clk func, shift fast   0.183         0.195     0.208       0.196                 0.201 to 0.213
 ======== =========== ====== ============= ========= =========== ===================== =================
 
 The kit's extraction rules hold one model. As sign-off does, the hand-off
@@ -257,10 +257,10 @@ derivative, at the loads of their own axis too, and the timed tables lie
 within 0.4 ps of it.
 
 The tables are written by ``scripts/interface_timing.py`` from the views that
-``make handoff`` wrote from the final database of the release 1.3 ECO
-(commit ``638b004``, DEF md5 ``c2c404fa``). Against release 1.2's views no
-margin moved by more than 18 ps, and timing the clock-to-output tables moved
-none by more than 2 ps. ``make handoff-check`` writes these tables again,
+``make handoff`` wrote from the final database of the ECO level of release
+1.6.1 (commit ``dd4aec0``, DEF md5 ``a4adced0``), a new run of the mended copy,
+so its margins differ from release 1.3's by up to 0.86 ns (the BIST inputs'
+setup, then the least). ``make handoff-check`` writes these tables again,
 and those of the shift models under Scan port timing, and fails unless every
 margin agrees within 2 ps with the slack that the router's timer finds for
 the same models under the budgets. How the views are written and read back is
@@ -272,68 +272,71 @@ Compact derivative's ports
 The models of the compact derivative (level ``acx_compact``, under Compact
 derivative below) are read in the same way, with the released block's clocks,
 uncertainties and budgets. ``make handoff-compact`` wrote its views from the
-final database of release 1.4's derivative (``build/acx_compact/final``, DEF
-md5 ``591c8777``), and ``make handoff-check-compact`` wrote the tables below,
-with every margin within 2 ps of the slack that the router's timer finds for
-the same models under the budgets.
+final database of release 1.6.1's derivative (``build/acx_compact/final``, DEF
+md5 ``f2fc9b00``). ``make handoff-check-compact`` stops on one VSS piece of
+its abstract that differs from the frozen pin table (Compact derivative,
+Outline and pins), so the tables below were written by the same steps against
+a copy of the table with that piece as the abstract has it, with every margin
+within 2 ps of the slack that the router's timer finds for the same models
+under the budgets.
 
 ================== ======== =========== ====== ========== ========= ================= ================
 Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ========== ========= ================= ================
-Host port          core_clk 3.5         slow   0.978      1.412     1.783             0.712
-PCM stream in      core_clk 4.7         slow   0.763      1.370     0.798             0.754
-Stream out         core_clk 4.7         slow   0.582      1.363     0.979             0.761
-Register ring      ring_clk 16          slow   2.759      -0.307    20.394            0.844
-Memory BIST        core_clk 3.5         slow   0.499      1.452     2.262             0.672
-Scan chains 0 to 6 core_clk 3.478       slow   0.313      1.359     2.470             0.765
-Scan chain 7       ring_clk 16          slow   0.599      -0.305    22.554            0.842
-Core reset         core_clk none        slow   -1.192
-Ring reset         ring_clk none        slow   0.268
-Host port          core_clk 3.5         fast   0.260      0.713     3.686             0.226
-PCM stream in      core_clk 4.7         fast   0.170      0.689     2.576             0.250
-Stream out         core_clk 4.7         fast   0.115      0.681     2.631             0.258
-Register ring      ring_clk 16          fast   1.016      -0.071    22.469            0.276
-Memory BIST        core_clk 3.5         fast   0.041      0.734     3.905             0.205
-Scan chains 0 to 6 core_clk 3.478       fast   -0.124     0.706     4.092             0.233
-Scan chain 7       ring_clk 16          fast   0.154      -0.039    23.331            0.244
-Core reset         core_clk none        fast   -0.567
-Ring reset         ring_clk none        fast   0.070
+Host port          core_clk 3.5         slow   1.271      1.642     1.507             0.465
+PCM stream in      core_clk 4.7         slow   0.629      1.574     0.949             0.533
+Stream out         core_clk 4.7         slow   0.565      1.483     1.013             0.624
+Register ring      ring_clk 16          slow   2.996      -0.128    20.164            0.658
+Memory BIST        core_clk 3.5         slow   1.167      1.460     1.611             0.647
+Scan chains 0 to 6 core_clk 3.478       slow   -0.539     1.447     3.339             0.660
+Scan chain 7       ring_clk 16          slow   0.573      -0.290    22.587            0.820
+Core reset         core_clk none        slow   -0.794
+Ring reset         ring_clk none        slow   0.064
+Host port          core_clk 3.5         fast   0.369      0.781     3.589             0.146
+PCM stream in      core_clk 4.7         fast   0.099      0.765     2.659             0.162
+Stream out         core_clk 4.7         fast   0.105      0.720     2.653             0.207
+Register ring      ring_clk 16          fast   1.065      -0.010    22.422            0.213
+Memory BIST        core_clk 3.5         fast   0.517      0.731     3.441             0.196
+Scan chains 0 to 6 core_clk 3.478       fast   -0.383     0.739     4.363             0.188
+Scan chain 7       ring_clk 16          fast   0.142      -0.031    23.345            0.234
+Core reset         core_clk none        fast   -0.393
+Ring reset         ring_clk none        fast   -0.006
 ================== ======== =========== ====== ========== ========= ================= ================
 
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 3.9         slow   2.944 to 3.299       3.410             0.720
-PCM stream in      core_clk 4.7         slow   3.149 to 3.233       2.676             0.925
-Stream out         core_clk 4.7         slow   2.857 to 3.497       2.412             0.633
-Register ring      ring_clk 16          slow   1.241 to 1.386       22.941            0.604
-Memory BIST        core_clk 3.9         slow   3.099 to 3.808       2.901             0.875
-Scan chains 0 to 6 core_clk 3.478       slow   3.222 to 5.141       1.990             0.998
-Scan chain 7       ring_clk 16          slow   1.655 to 1.722       22.605            1.018
-Host port          core_clk 3.9         fast   1.304 to 1.459       4.065             0.265
-PCM stream in      core_clk 4.7         fast   1.362 to 1.392       3.332             0.323
-Stream out         core_clk 4.7         fast   1.266 to 1.462       3.262             0.227
-Register ring      ring_clk 16          fast   0.527 to 0.571       23.424            0.222
-Memory BIST        core_clk 3.9         fast   1.351 to 1.623       3.901             0.312
-Scan chains 0 to 6 core_clk 3.478       fast   1.440 to 2.043       3.903             0.401
-Scan chain 7       ring_clk 16          fast   0.674 to 0.694       23.301            0.369
+Host port          core_clk 3.9         slow   2.676 to 2.796       3.896             0.469
+PCM stream in      core_clk 4.7         slow   2.949 to 2.981       2.911             0.742
+Stream out         core_clk 4.7         slow   2.686 to 3.381       2.511             0.479
+Register ring      ring_clk 16          slow   1.189 to 1.290       23.030            0.559
+Memory BIST        core_clk 3.9         slow   3.006 to 4.766       1.926             0.799
+Scan chains 0 to 6 core_clk 3.478       slow   3.088 to 5.070       2.044             0.881
+Scan chain 7       ring_clk 16          slow   1.814 to 1.942       22.378            1.184
+Host port          core_clk 3.9         fast   1.209 to 1.252       4.260             0.182
+PCM stream in      core_clk 4.7         fast   1.302 to 1.313       3.399             0.275
+Stream out         core_clk 4.7         fast   1.203 to 1.420       3.292             0.176
+Register ring      ring_clk 16          fast   0.510 to 0.547       23.446            0.207
+Memory BIST        core_clk 3.9         fast   1.340 to 1.894       3.618             0.313
+Scan chains 0 to 6 core_clk 3.478       fast   1.351 to 1.996       3.938             0.324
+Scan chain 7       ring_clk 16          fast   0.719 to 0.764       23.229            0.416
 ================== ======== =========== ====== ==================== ================= ================
 
-Every margin is positive at both corners. The least are 0.798 ns of setup at
-the PCM stream inputs at the slow corner and 0.205 ns of hold at the BIST
-inputs at the fast corner. The latest output is ``scan_out[0]`` at 5.141 ns
-at the slow corner, against 4.632 ns on the released block, because scan
+Every margin is positive at both corners. The least are 0.949 ns of setup at
+the PCM stream inputs at the slow corner and 0.146 ns of hold at the host
+port inputs at the fast corner. The latest output is a scan chain's at 5.070
+ns at the slow corner, against 4.810 ns on the released block, because scan
 chain 0 ends about 1.3 mm from the scan pins on this outline.
 
 ======== =========== ====== ============= ========= =========== ===================== =================
 Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
 ======== =========== ====== ============= ========= =========== ===================== =================
-core_clk func, shift slow   1.949         2.174     2.445       2.174                 2.018 to 2.333
-core_clk func, shift typ    1.270         1.414     1.602       1.414                 1.348 to 1.551
-core_clk func, shift fast   0.887         0.990     1.143       0.989                 0.943 to 1.108
-ring_clk func, shift slow   0.553         0.587     0.621       0.587                 0.548 to 0.580
-ring_clk func, shift typ    0.350         0.373     0.396       0.373                 0.369 to 0.394
-ring_clk func, shift fast   0.238         0.255     0.273       0.255                 0.261 to 0.279
+core_clk func, shift slow   1.972         2.156     2.488       2.157                 2.004 to 2.371
+core_clk func, shift typ    1.275         1.397     1.601       1.397                 1.333 to 1.540
+core_clk func, shift fast   0.890         0.976     1.108       0.977                 0.933 to 1.073
+ring_clk func, shift slow   0.546         0.579     0.611       0.580                 0.547 to 0.572
+ring_clk func, shift typ    0.347         0.369     0.390       0.369                 0.366 to 0.389
+ring_clk func, shift fast   0.237         0.253     0.268       0.253                 0.260 to 0.275
 ======== =========== ====== ============= ========= =========== ===================== =================
 
 The shift models give the scan ports the following figures, read and budgeted
@@ -342,38 +345,38 @@ as under Scan port timing.
 =================================== ============ ====== ========== ========= ================= ================
 Inputs                              Clock        Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 =================================== ============ ====== ========== ========= ================= ================
-``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` slow   0.313      1.359     21.253            0.765
-``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` typ    0.033      0.925     22.293            0.439
-``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` fast   -0.124     0.706     22.875            0.233
-``scan_in[7]``                      ``ring_clk`` slow   0.599      -0.305    22.554            0.842
-``scan_in[7]``                      ``ring_clk`` typ    0.312      -0.126    23.055            0.449
-``scan_in[7]``                      ``ring_clk`` fast   0.154      -0.039    23.331            0.244
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` slow   -0.539     1.447     22.122            0.660
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` typ    -0.446     0.995     22.789            0.352
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` fast   -0.383     0.739     23.146            0.188
+``scan_in[7]``                      ``ring_clk`` slow   0.573      -0.290    22.587            0.820
+``scan_in[7]``                      ``ring_clk`` typ    0.293      -0.114    23.078            0.433
+``scan_in[7]``                      ``ring_clk`` fast   0.142      -0.031    23.345            0.234
 =================================== ============ ====== ========== ========= ================= ================
 
 =================================== ============ ====== ==================== ================= ================
 Outputs                             Clock        Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 =================================== ============ ====== ==================== ================= ================
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.221 to 5.141       20.773            0.997
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.082 to 3.166       21.988            0.618
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.440 to 2.043       22.686            0.401
-``scan_out[7]``                     ``ring_clk`` slow   1.655 to 1.722       22.605            1.018
-``scan_out[7]``                     ``ring_clk`` typ    1.018 to 1.063       23.050            0.595
-``scan_out[7]``                     ``ring_clk`` fast   0.674 to 0.694       23.301            0.369
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.088 to 5.070       20.827            0.881
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    1.969 to 3.109       22.028            0.522
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.351 to 1.996       22.721            0.324
+``scan_out[7]``                     ``ring_clk`` slow   1.814 to 1.942       22.378            1.184
+``scan_out[7]``                     ``ring_clk`` typ    1.099 to 1.192       22.917            0.680
+``scan_out[7]``                     ``ring_clk`` fast   0.719 to 0.764       23.229            0.416
 =================================== ============ ====== ==================== ================= ================
 
 ============= ============ ========== ========= ========== ========= ======== =========
 Pin           Clock        Setup slow Setup typ Setup fast Hold slow Hold typ Hold fast
                            (ns)       (ns)      (ns)       (ns)      (ns)     (ns)
 ============= ============ ========== ========= ========== ========= ======== =========
-``scan_en``   ``core_clk`` 5.614      3.111     1.770      1.280     0.825    0.610
-``scan_en``   ``ring_clk`` 2.006      1.218     0.791      -0.230    -0.148   -0.089
-``test_mode`` ``core_clk`` 5.266      3.123     1.885      0.757     0.528    0.395
-``test_mode`` ``ring_clk`` 1.037      0.625     0.394      -0.508    -0.298   -0.187
+``scan_en``   ``core_clk`` 5.057      2.716     1.556      1.009     0.736    0.561
+``scan_en``   ``ring_clk`` 2.614      1.577     0.990      -1.074    -0.603   -0.372
+``test_mode`` ``core_clk`` 4.132      2.411     1.476      -0.029    0.039    0.075
+``test_mode`` ``ring_clk`` 2.314      1.415     0.898      -1.077    -0.645   -0.409
 ============= ============ ========== ========= ========== ========= ======== =========
 
 In the derivative's shift mode, ``scan_en`` and ``test_mode`` must therefore
-change at least 1.3 ns after a ``core_clk`` edge at the block's pin and settle
-at least 5.7 ns before the next edge of either clock.
+change at least 1.1 ns after a ``core_clk`` edge at the block's pin and settle
+at least 5.1 ns before the next edge of either clock.
 
 Memory BIST
 -----------
@@ -452,8 +455,8 @@ Chain     Clock        Flops       Input                           Output
 ========= ============ =========== =============================== ===============================
 
 The lengths are those of the chain list that scan stitching wrote for the
-release 1.2 layout (commit ``565a3db``), and the scan-shift simulation of its
-final netlist in the sign-off run shifted every chain at exactly these
+ECO level of release 1.6.1, as for the release 1.2 layout, and the scan-shift
+simulation of its final netlist shifted every chain at exactly these
 lengths. A full load takes 935 shift cycles. The SRAM macros are not in the
 chains and are disabled while ``scan_en`` is high, and BIST tests them.
 
@@ -486,23 +489,23 @@ and the margins are taken as under Interface timing with the shift period.
 =================================== ============ ====== ========== ========= ================= ================
 Inputs                              Clock        Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 =================================== ============ ====== ========== ========= ================= ================
-``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` slow   -0.657     1.534     22.083            0.730
-``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` typ    -0.520     1.035     22.757            0.418
-``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` fast   -0.451     0.759     23.139            0.243
-``scan_in[7]``                      ``ring_clk`` slow   0.846      -0.537    22.434            0.947
-``scan_in[7]``                      ``ring_clk`` typ    0.472      -0.271    22.978            0.511
-``scan_in[7]``                      ``ring_clk`` fast   0.251      -0.131    23.291            0.279
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` slow   -0.711     1.622     22.170            0.609
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` typ    -0.579     1.087     22.833            0.349
+``scan_in[0]`` to ``scan_in[6]``    ``core_clk`` fast   -0.492     0.793     23.189            0.200
+``scan_in[7]``                      ``ring_clk`` slow   0.908      -0.594    22.378            0.998
+``scan_in[7]``                      ``ring_clk`` typ    0.507      -0.302    22.946            0.539
+``scan_in[7]``                      ``ring_clk`` fast   0.269      -0.147    23.275            0.293
 =================================== ============ ====== ========== ========= ================= ================
 
 =================================== ============ ====== ==================== ================= ================
 Outputs                             Clock        Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 =================================== ============ ====== ==================== ================= ================
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.137 to 4.632       21.422            0.773
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.038 to 2.882       22.361            0.485
-``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.423 to 1.892       22.900            0.321
-``scan_out[7]``                     ``ring_clk`` slow   1.605 to 1.697       22.503            1.095
-``scan_out[7]``                     ``ring_clk`` typ    0.975 to 1.036       22.994            0.635
-``scan_out[7]``                     ``ring_clk`` fast   0.635 to 0.665       23.273            0.387
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` slow   3.179 to 4.810       21.211            0.848
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` typ    2.027 to 3.023       22.203            0.491
+``scan_out[0]`` to ``scan_out[6]``  ``core_clk`` fast   1.389 to 2.015       22.768            0.296
+``scan_out[7]``                     ``ring_clk`` slow   1.655 to 1.761       22.433            1.151
+``scan_out[7]``                     ``ring_clk`` typ    1.001 to 1.077       22.950            0.664
+``scan_out[7]``                     ``ring_clk`` fast   0.651 to 0.687       23.249            0.405
 =================================== ============ ====== ==================== ================= ================
 
 ``scan_en`` and ``test_mode`` have no arc in either model. For them the
@@ -511,25 +514,24 @@ held high and found the setup and hold that the pin needs against the rising
 edge of each clock pin, without derates or clock uncertainty, as the models
 are written. ``scan_en`` reaches the scan enable of every chain flop, and
 ``test_mode`` the reset bypass, whose output drives the flops' reset pins and
-the enables of the clock gates, which open during reset. The latest
-``test_mode`` path at the slow corner ends at a lane's clock gate enable.
+the enables of the clock gates, which open during reset.
 
 ============= ============ ========== ========== ========== ========= ========= =========
 Pin           Clock        Setup slow Setup typ  Setup fast Hold slow Hold typ  Hold fast
                            (ns)       (ns)       (ns)       (ns)      (ns)      (ns)
 ============= ============ ========== ========== ========== ========= ========= =========
-``scan_en``   ``core_clk`` 4.850      2.594      1.581      1.715     1.148     0.831
-``scan_en``   ``ring_clk`` 1.372      0.866      0.571      -0.381    -0.240    -0.154
-``test_mode`` ``core_clk`` 4.181      2.387      1.414      0.905     0.648     0.506
-``test_mode`` ``ring_clk`` 1.431      0.880      0.568      -0.931    -0.561    -0.365
+``scan_en``   ``core_clk`` 4.915      2.619      1.441      1.199     0.837     0.634
+``scan_en``   ``ring_clk`` 1.091      0.675      0.434      -0.269    -0.161    -0.093
+``test_mode`` ``core_clk`` 3.735      2.165      1.281      0.682     0.483     0.377
+``test_mode`` ``ring_clk`` 1.295      0.799      0.517      -0.942    -0.573    -0.374
 ============= ============ ========== ========== ========== ========= ========= =========
 
-Both pins must therefore change at least 1.8 ns after a ``core_clk`` edge at
-the block's pin and settle at least 4.9 ns before the next edge of either
+Both pins must therefore change at least 1.2 ns after a ``core_clk`` edge at
+the block's pin and settle at least 5.0 ns before the next edge of either
 clock, which leaves most of the 40 ns shift period to the chip's own paths.
 
 The figures come from ``make handoff handoff-check`` on the final database of
-the release 1.3 ECO (commit ``638b004``).
+the ECO level of release 1.6.1 (commit ``dd4aec0``).
 ``scripts/interface_timing.py --mode shift`` wrote the tables, and every
 margin agreed within 2 ps with the slack of the router's timer on the shift
 models under the shift budgets.
@@ -537,13 +539,14 @@ models under the shift budgets.
 Power
 -----
 
-In the release 1.2 layout (commit ``565a3db``) the block draws 30.6 mW on the
-top testbench's workload run (sign-off's power check at the typical corner on
-extracted parasitics) and 8.29 mW while it waits for PCM, with both clocks
-running, one stereo sample every 2,396 core cycles and no host or ring traffic
-(``make idle-power``, read by OpenROAD; 6.97 mW by the router). Release 1.1
-drew 28.5 and 6.34 mW, and release 1.0 drew 61.3 and 40.20 mW. The rise over
-release 1.1 is mainly clock power, taken by the 76 spare flops, which are
+In the ECO level of release 1.6.1 (commit ``dd4aec0``) the block draws
+30.2 mW on the top testbench's workload run (sign-off's power check at the
+typical corner on extracted parasitics) and 7.81 mW while it waits for PCM,
+with both clocks running, one stereo sample every 2,396 core cycles and no
+host or ring traffic (``make idle-power``, read by OpenROAD; 6.50 mW by the
+router). The release 1.2 layout drew 30.6 and 8.29 mW, release 1.1 drew 28.5
+and 6.34 mW, and release 1.0 drew 61.3 and 40.20 mW. The rise of the 1.2
+layout over release 1.1 is mainly clock power, taken by the 76 spare flops, which are
 clocked on ``core_clk`` without a gate, and by the larger buffers of the
 rebuilt clock tree. Most of the idle figure is the clock tree above the clock
 gates, which runs on every cycle.
@@ -563,10 +566,10 @@ Net     Block straps, x (um)  Chip straps, y (um)  Feed points
 ``VSS`` 85.68 + 100.8 i       61.74 + 100.8 j      294
 ======= ===================== ==================== ===========
 
-With these points the sign-off run of the release 1.2 layout (commit
-``565a3db``) found a worst static drop of 0.065% (0.78 mV) at the workload's
-power, against 0.066% (0.79 mV) in release 1.1 and 0.19% (2.2 mV) in release
-1.0. Where the chip's straps have another pitch or offset, or the block
+With these points the sign-off run of the ECO level of release 1.6.1 found a
+worst static drop of 0.058% (0.70 mV) at the workload's power, against 0.065%
+(0.78 mV) in release 1.2, 0.066% (0.79 mV) in release 1.1 and 0.19% (2.2 mV)
+in release 1.0. Where the chip's straps have another pitch or offset, or the block
 another orientation, the drop must be computed again with the new points.
 The limit of 3% per rail is the whole path's, so the chip's own grid drop up
 to the crossings counts against it too.
@@ -639,62 +642,62 @@ The models of the 130 MHz grade (level ``acx_fast``, under 130 MHz grade
 below) are read in the same way, with ``core_clk`` at 7.692 ns and the same
 budgets in ns. The scan ports' budget is 40% of the chain's clock, 3.0768 ns.
 ``make handoff-fast`` wrote its views from the grade's final database
-(``build/acx_fast/final``, DEF md5 ``02da807d``), and ``make
+(``build/acx_fast/final``, DEF md5 ``7aed16a8``, release 1.6.1), and ``make
 handoff-check-fast`` wrote the tables below, with every margin within 2 ps of
 the slack that the router's timer finds for the same models under the budgets.
-The PCM input keeps the least setup margin, 0.598 ns at the slow corner.
+The PCM input keeps the least setup margin, 0.515 ns at the slow corner.
 
 ================== ======== =========== ====== ========== ========= ================= ================
 Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ========== ========= ================= ================
-Host port          core_clk 3.5         slow   0.563      1.483     1.020             0.816
-PCM stream in      core_clk 4.7         slow   -0.215     1.632     0.598             0.667
-Stream out         core_clk 4.7         slow   -0.293     1.588     0.676             0.711
-Register ring      ring_clk 16          slow   2.801      -0.225    20.490            0.624
-Memory BIST        core_clk 3.5         slow   0.753      1.733     0.830             0.566
-Scan chains 0 to 6 core_clk 3.0768      slow   -0.831     1.618     2.837             0.681
-Scan chain 7       ring_clk 16          slow   0.793      -0.505    22.498            0.904
-Core reset         core_clk none        slow   -0.293
-Ring reset         ring_clk none        slow   0.022
-Host port          core_clk 3.5         fast   0.070      0.747     2.797             0.268
-PCM stream in      core_clk 4.7         fast   -0.166     0.778     1.833             0.237
-Stream out         core_clk 4.7         fast   -0.229     0.760     1.896             0.255
-Register ring      ring_clk 16          fast   1.057      -0.054    22.490            0.197
-Memory BIST        core_clk 3.5         fast   0.167      0.823     2.700             0.192
-Scan chains 0 to 6 core_clk 3.0768      fast   -0.497     0.770     3.787             0.245
-Scan chain 7       ring_clk 16          fast   0.228      -0.115    23.319            0.258
-Core reset         core_clk none        fast   -0.191
-Ring reset         ring_clk none        fast   -0.013
+Host port          core_clk 3.5         slow   0.716      1.169     1.034             0.963
+PCM stream in      core_clk 4.7         slow   0.035      1.561     0.515             0.571
+Stream out         core_clk 4.7         slow   -0.167     1.501     0.717             0.631
+Register ring      ring_clk 16          slow   2.321      -0.223    20.969            0.623
+Memory BIST        core_clk 3.5         slow   0.932      1.664     0.818             0.468
+Scan chains 0 to 6 core_clk 3.0768      slow   -0.683     1.412     2.856             0.720
+Scan chain 7       ring_clk 16          slow   0.873      -0.568    22.417            0.968
+Core reset         core_clk none        slow   -0.724
+Ring reset         ring_clk none        slow   0.152
+Host port          core_clk 3.5         fast   0.187      0.620     2.749             0.326
+PCM stream in      core_clk 4.7         fast   -0.074     0.755     1.810             0.191
+Stream out         core_clk 4.7         fast   -0.149     0.702     1.885             0.244
+Register ring      ring_clk 16          fast   0.884      -0.056    22.661            0.201
+Memory BIST        core_clk 3.5         fast   0.221      0.807     2.715             0.139
+Scan chains 0 to 6 core_clk 3.0768      fast   -0.433     0.731     3.792             0.215
+Scan chain 7       ring_clk 16          fast   0.258      -0.139    23.287            0.284
+Core reset         core_clk none        fast   -0.380
+Ring reset         ring_clk none        fast   0.035
 ================== ======== =========== ====== ========== ========= ================= ================
 
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 3.9         slow   3.191 to 3.367       2.514             0.792
-PCM stream in      core_clk 4.7         slow   3.363 to 3.406       1.675             0.964
-Stream out         core_clk 4.7         slow   3.238 to 3.485       1.596             0.839
-Register ring      ring_clk 16          slow   0.972 to 1.110       23.079            0.473
-Memory BIST        core_clk 3.9         slow   3.406 to 4.301       1.580             1.007
-Scan chains 0 to 6 core_clk 3.0768      slow   3.054 to 4.508       2.196             0.655
-Scan chain 7       ring_clk 16          slow   1.706 to 1.826       22.363            1.207
-Host port          core_clk 3.9         fast   1.426 to 1.481       3.116             0.311
-PCM stream in      core_clk 4.7         fast   1.458 to 1.473       2.324             0.343
-Stream out         core_clk 4.7         fast   1.441 to 1.522       2.275             0.326
-Register ring      ring_clk 16          fast   0.426 to 0.471       23.462            0.183
-Memory BIST        core_clk 3.9         fast   1.481 to 1.739       2.858             0.366
-Scan chains 0 to 6 core_clk 3.0768      fast   1.368 to 1.908       3.513             0.253
-Scan chain 7       ring_clk 16          fast   0.682 to 0.723       23.210            0.439
+Host port          core_clk 3.9         slow   2.987 to 3.645       2.069             0.755
+PCM stream in      core_clk 4.7         slow   3.117 to 3.146       1.768             0.885
+Stream out         core_clk 4.7         slow   3.068 to 3.281       1.633             0.836
+Register ring      ring_clk 16          slow   0.981 to 1.100       23.090            0.481
+Memory BIST        core_clk 3.9         slow   3.240 to 4.041       1.673             1.008
+Scan chains 0 to 6 core_clk 3.0768      slow   2.957 to 3.754       2.784             0.725
+Scan chain 7       ring_clk 16          slow   1.764 to 1.888       22.302            1.264
+Host port          core_clk 3.9         fast   1.347 to 1.520       3.008             0.301
+PCM stream in      core_clk 4.7         fast   1.372 to 1.382       2.346             0.326
+Stream out         core_clk 4.7         fast   1.355 to 1.424       2.304             0.309
+Register ring      ring_clk 16          fast   0.429 to 0.471       23.464            0.184
+Memory BIST        core_clk 3.9         fast   1.430 to 1.671       2.857             0.384
+Scan chains 0 to 6 core_clk 3.0768      fast   1.305 to 1.587       3.764             0.259
+Scan chain 7       ring_clk 16          fast   0.690 to 0.733       23.202            0.445
 ================== ======== =========== ====== ==================== ================= ================
 
 ======== =========== ====== ============= ========= =========== ===================== =================
 Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
 ======== =========== ====== ============= ========= =========== ===================== =================
-core_clk func, shift slow   2.104         2.349     2.586       2.349                 2.110 to 2.466
-core_clk func, shift typ    1.367         1.523     1.684       1.523                 1.400 to 1.644
-core_clk func, shift fast   0.951         1.066     1.191       1.065                 0.972 to 1.163
-ring_clk func, shift slow   0.423         0.448     0.474       0.449                 0.409 to 0.429
-ring_clk func, shift typ    0.268         0.284     0.301       0.284                 0.278 to 0.296
-ring_clk func, shift fast   0.181         0.193     0.207       0.193                 0.199 to 0.212
+core_clk func, shift slow   1.930         2.182     2.430       2.182                 1.923 to 2.317
+core_clk func, shift typ    1.245         1.421     1.578       1.421                 1.270 to 1.540
+core_clk func, shift fast   0.862         0.996     1.105       0.996                 0.883 to 1.078
+ring_clk func, shift slow   0.422         0.450     0.476       0.450                 0.408 to 0.431
+ring_clk func, shift typ    0.266         0.285     0.303       0.286                 0.276 to 0.298
+ring_clk func, shift fast   0.180         0.195     0.208       0.195                 0.198 to 0.214
 ======== =========== ====== ============= ========= =========== ===================== =================
 
 The grade's shift models, at the same 40 ns as the released block's:
@@ -702,76 +705,76 @@ The grade's shift models, at the same 40 ns as the released block's:
 ================== ======== =========== ====== ========== ========= ================= ================
 Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ========== ========= ================= ================
-Host port          core_clk 16          slow   0.563      1.483     20.828            0.816
-PCM stream in      core_clk 16          slow   -0.215     1.632     21.606            0.667
-Stream out         core_clk 16          slow   -0.293     1.588     21.684            0.711
-Register ring      ring_clk 16          slow   2.801      -0.225    20.490            0.624
-Memory BIST        core_clk 16          slow   0.753      1.733     20.638            0.566
-Scan chains 0 to 6 core_clk 16          slow   -0.831     1.618     22.222            0.681
-Scan chain 7       ring_clk 16          slow   0.793      -0.505    22.498            0.904
-Core reset         core_clk none        slow   4.640
-Ring reset         ring_clk none        slow   0.792
-Host port          core_clk 16          typ    0.254      0.997     21.963            0.476
-PCM stream in      core_clk 16          typ    -0.163     1.077     22.380            0.396
-Stream out         core_clk 16          typ    -0.237     1.048     22.454            0.425
-Register ring      ring_clk 16          typ    1.698      -0.120    21.758            0.354
-Memory BIST        core_clk 16          typ    0.359      1.153     21.858            0.320
-Scan chains 0 to 6 core_clk 16          typ    -0.623     1.062     22.840            0.411
-Scan chain 7       ring_clk 16          typ    0.432      -0.246    23.024            0.480
-Core reset         core_clk none        typ    2.714
-Ring reset         ring_clk none        typ    0.474
-Host port          core_clk 16          fast   0.070      0.747     22.605            0.268
-PCM stream in      core_clk 16          fast   -0.166     0.778     22.841            0.237
-Stream out         core_clk 16          fast   -0.229     0.760     22.904            0.255
-Register ring      ring_clk 16          fast   1.057      -0.054    22.490            0.197
-Memory BIST        core_clk 16          fast   0.167      0.823     22.508            0.192
-Scan chains 0 to 6 core_clk 16          fast   -0.497     0.770     23.172            0.245
-Scan chain 7       ring_clk 16          fast   0.228      -0.115    23.319            0.258
-Core reset         core_clk none        fast   1.642
-Ring reset         ring_clk none        fast   0.299
+Host port          core_clk 16          slow   0.716      1.169     20.842            0.963
+PCM stream in      core_clk 16          slow   0.035      1.561     21.523            0.571
+Stream out         core_clk 16          slow   -0.167     1.501     21.725            0.631
+Register ring      ring_clk 16          slow   2.321      -0.223    20.969            0.623
+Memory BIST        core_clk 16          slow   0.932      1.664     20.626            0.468
+Scan chains 0 to 6 core_clk 16          slow   -0.683     1.412     22.241            0.720
+Scan chain 7       ring_clk 16          slow   0.873      -0.568    22.417            0.968
+Core reset         core_clk none        slow   4.509
+Ring reset         ring_clk none        slow   0.866
+Host port          core_clk 16          typ    0.373      0.829     21.946            0.542
+PCM stream in      core_clk 16          typ    -0.026     1.038     22.345            0.333
+Stream out         core_clk 16          typ    -0.144     0.986     22.463            0.385
+Register ring      ring_clk 16          typ    1.412      -0.121    22.042            0.357
+Memory BIST        core_clk 16          typ    0.466      1.117     21.853            0.254
+Scan chains 0 to 6 core_clk 16          typ    -0.518     0.980     22.837            0.391
+Scan chain 7       ring_clk 16          typ    0.486      -0.287    22.968            0.523
+Core reset         core_clk none        typ    2.598
+Ring reset         ring_clk none        typ    0.511
+Host port          core_clk 16          fast   0.187      0.620     22.557            0.326
+PCM stream in      core_clk 16          fast   -0.074     0.755     22.818            0.191
+Stream out         core_clk 16          fast   -0.149     0.702     22.893            0.244
+Register ring      ring_clk 16          fast   0.884      -0.056    22.661            0.201
+Memory BIST        core_clk 16          fast   0.221      0.807     22.523            0.139
+Scan chains 0 to 6 core_clk 16          fast   -0.433     0.731     23.177            0.215
+Scan chain 7       ring_clk 16          fast   0.258      -0.139    23.287            0.284
+Core reset         core_clk none        fast   1.575
+Ring reset         ring_clk none        fast   0.316
 ================== ======== =========== ====== ========== ========= ================= ================
 
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 16          slow   3.191 to 3.367       22.722            0.792
-PCM stream in      core_clk 16          slow   3.363 to 3.406       22.683            0.964
-Stream out         core_clk 16          slow   3.238 to 3.485       22.604            0.839
-Register ring      ring_clk 16          slow   0.972 to 1.109       23.080            0.473
-Memory BIST        core_clk 16          slow   3.406 to 4.301       21.788            1.007
-Scan chains 0 to 6 core_clk 16          slow   3.054 to 4.509       21.580            0.655
-Scan chain 7       ring_clk 16          slow   1.706 to 1.826       22.363            1.207
-Host port          core_clk 16          typ    2.060 to 2.159       23.104            0.487
-PCM stream in      core_clk 16          typ    2.137 to 2.160       23.103            0.564
-Stream out         core_clk 16          typ    2.082 to 2.220       23.043            0.509
-Register ring      ring_clk 16          typ    0.624 to 0.704       23.320            0.290
-Memory BIST        core_clk 16          typ    2.158 to 2.658       22.605            0.585
-Scan chains 0 to 6 core_clk 16          typ    1.969 to 2.839       22.424            0.396
-Scan chain 7       ring_clk 16          typ    1.042 to 1.120       22.904            0.708
-Host port          core_clk 16          fast   1.426 to 1.481       23.324            0.311
-PCM stream in      core_clk 16          fast   1.458 to 1.473       23.332            0.343
-Stream out         core_clk 16          fast   1.441 to 1.523       23.282            0.326
-Register ring      ring_clk 16          fast   0.426 to 0.471       23.462            0.183
-Memory BIST        core_clk 16          fast   1.481 to 1.739       23.066            0.366
-Scan chains 0 to 6 core_clk 16          fast   1.368 to 1.908       22.897            0.253
-Scan chain 7       ring_clk 16          fast   0.682 to 0.723       23.210            0.439
+Host port          core_clk 16          slow   2.987 to 3.645       22.277            0.755
+PCM stream in      core_clk 16          slow   3.117 to 3.146       22.776            0.885
+Stream out         core_clk 16          slow   3.068 to 3.281       22.641            0.836
+Register ring      ring_clk 16          slow   0.982 to 1.100       23.090            0.482
+Memory BIST        core_clk 16          slow   3.240 to 4.041       21.881            1.008
+Scan chains 0 to 6 core_clk 16          slow   2.957 to 3.754       22.168            0.725
+Scan chain 7       ring_clk 16          slow   1.764 to 1.888       22.302            1.264
+Host port          core_clk 16          typ    1.940 to 2.279       22.882            0.469
+PCM stream in      core_clk 16          typ    1.998 to 2.012       23.149            0.527
+Stream out         core_clk 16          typ    1.981 to 2.078       23.083            0.510
+Register ring      ring_clk 16          typ    0.629 to 0.700       23.326            0.293
+Memory BIST        core_clk 16          typ    2.077 to 2.525       22.636            0.606
+Scan chains 0 to 6 core_clk 16          typ    1.894 to 2.371       22.790            0.423
+Scan chain 7       ring_clk 16          typ    1.064 to 1.151       22.875            0.728
+Host port          core_clk 16          fast   1.347 to 1.521       23.215            0.301
+PCM stream in      core_clk 16          fast   1.372 to 1.382       23.354            0.326
+Stream out         core_clk 16          fast   1.355 to 1.424       23.312            0.309
+Register ring      ring_clk 16          fast   0.429 to 0.471       23.464            0.184
+Memory BIST        core_clk 16          fast   1.430 to 1.671       23.065            0.384
+Scan chains 0 to 6 core_clk 16          fast   1.305 to 1.587       23.149            0.259
+Scan chain 7       ring_clk 16          fast   0.690 to 0.733       23.202            0.445
 ================== ======== =========== ====== ==================== ================= ================
 
 ========= ======== ====== ========== =========
 Pin       Clock    Corner Setup (ns) Hold (ns)
 ========= ======== ====== ========== =========
-scan_en   core_clk slow   3.772      1.511
-scan_en   ring_clk slow   1.945      -0.322
-scan_en   core_clk typ    2.196      1.007
-scan_en   ring_clk typ    1.156      -0.197
-scan_en   core_clk fast   1.309      0.734
-scan_en   ring_clk fast   0.711      -0.119
-test_mode core_clk slow   3.125      0.349
-test_mode ring_clk slow   1.246      -0.943
-test_mode core_clk typ    1.766      0.307
-test_mode ring_clk typ    0.757      -0.563
-test_mode core_clk fast   1.006      0.272
-test_mode ring_clk fast   0.481      -0.358
+scan_en   core_clk slow   3.865      1.443
+scan_en   ring_clk slow   1.812      -0.355
+scan_en   core_clk typ    2.196      0.945
+scan_en   ring_clk typ    1.140      -0.216
+scan_en   core_clk fast   1.300      0.668
+scan_en   ring_clk fast   0.736      -0.144
+test_mode core_clk slow   3.783      0.102
+test_mode ring_clk slow   1.181      -0.887
+test_mode core_clk typ    2.149      0.145
+test_mode ring_clk typ    0.714      -0.530
+test_mode core_clk fast   1.267      0.162
+test_mode ring_clk fast   0.451      -0.335
 ========= ======== ====== ========== =========
 
 Compact derivative
@@ -794,9 +797,9 @@ and its interface tables stand under Compact derivative's ports. Release 1.4
 left ``scan_out[0]`` 5.4 ps from the timer, because the model writer's late
 arcs sit a few ps above the timer at every load. Each timing session now times
 every output again and writes those tables from the timer's figures.
-The derivative's sign-off gives 0.093% of static drop
-on ``VDD`` and 0.054% on ``VSS`` at the feed points below, and
-``runs/release-1.4.rst`` holds its figures.
+The derivative's sign-off in release 1.6.1 gives 0.110% of static drop on
+``VDD`` and 0.072% on ``VSS`` at the feed points below, and
+``runs/release-1.6.1.rst`` holds its figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -809,9 +812,9 @@ new floorplan:
 ====== ===== ====== ============================== ======================================
 Edge   Pins  Layer  Pin centres (um)               Placed
 ====== ===== ====== ============================== ======================================
-West   116   Metal3 y = 565.74 to 694.26           centred on the central band (506.78 to
-                                                   753.56 um), 31.92 um north of the
-                                                   released pins
+West   116   Metal3 y = 565.74 to 694.26           centred on the central band of
+                                                   release 1.4 (506.78 to 753.56 um),
+                                                   31.92 um north of the released pins
 North  248   Metal4 x = 792.96 to 1,489.92         centred on the middle between the
                                                    codebook column (east end at 834.88 um)
                                                    and the frame-buffer banks (west edge
@@ -834,6 +837,14 @@ are frozen in ``flow/levels/acx_compact_pins.tsv``, the layout places every
 signal pin from that table, and ``make handoff-check`` fails if the
 derivative's abstract differs from it in outline, signal pins or supply
 shapes.
+
+In release 1.6.1 the abstract differs from the table in one supply shape, and
+the check fails on it. The ``VSS`` strap piece on TopMetal1 west of codebook
+bank 1 (x = 22.44 to 26.44 um) starts at y = 358.47 um instead of 366.03 um.
+The mended netlist's lanes 0 and 1 need a gap of 200.87 um, which the
+floorplan rounds up to 202.52 um, one row less than release 1.4's 206.30 um,
+so bank 1 and the central band (now 503.00 to 753.56 um) start one row lower.
+The outline, the signal pins and their order are those of the table.
 
 Clock
 ~~~~~
@@ -918,8 +929,8 @@ because every view carries the cell name ``acx``.
 ``build/acx_lanes5/handoff`` with the same files as under Hand-off views, and
 ``make handoff-check`` reads them back against its pin table
 ``flow/levels/acx_lanes5_pins.tsv``, with the released block's clocks,
-uncertainties and budgets. Its sign-off gives 0.067% of static drop at the
-feed points below.
+uncertainties and budgets. Its sign-off in release 1.6.1 gives 0.075% of
+static drop at the feed points below.
 
 What differs from ``acx``:
 
@@ -936,7 +947,7 @@ BIST entry with searches    at most 872 cycles
 in flight
 Pins                        same edges, layers, sizes and order, moved with
                             the floorplan (below)
-Workload power              32.5 mW (30.6 mW on ``acx_eco1``)
+Workload power              31.6 mW (30.2 mW on ``acx_eco1``)
 =========================== ==================================================
 
 Outline and pins
@@ -1017,7 +1028,7 @@ Interface timing
 ~~~~~~~~~~~~~~~~
 
 ``make handoff-lanes5`` wrote the views from the final database
-(``build/acx_lanes5/final``, DEF md5 ``dd6109e2``), and ``make
+(``build/acx_lanes5/final``, DEF md5 ``47ba21bd``, release 1.6.1), and ``make
 handoff-check-lanes5`` wrote the tables below, with every margin within 2 ps
 of the slack that the router's timer finds for the same models under the
 budgets.
@@ -1025,57 +1036,57 @@ budgets.
 ================== ======== =========== ====== ========== ========= ================= ================
 Interface          Clock    Budget (ns) Corner Setup (ns) Hold (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ========== ========= ================= ================
-Host port          core_clk 3.5         slow   1.271      1.568     1.359             0.687
-PCM stream in      core_clk 4.7         slow   0.252      1.886     1.178             0.369
-Stream out         core_clk 4.7         slow   0.033      1.687     1.397             0.568
-Register ring      ring_clk 16          slow   2.536      -0.176    20.514            0.816
-Memory BIST        core_clk 3.5         slow   -0.040     1.676     2.670             0.579
-Scan chains 0 to 6 core_clk 3.478       slow   -0.372     1.742     3.024             0.513
-Scan chain 7       ring_clk 16          slow   0.479      -0.173    22.571            0.813
-Core reset         core_clk none        slow   -0.933
-Ring reset         ring_clk none        slow   -0.215
-Host port          core_clk 3.5         fast   0.329      0.832     3.558             0.166
-PCM stream in      core_clk 4.7         fast   -0.016     0.897     2.703             0.101
-Stream out         core_clk 4.7         fast   -0.092     0.791     2.779             0.207
-Register ring      ring_clk 16          fast   0.920      -0.014    22.520            0.264
-Memory BIST        core_clk 3.5         fast   -0.195     0.821     4.082             0.177
-Scan chains 0 to 6 core_clk 3.478       fast   -0.352     0.869     4.261             0.129
-Scan chain 7       ring_clk 16          fast   0.101      0.019     23.339            0.231
-Core reset         core_clk none        fast   -0.457
-Ring reset         ring_clk none        fast   -0.115
+Host port          core_clk 3.5         slow   1.293      1.501     1.640             0.451
+PCM stream in      core_clk 4.7         slow   0.916      1.558     0.817             0.394
+Stream out         core_clk 4.7         slow   0.314      1.360     1.419             0.592
+Register ring      ring_clk 16          slow   2.446      -0.073    20.646            0.671
+Memory BIST        core_clk 3.5         slow   -0.025     1.597     2.958             0.355
+Scan chains 0 to 6 core_clk 3.478       slow   -0.191     1.356     3.146             0.596
+Scan chain 7       ring_clk 16          slow   0.490      -0.189    22.602            0.787
+Core reset         core_clk none        slow   0.606
+Ring reset         ring_clk none        slow   -0.046
+Host port          core_clk 3.5         fast   0.366      0.753     3.655             0.111
+PCM stream in      core_clk 4.7         fast   0.210      0.744     2.611             0.120
+Stream out         core_clk 4.7         fast   -0.001     0.667     2.822             0.197
+Register ring      ring_clk 16          fast   0.873      0.020     22.578            0.219
+Memory BIST        core_clk 3.5         fast   -0.133     0.760     4.154             0.104
+Scan chains 0 to 6 core_clk 3.478       fast   -0.272     0.703     4.315             0.161
+Scan chain 7       ring_clk 16          fast   0.106      0.013     23.345            0.226
+Core reset         core_clk none        fast   0.155
+Ring reset         ring_clk none        fast   -0.050
 ================== ======== =========== ====== ========== ========= ================= ================
 
 ================== ======== =========== ====== ==================== ================= ================
 Interface          Clock    Budget (ns) Corner Clock to output (ns) Setup margin (ns) Hold margin (ns)
 ================== ======== =========== ====== ==================== ================= ================
-Host port          core_clk 3.9         slow   2.945 to 3.096       3.744             0.590
-PCM stream in      core_clk 4.7         slow   3.490 to 3.499       2.541             1.135
-Stream out         core_clk 4.7         slow   2.994 to 3.151       2.889             0.639
-Register ring      ring_clk 16          slow   1.408 to 1.644       22.786            0.668
-Memory BIST        core_clk 3.9         slow   3.007 to 3.413       3.427             0.652
-Scan chains 0 to 6 core_clk 3.478       slow   3.086 to 4.460       2.802             0.731
-Scan chain 7       ring_clk 16          slow   1.439 to 1.482       22.948            0.699
-Host port          core_clk 3.9         fast   1.342 to 1.401       4.182             0.244
-PCM stream in      core_clk 4.7         fast   1.489 to 1.493       3.290             0.391
-Stream out         core_clk 4.7         fast   1.321 to 1.382       3.401             0.223
-Register ring      ring_clk 16          fast   0.595 to 0.671       23.369            0.245
-Memory BIST        core_clk 3.9         fast   1.334 to 1.473       4.110             0.236
-Scan chains 0 to 6 core_clk 3.478       fast   1.350 to 1.819       4.186             0.252
-Scan chain 7       ring_clk 16          fast   0.604 to 0.618       23.422            0.254
+Host port          core_clk 3.9         slow   2.846 to 3.400       3.137             0.794
+PCM stream in      core_clk 4.7         slow   3.041 to 3.128       2.609             0.989
+Stream out         core_clk 4.7         slow   2.514 to 2.679       3.058             0.462
+Register ring      ring_clk 16          slow   1.374 to 1.590       22.798            0.676
+Memory BIST        core_clk 3.9         slow   2.624 to 3.079       3.458             0.572
+Scan chains 0 to 6 core_clk 3.478       slow   2.689 to 4.046       2.913             0.637
+Scan chain 7       ring_clk 16          slow   1.366 to 1.403       22.985            0.668
+Host port          core_clk 3.9         fast   1.242 to 1.429       4.020             0.278
+PCM stream in      core_clk 4.7         fast   1.299 to 1.330       3.319             0.335
+Stream out         core_clk 4.7         fast   1.124 to 1.187       3.462             0.160
+Register ring      ring_clk 16          fast   0.584 to 0.652       23.377            0.245
+Memory BIST        core_clk 3.9         fast   1.164 to 1.316       4.133             0.200
+Scan chains 0 to 6 core_clk 3.478       fast   1.188 to 1.670       4.201             0.224
+Scan chain 7       ring_clk 16          fast   0.583 to 0.595       23.434            0.244
 ================== ======== =========== ====== ==================== ================= ================
 
 ======== =========== ====== ============= ========= =========== ===================== =================
 Clock    Modes       Corner Earliest (ns) Mean (ns) Latest (ns) Budget reference (ns) Timing model (ns)
 ======== =========== ====== ============= ========= =========== ===================== =================
-core_clk func, shift slow   2.097         2.305     2.513       2.305                 2.104 to 2.421
-core_clk func, shift typ    1.358         1.497     1.673       1.497                 1.393 to 1.622
-core_clk func, shift fast   0.944         1.048     1.195       1.048                 0.967 to 1.159
-ring_clk func, shift slow   0.652         0.690     0.732       0.690                 0.680 to 0.708
-ring_clk func, shift typ    0.414         0.438     0.465       0.438                 0.449 to 0.473
-ring_clk func, shift fast   0.284         0.301     0.319       0.300                 0.316 to 0.330
+core_clk func, shift slow   1.808         2.002     2.205       2.002                 1.825 to 2.104
+core_clk func, shift typ    1.172         1.303     1.444       1.304                 1.222 to 1.393
+core_clk func, shift fast   0.818         0.914     1.017       0.914                 0.851 to 0.987
+ring_clk func, shift slow   0.612         0.648     0.697       0.648                 0.647 to 0.683
+ring_clk func, shift typ    0.391         0.416     0.443       0.416                 0.428 to 0.460
+ring_clk func, shift fast   0.270         0.289     0.307       0.289                 0.304 to 0.323
 ======== =========== ====== ============= ========= =========== ===================== =================
 
-Every margin is positive at both corners. The least are 1.178 ns of setup at
-the PCM stream inputs at the slow corner and 0.101 ns of hold there at the
-fast corner. The latest output is a scan chain's at 4.460 ns at the slow
-corner.
+Every margin is positive at both corners. The least are 0.817 ns of setup at
+the PCM stream inputs at the slow corner and 0.104 ns of hold at the BIST
+inputs at the fast corner. The latest output is a scan chain's at 4.046 ns at
+the slow corner.
