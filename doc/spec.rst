@@ -279,8 +279,9 @@ synthesis of the RTL with the ECO's patch applied, on a die of 1,874.40 by
 The derivative does not keep the requirements' 52% starting utilization, and
 that is the one requirement it does not keep. The block delivered for the
 requirements remains the released levels ``acx`` (the rebuilt 1.2 database)
-and ``acx_eco1`` (the 1.3 ECO) on the 52% outline, and one sign-off run
-covers all three levels.
+and ``acx_eco1`` (the 1.3 function, from release 1.6.1 with the stream status
+mend in a new run) on the 52% outline, and one sign-off run covers every
+level.
 
 The outline is derived in the same way as the released block's. The
 released netlist's 731,334 um2 of cells after scan replacement and the

@@ -10,7 +10,8 @@ are at the slow corner for setup and the fast corner for hold. Figures marked
 Cell area counts standard cells without fill, taps and macros. The records
 of release 1.6 cover the five-lane derivative ``acx_lanes5``: its result
 comparison with the four-lane RTL, its search time, its floorplan candidates,
-its path families and the release itself.
+its path families and the release itself. Those of release 1.6.1 cover its
+repairs (``repairs-1.6.1.rst``) and the release itself.
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +396,33 @@ its path families and the release itself.
      - 0
      - 969,120
      - ``release-1.6.rst``
+   * - 1.6.1 metal-only attempt
+     - ``1df97e2``, working tree
+     - stream status mend derived into spares of the 1.2 database as in release 1.3: 81 spare cells up to 917 um from their pins; the edit missed setup at 80 endpoints and left 22 pins over a limit, so the ECO level became a new run
+     - -3.809 (flow)
+     - -42.752
+     - +0.098 (flow)
+     -
+     -
+     -
+     - ``repairs-1.6.1.rst``
+   * - 1.6.1 new runs
+     - ``147af20``, working tree
+     - ECO level, compact derivative, grade and five-lane derivative rebuilt with the mend: the ECO level's band with no foreign cell and the trees of the ECO level and the grade within 2.7 ns; ``SIGNOFF PASS`` at the four levels, recorded with ``--record``; every project check PASS, ``resets-starts`` 40 of 40 with assertions on
+     - +0.703 (ECO level)
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 901,613
+     - ``repairs-1.6.1.rst``
+   * - release 1.6.1
+     - ``dd4aec0``
+     - all five levels, ``make signoff LEVEL_JOBS=3``: ``acx`` equal to release 1.3's digests; ``SIGNOFF PASS`` at ``acx``, ``acx_eco1``, ``acx_compact``, ``acx_fast`` and ``acx_lanes5``, each rebuilt level equal to the recorded working build; every project check PASS, the resets runs with assertions on at every level; ``--release`` PASS on ``acx_eco1``; ``make handoff-check`` PASS but at ``acx_compact`` (listed miss)
+     - +0.703 (ECO level)
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 901,613
+     - ``release-1.6.1.rst``
