@@ -112,8 +112,9 @@ check: place
 	bash tests/cases/stream_edges_bad/run.sh $(BUILD)/stream_edges_bad || failed=1; \
 	test $$failed = 0
 
-# all five levels: release 1.2's database, the metal-only ECO made on it, the compact derivative, the 130 MHz
-# grade and the five-lane derivative, after the release 1.2 database is compared with its release's digests.
+# all five levels: release 1.2's database, the ECO level (a new run on the released outline and pins), the
+# compact derivative, the 130 MHz grade and the five-lane derivative, after the release 1.2 database is
+# compared with its release's digests.
 # The layouts and then the sign-offs run LEVEL_JOBS at a time, each at its own pinned thread count, so that the
 # whole run stays within about two hours. Idle power reads the parasitics that the sign-off run extracts, so it
 # follows that run.

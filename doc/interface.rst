@@ -255,14 +255,13 @@ the frame-pending flags and the block count, and empties the input queue. It
 returns the status from before the request: the status word as it stands
 just before the edge on which the request acts, with bit 0 as it was before
 the request, so every event of the PCM input before that edge shows in it.
-``STATUS`` returns the status word as it stands just before the edge from which
-its result is presented. ``FRAME_DONE`` clears the frame-pending flags of both
-channels.
+``FRAME_DONE`` clears the frame-pending flags of both channels.
 
-Either request acts on the PCM input on a single edge. That edge is the one
-from which its result is presented when no earlier result is waiting, and
-never a later one. An event of the PCM input on the same edge has this
-outcome:
+Either request acts on the PCM input on a single edge, and ``STATUS`` reads
+the status word on one. That edge is the one from which its result is
+presented when no earlier result is waiting, and never a later one.
+``STATUS`` returns the word as it stood just before that edge. An event of
+the PCM input on the same edge has this outcome:
 
 ======================= ================================== =======================
 Request                 Event on the same edge             Outcome
