@@ -1,7 +1,8 @@
-# the metal-only ECO on the rebuilt 1.2 database: the BIST entry of release 1.3 (eco/rtl.patch) and the stream
-# status of release 1.7 (eco/status.patch). The RTL and the top testbench stay as released; the patches and
-# eco/tb.patch are applied to copies, which are synthesized and simulated, and the patch for the routed
-# database is derived from the 1.2 final netlist and the new one.
+# the ECO level's mended copy: the BIST entry of release 1.3 (eco/rtl.patch) and the stream status of release
+# 1.6.1 (eco/status.patch). The RTL and the top testbench stay as released; the patches and eco/tb.patch are
+# applied to copies, which are synthesized and simulated, and the level is a new run of that netlist on the
+# released outline and pins (tools/eco_layout.mk). The patch for the routed 1.2 database, derived from its
+# final netlist and the new one, serves only the metal-only rules kept outside sign-off and CI.
 ECO := $(TOP)_eco1
 ECO_BUILD := build/$(ECO)
 ECO_BENCH_FILES := $(wildcard tb/acx_tb*.sv) tb/acx_tb.f tb/acx_tb_runs.txt
